@@ -1,0 +1,682 @@
+Maceio-FLD interface
+====================
+
+Maceio-FLD sits behind the link layer of one coherent socket link. It takes
+at most one CRC-checked 192-bit flit per cycle on the West port, checks every
+message, checks each response against the tracking entry that our own
+transmit side allocated on the South port, and hands the messages to the
+protocol agents on the East port in per-class order. Errors leave on the
+North port, and registers are reached over the 8-bit register ring.
+
+This note gives what is seen at the ports and registers, fully enough to
+verify from. The plan (Maceio-FLD plan) gives the pipeline, floorplan and
+clocking behind it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.0 GHz. Every port except the ring and scan ports is
+       sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer.
+   * - ``ring_clk``
+     - in
+     - Ring clock, 200 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - Ring reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer of the ring domain.
+   * - ``test_mode``
+     - in
+     - Low in operation. High bypasses both reset synchronizers (scan).
+   * - ``scan_en``
+     - in
+     - Low in operation. High shifts the scan chains.
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - Core scan chains, on ``clk``. ``scan_out`` is low in operation.
+   * - ``scan_ring_in``, ``scan_ring_out``
+     - in, out
+     - Ring scan chain, on ``ring_clk``.
+
+A transfer on a valid/ready pair takes place at a rising edge where both are
+high. Every output is driven from a register, and every input is registered
+at the pin, except that the East ready inputs steer a two-entry output buffer
+directly.
+
+West port (link layer)
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``w_valid``
+     - in
+     - 1
+     - A flit is present. There is no ready: the link layer sends only
+       against credits.
+   * - ``w_type``
+     - in
+     - 2
+     - 0 null, 1 header, 2 data, 3 reserved.
+   * - ``w_flit``
+     - in
+     - 192
+     - The flit.
+   * - ``w_crd_home``, ``w_crd_snp``, ``w_crd_rsp``, ``w_crd_dat``
+     - out
+     - 1 each
+     - One credit of the class per cycle that is high.
+
+A flit with ``w_valid`` low, or of type 0, carries nothing and is ignored.
+Flits that arrive while the core is in reset or in the bank clear are
+ignored without a report.
+
+Header flits
+~~~~~~~~~~~~
+
+A header flit has three slots: slot 0 is bits 87:0, slot 1 bits 143:88 and
+slot 2 bits 191:144. Every message starts at bit 0 of its slot with the
+common fields below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Home request (88 bits)
+     - Snoop request (56 bits)
+     - Response (40 bits)
+   * - 3:0
+     - opcode
+     - 1 to 6
+     - 7 to 9
+     - 10 to 14
+   * - 6:4
+     - node
+     - requesting node
+     - target node
+     - responding node, selects the tracking bank
+   * - 14:7
+     - tag
+     - transaction tag
+     - transaction tag
+     - tag of the tracking entry
+   * - 16:15
+     - data flits
+     - announced data flits (opcodes 5 and 6)
+     - not used
+     - announced data flits (opcodes 11 and 12)
+   * - 20:17
+     - status
+     - part of the address
+     - part of the address
+     - response status, passed to the agent
+   * - rest
+     -
+     - address and attributes
+     - address
+     - reserved, not passed on
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Class
+     - Slots
+     - Data
+   * - 0
+     - empty
+     -
+     - any
+     -
+   * - 1, 2, 3, 4
+     - RdShared, RdUnique, RdCur, CleanEvict
+     - home
+     - 0
+     - none
+   * - 5, 6
+     - WrBack, WrPartial
+     - home
+     - 0
+     - data flits field
+   * - 7, 8, 9
+     - SnpShared, SnpInv, SnpCur
+     - snoop
+     - 0, 1
+     - none
+   * - 10
+     - Cmp
+     - response, class completion (0)
+     - 0, 1, 2
+     - none
+   * - 11, 12
+     - DataShared, DataUnique
+     - response, class data (1)
+     - 0, 1, 2
+     - data flits field
+   * - 13, 14
+     - SnpRspI, SnpRspS
+     - response, class snoop response (2)
+     - 0, 1, 2
+     - none
+   * - 15
+     - reserved
+     -
+     -
+     -
+
+A data flits field of 0 on a data opcode announces no data.
+
+Data flits
+~~~~~~~~~~
+
+The data flits that a header flit announces follow it, in slot order, before
+the next header flit. Null flits may come between them. The decoder keeps a
+pending data count (at most 9) of the flits still owed, and a keep mask that
+says, for each owed flit, whether its message was accepted.
+
+Slot and flit checks
+~~~~~~~~~~~~~~~~~~~~
+
+Each slot of a header flit that arrives with no data owed is checked in this
+order, and the first rule that fails gives its error code:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Rule
+   * - 8
+     - The message's class has no credit left in the decoder's copy (see
+       Credits).
+   * - 1
+     - The opcode is reserved (15).
+   * - 2
+     - The opcode does not fit the slot.
+   * - 3
+     - A slot before it is empty.
+   * - 4
+     - It is a home or snoop request, and an earlier slot holds a home or
+       snoop opcode.
+
+A slot that fails is dropped and reported. A slot that passes is accepted.
+Whole flits are checked as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Case
+     - Outcome
+   * - 5
+     - A header flit arrives while data is owed.
+     - The flit is dropped whole, adds nothing to the pending count, and is
+       reported once with slot 3.
+   * - 6
+     - A data flit arrives while no data is owed.
+     - Dropped and reported (orphan).
+   * - 7
+     - A flit of type 3.
+     - Dropped and reported.
+
+A header flit that is not dropped whole sets the pending count to the sum of
+the data flits announced by all its slots with a data opcode, accepted or
+not. Each data flit then decrements the count. A data flit owed to an
+accepted message is numbered and queued. A data flit owed to a dropped
+message is dropped without a report.
+
+Data numbering
+~~~~~~~~~~~~~~
+
+Each queued data flit takes the next data number, 7 bits, from 0 after
+reset and wrapping at 128. Dropped flits take no number, so the number of a
+payload equals the count of ``e_dat`` beats before it since reset. A home
+write carries in ``e_home_msg`` the number of its first data flit. A
+response beat carries the number of the first data flit that follows the
+data of the flit's home write. The accepted data responses of that beat own
+consecutive numbers from there, in slot order.
+
+Credits
+~~~~~~~
+
+The decoder keeps its own copy of the credits that the link layer holds, one
+counter per class. The link layer spends credits as follows, whether the
+message is legal or not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Spent by
+     - Returned
+   * - home
+     - each slot with a home opcode
+     - when the message leaves on ``e_home``, or at once when it is dropped
+   * - snoop
+     - each slot with a snoop opcode
+     - when the message leaves on ``e_snp``, or at once when it is dropped
+   * - response
+     - a header flit with one or more response opcodes (one credit)
+     - when the flit's last accepted response is dispatched to its bank, or
+       at once when none is accepted
+   * - data
+     - each data flit
+     - in number order, once its payload has left on ``e_dat`` and the
+       message that announced it has left on ``e_home`` or ``e_rsp``; at once
+       when the flit is dropped
+
+Messages of a flit take credits in slot order. A message that finds its
+class's copy at zero is dropped, reported with code 8, and returns nothing.
+For a response-bearing flit without a response credit, every response slot
+is dropped and one code 8 report names the first response slot. A header
+flit dropped whole takes what credits it finds and returns them at once.
+
+After reset and the bank clear, the block returns 128 credits of each class,
+one pulse per cycle per class. Later returns of one class that fall in the
+same cycle are spread over the following cycles. The link layer clears its
+own counters with ``rst_n``.
+
+After a data credit error the pairing of later data by number is not
+guaranteed until the next core reset, because the link layer has broken the
+protocol.
+
+East port (protocol agents)
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Ports
+     - Message
+   * - home
+     - ``e_home_valid`` (out), ``e_home_ready`` (in), ``e_home_msg[127:0]``
+     - bits 87:0 the home request as received, bits 94:88 the data number of
+       its first data flit (the next number when it has no data), 127:95 zero
+   * - snoop
+     - ``e_snp_valid``, ``e_snp_ready``, ``e_snp_msg[127:0]``
+     - bits 55:0 the snoop request as received, 127:56 zero
+   * - response
+     - ``e_rsp_valid``, ``e_rsp_ready``, ``e_rsp_msg[127:0]``
+     - the checked responses of one header flit, below
+   * - data
+     - ``e_dat_valid``, ``e_dat_ready``, ``e_dat_msg[191:0]``
+     - the payload of one data flit as received
+
+Each channel keeps the order in which its messages arrived on the West port.
+The ready of one channel must not wait for another channel.
+
+Response beat
+~~~~~~~~~~~~~
+
+``e_rsp_msg`` carries every accepted response of one header flit in one
+beat. Lane k (bits 40k+39 to 40k) holds slot k, and is all zero when slot k
+held no accepted response. Bits 126:120 hold the data number defined above,
+and bit 127 is zero.
+
+.. list-table:: One lane
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 4:1
+     - opcode
+   * - 7:5
+     - node
+   * - 15:8
+     - tag
+   * - 17:16
+     - data flits
+   * - 21:18
+     - response status from the message
+   * - 24:22
+     - check result (below)
+   * - 27:25
+     - request type from the tracking entry
+   * - 39:28
+     - agent field from the tracking entry
+
+The request type and agent field are zero when the check result is 1 or 2.
+
+Latency
+~~~~~~~
+
+Latency counts from the cycle a flit is on the West port to the cycle its
+message is valid on the East port, with East ready high, the queues empty
+and no allocation or earlier response waiting at the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - Cycles
+   * - home, snoop, data
+     - 5
+   * - responses of a flit, each on its own bank
+     - 7
+   * - two of them on one bank
+     - 8
+   * - three on one bank
+     - 9 (10 at a skid depth of 2)
+
+The limit is 10 at every bank.
+
+South port (allocation)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``s_alloc_valid``
+     - in
+     - 1
+     - An allocation is offered.
+   * - ``s_alloc_index``
+     - in
+     - 11
+     - Bits 10:8 node (bank), 7:0 tag.
+   * - ``s_alloc_entry``
+     - in
+     - 64
+     - The tracking entry, written as given.
+   * - ``s_alloc_ready``
+     - out
+     - 1
+     - Registered. Low in reset, during the bank clear and while two or fewer
+       entries of the four-entry allocation FIFO are free.
+
+Tracking entry
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 2:1
+     - expected response class (0 completion, 1 data, 2 snoop response)
+   * - 4:3
+     - remaining data flits
+   * - 7:5
+     - request type
+   * - 19:8
+     - agent field
+   * - 62:20
+     - reserved, kept as written
+   * - 63
+     - parity, so that the 64 bits have even parity
+
+A response is checked against the entry of its node and tag. The first
+check that fails gives the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Check
+   * - 1
+     - the entry's parity is odd
+   * - 2
+     - the entry is not valid
+   * - 3
+     - the response's class differs from the expected class
+   * - 4
+     - the response's data flits exceed the remaining data flits
+   * - 0
+     - passed
+
+A passing response subtracts its data flits from the remainder. When the
+remainder reaches zero the entry is cleared to all zeros, or else it is
+written back with the new remainder and parity. A failing response leaves the
+entry unchanged, and is still delivered, with its result, and reported with
+code 8 plus the result (9 to 12).
+
+After ``rst_n`` is released, every bank writes zero to all 256 entries in
+256 cycles (the bank clear).
+
+North port
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``n_err_report``
+     - out
+     - 32
+     - One error report per cycle, on ``clk``.
+   * - ``n_ring_in``
+     - in
+     - 8
+     - Register ring input, on ``ring_clk``.
+   * - ``n_ring_out``
+     - out
+     - 8
+     - Register ring output, on ``ring_clk``.
+
+Error report
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - a new report, high for one cycle
+   * - 30:27
+     - error code
+   * - 26:25
+     - slot (3 for a whole flit)
+   * - 24:23
+     - message class (0 home, 1 snoop, 2 response, 3 data)
+   * - 22:20
+     - node
+   * - 19:12
+     - tag
+   * - 11:8
+     - opcode
+   * - 7:0
+     - low eight bits of ``ERR_COUNT`` including this report
+
+For a whole-flit error the node, tag and opcode are zero and the class is 3
+for data and type 3 flits, 0 for a header flit. Codes 1 to 8 come from the
+decoder in flit order and slot order. Codes 9 to 12 come from the response
+beat, in beat order and lane order. The two streams are each in order, but
+the order between them is free. Reports wait in a 16-entry queue. A report
+that finds the queue full is lost and counted in ``ERR_LOST``. A report whose
+check group is disabled in ``CHECK_EN`` is neither sent, logged nor counted,
+and the message is handled as with the check enabled.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring carries frames of six bytes, least significant data byte first.
+Between frames the ring carries idle bytes (bit 7 low, sent as zero).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - bit 7 one, bits 6:4 kind, bits 3:0 hop count
+   * - 1
+     - register address
+   * - 2 to 5
+     - data, bits 7:0 first
+
+.. list-table:: Frame kinds
+   :header-rows: 1
+
+   * - Kind
+     - Meaning
+   * - 1
+     - read request
+   * - 2
+     - write request
+   * - 4
+     - read response, with the data
+   * - 5
+     - write response
+   * - 6
+     - the register is in the core, and the core is in reset or in the bank
+       clear. Nothing was written, and the data is zero.
+   * - 7
+     - no register at this address, data zero
+
+Every byte passes through the unit with a delay of two ``ring_clk`` cycles.
+A request with a hop count other than zero is passed on with the count
+decremented. A request with hop count zero is taken: idle bytes go out in
+its place, the access is made, and the response frame (hop count zero) goes
+out in place of later idle bytes. Responses pass unchanged. The ring master
+must keep one request outstanding at a time and send only idle bytes until
+its response returns, so that a response never meets another frame.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Domain
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - ring
+     - read
+     - 0x464C4401
+     - block identifier
+   * - 0x01
+     - ``CHECK_EN``
+     - ring, copied to the core
+     - read, write
+     - 0xF
+     - bit 0 slot rules (codes 1 to 4), bit 1 flit rules (5 to 7), bit 2
+       credits (8), bit 3 tracking checks (9 to 12); bits 31:4 read zero
+   * - 0x02
+     - ``SCRATCH``
+     - ring
+     - read, write
+     - 0
+     - free for software
+   * - 0x10
+     - ``ERR_STATUS``
+     - core
+     - read, write one to clear
+     - 0
+     - bit n set when a report of code n is counted
+   * - 0x11
+     - ``ERR_FIRST``
+     - core
+     - read, any write clears
+     - 0
+     - bits 22:0 the first report counted since it was cleared (report bits
+       30:8), bit 31 set when it holds one
+   * - 0x12
+     - ``ERR_COUNT``
+     - core
+     - read, any write clears
+     - 0
+     - reports counted, stops at all ones
+   * - 0x13
+     - ``ERR_LOST``
+     - core
+     - read, any write clears
+     - 0
+     - reports lost to a full queue, stops at all ones
+   * - 0x14
+     - ``FLIT_COUNT``
+     - core
+     - read
+     - 0
+     - non-null flits taken, wraps
+   * - 0x15
+     - ``RSP_COUNT``
+     - core
+     - read
+     - 0
+     - responses checked, wraps
+
+A write to a read-only register changes nothing and is answered with kind 5.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - An allocation and a response to the same entry
+     - The order is free. The response is checked against the entry as it
+       stands when the response reads it at the bank: a response that reads
+       before the allocation is written sees the old entry, and its
+       write-back completes before the allocation is written. Every
+       allocation is written exactly once.
+   * - Back-to-back responses to one entry
+     - Checked in arrival order. The second sees the first one's update,
+       forwarded from the pipeline or the write-back buffer.
+   * - A write-back and a read on one bank port
+     - Reads go ahead while the three-entry write-back buffer has room. A
+       read never returns an entry older than a write-back still waiting.
+   * - East stall
+     - A channel whose ready is low holds its message. Its queue fills, its
+       credits stop, and the link layer stops sending that class. The other
+       channels go on, but a stalled response channel stops the banks once
+       their result queues fill.
+   * - A message without a credit
+     - Dropped and reported with code 8. No credit is returned for it, and no
+       queue entry is used.
+   * - A ring access during a core reset
+     - A core register is answered with kind 6 and is not written. A ring
+       register is read or written as usual.
+   * - A write of ``CHECK_EN`` during a core reset
+     - Written in the ring domain. The core copy takes it when the core
+       leaves reset.
+
+Resets
+------
+
+A core reset alone (``rst_n``) drops every flit and message in flight,
+clears the banks, sets the data number and pending count to zero and
+restarts the credits from zero, with the 128 returns after the clear. The
+ring registers keep their values, and the ring unit sends ``CHECK_EN`` to the
+core again during the clear. ``s_alloc_ready``, every East valid and every
+credit output are low from the reset until the clear ends.
+
+A ring reset alone (``ring_rst_n``) returns ``CHECK_EN`` and ``SCRATCH`` to
+their reset values, and sends ``CHECK_EN`` to the core once it ends. The core
+keeps running, and ``n_ring_out`` carries idle bytes during the reset. A
+request or response frame passing through the unit at that moment is lost.

@@ -1,0 +1,280 @@
+Maceio-FLD plan
+===============
+
+Maceio-FLD is the flit decoder and protocol checker behind the link layer of
+one coherent socket link. A server socket carries four instances, one per
+link. The block takes one CRC-checked 192-bit flit per cycle (192 Gb/s at
+1.0 GHz), splits header flits into their three slots, checks each message,
+checks every response against the tracking entry that our transmit side
+allocated, and hands the messages to the protocol agents in per-class order.
+It is one flat level in ASAP7 at 1.0 GHz, of about 48,000 cells and 17 SRAM
+macros.
+
+The ports, message formats, registers and the outcome of every meeting of
+requests are in Maceio-FLD interface. This note gives the pipeline, the
+units, the floorplan, the clocks and resets, and the sizes behind them.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+     - Place
+     - Work
+   * - 1
+     - W0
+     - west pins
+     - flit, type and valid registered; the flit register is gated off for
+       null flits
+   * - 2
+     - U
+     - west band
+     - slots extracted, opcodes decoded, data counts per slot
+   * - 3
+     - D
+     - west band
+     - credit copies, legality, pending count and keep mask, data numbers,
+       class steering into the queues
+   * - 4
+     - X
+     - central channel
+     - the response queue head dispatched slot by slot over the crossbar
+       into the skid buffers
+   * - 5
+     - R
+     - bank macros
+     - skid head read from the bank SRAM
+   * - 6
+     - C
+     - bank channels
+     - forwarding, checks, new entry, result queue written
+   * - 7
+     - E
+     - east pins
+     - the merge gathers a flit's results into the East response buffer
+
+Home, snoop and data messages go D, queue bypass register, East output
+register, and are valid on the East port in cycle 5. A flit's responses are
+valid in cycle 7 when they sit on different banks, in cycle 8 when two share
+a bank and in cycle 9 when three do. At a skid depth of 2 the third of three
+responses on one bank waits one more cycle for a skid entry, and leaves in
+cycle 10.
+
+Units
+-----
+
+Every unit runs on ``clk`` with the synchronous core reset ``reset`` out of
+the reset synchronizer, except the ring unit. ``clear`` is high during the
+256 cycles of the bank clear that follow a core reset. The signals between
+units are named below. Widths are in bits.
+
+Ingress and decoder
+~~~~~~~~~~~~~~~~~~~
+
+``fld_ingress`` registers the West pins at W0. The valid flop is free
+running; the 192-bit flit register sits behind its own clock gate, enabled
+only for a flit that is present and not null. It gives ``w0_valid``,
+``w0_type`` and ``w0_flit``. Flits are ignored while ``reset`` or ``clear``
+is high.
+
+``fld_unpack`` (U) registers the flit with its slots decoded: class, fit,
+announced data count and response fields of each slot.
+
+``fld_decoder`` (D) holds the pending data count, the nine-bit keep mask,
+the data number counter and the four credit copies. Each of these is a loop
+of one register, updated in one cycle from U and from the credit pulses
+(``crd_pulse[3:0]``, the registered ``w_crd_*`` outputs). It writes, each
+registered at edge 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``d_home_valid``, ``d_home_msg``
+     - 1, 95
+     - accepted home request, bits 94:88 the data number
+   * - ``d_snp_valid``, ``d_snp_msg``
+     - 1, 56
+     - accepted snoop request
+   * - ``d_rsp_valid``, ``d_rsp_entry``
+     - 1, 73
+     - response queue entry: lane k at bits 22k+21:22k is {status 4, data
+       flits 2, tag 8, node 3, opcode 4, valid 1}; bits 72:66 the data
+       number of the beat
+   * - ``d_dat_valid``, ``d_dat_payload``
+     - 1, 192
+     - a data flit owed to an accepted message
+   * - ``d_return_home``, ``d_return_snp``
+     - 2 each
+     - credits of dropped messages, returned at once
+   * - ``d_return_rsp``, ``d_return_dat``
+     - 1 each
+     - the same, response and data
+   * - ``d_err_valid``, ``d_err_event``
+     - 3, 69
+     - up to three error events (lane k at 23k+22:23k), laid out as
+       ``n_err_report[30:8]``
+   * - ``d_flit_taken``
+     - 1
+     - a non-null flit was taken (``FLIT_COUNT``)
+
+Response queue and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fld_rsp_queue`` holds 128 entries in two ``fakeregfile_128x64`` macros,
+with a head register. When the queue is empty the D register is dispatched
+directly. The head is dispatched slot by slot in slot order: a slot goes when
+its bank has a free skid entry, counted by a room counter per bank that
+starts at ``SKID_DEPTH``, falls by one per slot sent and rises on the bank's
+``skid_pop`` pulse. A mask records the slots already sent. When a flit starts
+dispatch, its order record is written (``oq_write``, ``oq_record``: valid
+mask 3, bank of each slot 3 x 3, data number 7, 19 bits in all), provided the
+order queue has room (``oq_ready``). When the last accepted slot leaves,
+``rsp_credit_return`` pulses.
+
+Dispatch drives ``x_valid[2:0]``, ``x_bank[8:0]`` and ``x_resp[53:0]`` (each
+slot's {status 4, data flits 2, tag 8, opcode 4}). ``fld_xbar`` turns them
+into ``x_write[23:0]``, three slot bits for each bank.
+
+Tracking banks
+~~~~~~~~~~~~~~
+
+``fld_bank`` (one per node, parameter ``BANK``) contains one
+``fakeram_256x64`` behind ``fld_sram_sp256x64``, a skid buffer of
+``SKID_DEPTH`` entries with three write ports (X), the read stage R, the
+check stage C with forwarding, a three-entry write-back buffer and a
+four-entry result queue. A read starts only when a result entry is reserved.
+The port goes, in priority order, to a full write-back buffer, the clear, an
+allocation, a read, then any other write-back. An allocation waits while a
+response to the same entry is between its read and its write-back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``x_write``, ``x_resp``
+     - in
+     - 3, 54
+     - slots for this bank this cycle
+   * - ``skid_pop``
+     - out
+     - 1
+     - registered, one skid entry freed
+   * - ``alloc_valid``, ``alloc_tag``, ``alloc_entry``
+     - in
+     - 1, 8, 64
+     - the allocation FIFO head, when it is for this bank
+   * - ``alloc_take``
+     - out
+     - 1
+     - the allocation is written this cycle
+   * - ``clear``, ``clear_addr``
+     - in
+     - 1, 8
+     - the bank clear
+   * - ``res_count``
+     - out
+     - 3
+     - entries in the result queue
+   * - ``res_data``
+     - out
+     - 120
+     - the first three result entries, each a lane of ``e_rsp_msg``
+   * - ``res_pop``
+     - in
+     - 2
+     - entries the merge takes this cycle
+   * - ``busy``
+     - out
+     - 1
+     - the bank holds work, for its pair's clock gate
+
+``fld_alloc`` registers the South pins, holds the four-entry allocation
+FIFO, drives the registered ``s_alloc_ready`` and runs the clear sequencer
+(``clear``, ``clear_addr``).
+
+Queues, merge and East port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fld_msg_queue`` (home two macros, snoop two, data three) holds 128
+entries, with a bypass register when empty and the two-entry East output
+buffer at the pins. Its ``pop`` pulse marks an East handshake.
+
+``fld_order_queue`` holds the order records. ``fld_merge`` takes the head
+record, waits until every bank it names holds that flit's results, pops them
+all in one cycle (``res_pop``), and writes the beat into the East response
+buffer. It reports failed checks as error events (``m_err_valid``,
+``m_err_event``) and counts checked responses (``m_rsp_checked``, 0 to 3).
+
+Credits, errors and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fld_credit`` holds a return counter per class, loaded with 128 when the
+clear ends, and drives ``w_crd_*`` one pulse per cycle per class. Home and
+snoop returns come from their queues' ``pop``, response returns from
+``rsp_credit_return``, and immediate returns from the decoder. Data credits
+retire in number order from a 128-bit bitmap of numbers whose header has
+left the East port, set from the ``e_home`` and ``e_rsp`` handshakes, and a
+count of ``e_dat`` handshakes.
+
+``fld_err_report`` queues the events of the decoder and the merge (16
+entries, up to six writes a cycle, decoder lanes first), drives
+``n_err_report`` and holds ``ERR_STATUS``, ``ERR_FIRST``, ``ERR_COUNT`` and
+``ERR_LOST``.
+
+``fld_core_regs`` is the core side of the register handshake: it holds the
+core copy of ``CHECK_EN``, ``FLIT_COUNT`` and ``RSP_COUNT``, answers reads,
+and drives ``core_active``, low during reset and the clear.
+
+``fld_ring`` is the ring unit on ``ring_clk``: the ring pins, the frame
+handling, ``ID``, ``CHECK_EN`` and ``SCRATCH``, and the requesting side of
+the handshake.
+
+Register handshake
+~~~~~~~~~~~~~~~~~~
+
+The ring unit raises ``hs_req`` with ``hs_write``, ``hs_addr[7:0]`` and
+``hs_wdata[31:0]`` held stable. The core side sees the request through a
+two-flop synchronizer, makes the access, holds ``hs_rdata[31:0]`` and raises
+``hs_ack``. The ring unit sees the acknowledge through its own synchronizer,
+captures ``hs_rdata`` and drops ``hs_req``, and the core side then drops
+``hs_ack``. The ring unit starts the next request only once it sees
+``hs_ack`` low. ``core_active`` reaches the ring unit through a third
+synchronizer. It is low for at least the 256 cycles of the clear, which is
+about 51 ring cycles, so the ring unit never misses a core reset.
+
+Primitives
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Contents
+   * - ``fld_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+     - the kit's integrated clock gate; ``test_enable`` is ``scan_en``
+   * - ``fld_sync``
+     - ``clk``, ``reset``, ``d``, ``q`` (parameter ``WIDTH``)
+     - two flops per bit
+   * - ``fld_reset_sync``
+     - ``clk``, ``async_rst_n``, ``test_mode``, ``rst_n``
+     - asserted at once, released after two edges; ``test_mode`` passes
+       ``async_rst_n`` straight through
+   * - ``fld_sram_sp256x64``
+     - ``clk``, ``enable``, ``write``, ``addr[7:0]``, ``write_data[63:0]``,
+       ``read_data[63:0]``
+     - one ``fakeram_256x64``; read data appear after the edge that reads
+   * - ``fld_sram_tp128x64``
+     - ``clk``, ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``,
+       ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``
+     - one ``fakeregfile_128x64`` with the write mask held all ones
