@@ -1,0 +1,271 @@
+// Response queue and slot-by-slot dispatch to the bank skid buffers.
+module fld_rsp_queue
+  import fld_pkg::*;
+#(
+  parameter int SKID_DEPTH = 4
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic        d_rsp_valid,
+  input  logic [72:0] d_rsp_entry,
+  input  logic [7:0]  skid_pop,
+  input  logic        oq_ready,
+  output logic [2:0]  x_valid,
+  output logic [8:0]  x_bank,
+  output logic [53:0] x_resp,
+  output logic        oq_write,
+  output logic [18:0] oq_record,
+  output logic        rsp_credit_return,
+  output logic        busy
+);
+
+  localparam int SLOTS = 3;
+  localparam int LANE_W = 22;
+  localparam int QENTRY_W = 3 * LANE_W + DNUM_W;
+  localparam int DEPTH = 128;
+  localparam int ADDR_W = $clog2(DEPTH);
+  localparam int ROOM_W = $clog2(SKID_DEPTH + 1);
+  localparam int WORD_W = 64;                      // one macro word
+
+  // QUEUE STATE
+  logic                head_valid;
+  logic [QENTRY_W-1:0] head_entry;
+  logic [SLOTS-1:0]    head_sent;
+  logic                second_valid;
+  logic [QENTRY_W-1:0] second_entry;
+  logic                read_pending;
+  logic [ADDR_W:0]     stored;             // entries in the macros, not yet read
+  logic [ADDR_W-1:0]   write_pointer;
+  logic [ADDR_W-1:0]   read_pointer;
+  logic [ROOM_W-1:0]   room [NODES];        // free skid entries per bank
+  logic [QENTRY_W-1:0] read_entry;
+
+  assign busy = head_valid || read_pending || (stored != '0);
+
+  // REGION CLOCK GATE
+  logic queue_clk;
+
+  fld_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (reset || d_rsp_valid || busy || (skid_pop != 8'd0) || rsp_credit_return),
+    .test_enable(scan_en),
+    .gated_clk  (queue_clk)
+  );
+
+  // DISPATCH SOURCE
+  // With the queue empty the D register is dispatched directly, so its responses reach the skid
+  // buffers one edge after D.
+  logic                empty;
+  logic                source_valid;
+  logic [QENTRY_W-1:0] source_entry;
+  logic [SLOTS-1:0]    source_sent;
+  logic [SLOTS-1:0]    lane_valid;
+  logic [2:0]          bank [SLOTS];
+
+  always_comb begin
+    empty = !head_valid && !read_pending && (stored == '0);
+    source_valid = head_valid || (empty && d_rsp_valid);
+    source_entry = head_valid ? head_entry : d_rsp_entry;
+    source_sent = head_valid ? head_sent : 3'b000;
+    for (int k = 0; k < SLOTS; k++) begin
+      lane_valid[k] = source_entry[LANE_W*k];
+      bank[k] = source_entry[LANE_W*k + 5 +: 3];
+    end
+  end
+
+  // SLOT DISPATCH
+  // A slot goes when every remaining slot up to it fits, each needing room for itself and for
+  // the remaining slots before it on the same bank. The three grants are formed side by side
+  // rather than slot after slot, to keep the path to the skid buffers short.
+  logic [NODES-1:0] room_one;
+  logic [NODES-1:0] room_two;
+  logic [NODES-1:0] room_three;
+  logic             starting;
+  logic             allowed;
+  logic [SLOTS-1:0] remaining;
+  logic [SLOTS-1:0] fits;
+  logic [SLOTS-1:0] go;
+  logic             finished;
+
+  always_comb begin
+    for (int b = 0; b < NODES; b++) begin
+      room_one[b] = room[b] >= ROOM_W'(1);
+      room_two[b] = room[b] >= ROOM_W'(2);
+      room_three[b] = room[b] >= ROOM_W'(3);
+    end
+
+    starting = source_sent == 3'b000;
+    allowed = source_valid && (!starting || oq_ready);
+    remaining = lane_valid & ~source_sent;
+
+    fits[0] = !remaining[0] || room_one[bank[0]];
+    if (remaining[0] && (bank[0] == bank[1]))
+      fits[1] = !remaining[1] || room_two[bank[1]];
+    else
+      fits[1] = !remaining[1] || room_one[bank[1]];
+    case ({remaining[0] && (bank[0] == bank[2]), remaining[1] && (bank[1] == bank[2])})
+      2'b00: fits[2] = !remaining[2] || room_one[bank[2]];
+      2'b11: fits[2] = !remaining[2] || room_three[bank[2]];
+      default: fits[2] = !remaining[2] || room_two[bank[2]];
+    endcase
+
+    go[0] = allowed && remaining[0] && fits[0];
+    go[1] = allowed && remaining[1] && fits[0] && fits[1];
+    go[2] = allowed && remaining[2] && fits[0] && fits[1] && fits[2];
+    finished = allowed && (fits == 3'b111);
+  end
+
+  always_comb begin
+    x_valid = go;
+    for (int k = 0; k < SLOTS; k++) begin
+      x_bank[3*k +: 3] = bank[k];
+      x_resp[18*k +: 18] = {source_entry[LANE_W*k + 8 +: 14], source_entry[LANE_W*k + 1 +: 4]};
+    end
+  end
+
+  // ORDER RECORD
+  assign oq_write = starting && (go != 3'b000);
+  assign oq_record = {source_entry[3*LANE_W +: DNUM_W], bank[2], bank[1], bank[0], lane_valid};
+
+  // ROOM COUNTERS
+  logic [1:0] sent_to [NODES];
+
+  always_comb begin
+    for (int b = 0; b < NODES; b++) begin
+      sent_to[b] = 2'd0;
+      for (int k = 0; k < SLOTS; k++) begin
+        sent_to[b] = sent_to[b] + {1'b0, go[k] && (bank[k] == 3'(b))};
+      end
+    end
+  end
+
+  // The dispatch count arrives late, so it only selects among results formed from the counter.
+  logic [ROOM_W-1:0] room_next [NODES];
+
+  always_comb begin
+    for (int b = 0; b < NODES; b++) begin
+      case (sent_to[b])
+        2'd0: room_next[b] = room[b] + ROOM_W'(skid_pop[b]);
+        2'd1: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(1);
+        2'd2: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(2);
+        default: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(3);
+      endcase
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    for (int b = 0; b < NODES; b++) begin
+      if (reset)
+        room[b] <= ROOM_W'(SKID_DEPTH);
+      else
+        room[b] <= room_next[b];
+    end
+  end
+
+  // QUEUE MOVES
+  // The head and second registers form a two-entry buffer after the macros. An entry from D
+  // enters it only when nothing older waits in the macros, and a read is issued only when its
+  // data will find room one cycle later.
+  logic                head_pop;
+  logic                to_registers;
+  logic                to_macros;
+  logic                arrival_valid;
+  logic [QENTRY_W-1:0] arrival_entry;
+  logic [SLOTS-1:0]    arrival_sent;
+  logic [1:0]          held;
+  logic                read_issue;
+
+  always_comb begin
+    head_pop = head_valid && finished;
+    to_registers = d_rsp_valid && !read_pending && (stored == '0)
+                   && (!head_valid || !second_valid || head_pop)
+                   && !(empty && finished);
+    to_macros = d_rsp_valid && !empty && ((stored != '0) || read_pending || (second_valid && !head_pop));
+
+    arrival_valid = read_pending || to_registers;
+    arrival_entry = read_pending ? read_entry : d_rsp_entry;
+    arrival_sent = head_valid ? 3'b000 : go;
+
+    held = {1'b0, head_valid} + {1'b0, second_valid} + {1'b0, read_pending};
+    read_issue = (stored != '0) && ((held < 2'd2) || ((held == 2'd2) && head_pop));
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      head_sent <= 3'b000;
+      second_valid <= 1'b0;
+    end else if (head_valid && !head_pop) begin
+      head_sent <= head_sent | go;
+      if (!second_valid)
+        second_valid <= arrival_valid;
+    end else if (head_valid && second_valid) begin
+      head_sent <= 3'b000;
+      second_valid <= arrival_valid;
+    end else begin
+      head_valid <= arrival_valid;
+      head_sent <= arrival_sent;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (head_valid && !head_pop) begin
+      if (!second_valid)
+        second_entry <= arrival_entry;
+    end else if (head_valid && second_valid) begin
+      head_entry <= second_entry;
+      second_entry <= arrival_entry;
+    end else begin
+      head_entry <= arrival_entry;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (reset) begin
+      read_pending <= 1'b0;
+      stored <= '0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      rsp_credit_return <= 1'b0;
+    end else begin
+      read_pending <= read_issue;
+      rsp_credit_return <= finished;
+      if (to_macros && !read_issue)
+        stored <= stored + (ADDR_W+1)'(1);
+      else if (read_issue && !to_macros)
+        stored <= stored - (ADDR_W+1)'(1);
+      if (to_macros)
+        write_pointer <= write_pointer + ADDR_W'(1);
+      if (read_issue)
+        read_pointer <= read_pointer + ADDR_W'(1);
+    end
+  end
+
+  // MACROS
+  // Every entry from D that is not dispatched directly is written at the write pointer, so the
+  // write enable does not wait for dispatch, and the pointer moves only for entries kept in the
+  // macros. The word at the pointer is always free because the response credits hold the entries
+  // in flight to 128.
+  logic [2*WORD_W-1:0] write_word;
+  // The top 55 bits of the second macro are written as zero and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*WORD_W-1:0] read_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign write_word = {{(2*WORD_W-QENTRY_W){1'b0}}, d_rsp_entry};
+  assign read_entry = read_word[QENTRY_W-1:0];
+
+  for (genvar i = 0; i < 2; i++) begin : gen_sram
+    fld_sram_tp128x64 u_sram (
+      .clk         (queue_clk),
+      .write_enable(d_rsp_valid && !empty),
+      .write_addr  (write_pointer),
+      .write_data  (write_word[WORD_W*i +: WORD_W]),
+      .read_enable (read_issue),
+      .read_addr   (read_pointer),
+      .read_data   (read_word[WORD_W*i +: WORD_W])
+    );
+  end
+
+endmodule
