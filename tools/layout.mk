@@ -1,0 +1,77 @@
+# FLOORPLAN AND PLACEMENT
+
+LAYOUT_DIR ?= $(BUILD)/fld
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= constraints/fld_func.sdc
+LAYOUT_THREADS := 8
+LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs
+
+LAYOUT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+LAYOUT_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+LAYOUT_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+LAYOUT_LIBS := $(PLAIN_LIBS) $(SEQ_LIBS) $(MACRO_LIBS)
+LAYOUT_SCRIPTS := $(wildcard flow/*.tcl) flow/pin_order.txt
+
+# The scripts read OpenROAD flow variables from the environment. FLD_SCAN_FREE
+# leaves scan_en and test_mode free in the functional constraints, so that the
+# shift paths are timed and repaired with the rest.
+LAYOUT_ENV = DESIGN_NAME=fld_top \
+  PLATFORM_DIR="$(PLATFORM_DIR)" \
+  TECH_LEF="$(LAYOUT_TECH_LEF)" \
+  SC_LEF="$(LAYOUT_CELL_LEFS)" \
+  ADDITIONAL_LEFS="$(LAYOUT_MACRO_LEFS)" \
+  LIB_FILES="$(LAYOUT_LIBS)" \
+  SYNTH_NETLIST_FILES="$(LAYOUT_NETLIST)" \
+  SDC_FILE="$(LAYOUT_SDC)" \
+  RESULTS_DIR="$(LAYOUT_DIR)" \
+  REPORTS_DIR="$(LAYOUT_REPORTS)" \
+  SCAN_CHAIN_FILE="$(LAYOUT_DIR)/scan_chains.txt" \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  FLD_SCAN_FREE=1
+
+LAYOUT_RUN = mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS) && $(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -exit
+
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_LIBS) $(LAYOUT_SCRIPTS)
+	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/2_floorplan.log flow/floorplan.tcl
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) $(wildcard constraints/*.sdc)
+	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/3_place.log flow/place.tcl
+
+$(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb
+$(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_place.odb
+
+# PICTURE
+# The layout tool draws no pictures, so OpenROAD renders the placed DEF.
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.def flow/image.tcl
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$@ \
+	  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/image.tcl
+
+# FLOORPLAN AND SCAN CHECK
+LAYOUT_CHECK = python3 flow/check_floorplan.py --settings flow/floorplan_settings.tcl \
+  --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)
+
+.PHONY: floorplan place image check-floorplan check-floorplan-bad
+
+floorplan: $(LAYOUT_DIR)/2_floorplan.odb
+
+place: $(LAYOUT_DIR)/3_place.odb
+
+image: $(LAYOUT_DIR)/layout.png
+
+check-floorplan: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/scan_chains.txt check-floorplan-bad
+	$(LAYOUT_CHECK) --pin-order flow/pin_order.txt --def $(LAYOUT_DIR)/3_place.def \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt
+
+# The check must reject a placed design with an East port on the west edge.
+check-floorplan-bad:
+	mkdir -p $(LAYOUT_REPORTS)
+	! $(LAYOUT_CHECK) --only pins --pin-order tests/cases/pin_wrong_edge_order.txt \
+	  --def tests/cases/pin_wrong_edge.def > $(LAYOUT_REPORTS)/check_floorplan_bad.txt 2>&1 || \
+	  { cat $(LAYOUT_REPORTS)/check_floorplan_bad.txt; exit 1; }
+	grep 'e_home_valid: on the west edge, expected east' $(LAYOUT_REPORTS)/check_floorplan_bad.txt
+
+# EQUIVALENCE OF THE PLACED NETLIST
+EQ_NETLIST := $(LAYOUT_DIR)/3_place.v
+EQ_SCAN_PORTS := scan_out scan_ring_out
+equivalence: $(LAYOUT_DIR)/3_place.v
