@@ -1,0 +1,150 @@
+// Message queue of one East class, 128 entries in register-file macros.
+module fld_msg_queue #(
+  parameter int WIDTH = 96,
+  parameter int MACROS = 2
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             scan_en,
+
+  input  logic             d_valid,
+  input  logic [WIDTH-1:0] d_msg,
+
+  output logic             e_valid,
+  input  logic             e_ready,
+  output logic [WIDTH-1:0] e_msg,
+
+  output logic             pop
+);
+
+  localparam int WORD_W = 64 * MACROS;
+
+  logic gated_clk;
+  logic busy;
+
+  logic [6:0] write_ptr;
+  logic [6:0] read_ptr;
+  logic [7:0] stored;                   // entries held in the macros
+  logic       store_write;
+  logic       store_read;
+
+  logic [WORD_W-1:0] write_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WORD_W-1:0] read_word;         // bits above WIDTH are padding
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic             mid_valid;
+  logic             mid_from_sram;
+  logic             mid_load;
+  logic             mid_advance;
+  logic [WIDTH-1:0] bypass_msg;
+  logic [WIDTH-1:0] mid_msg;
+
+  logic [1:0]       out_valid;          // [0] drives e_valid, [1] the second entry
+  logic [WIDTH-1:0] out_second;
+
+  // REGION CLOCK GATE
+  fld_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (reset | d_valid | busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  assign busy = (stored != 8'd0) | mid_valid | out_valid[0];
+
+  // MIDDLE STAGE
+  // The middle entry holds either the bypass register or the macro read data.
+  // The macro output holds its value while no read is issued, so a stalled
+  // entry read from the macros needs no copy.
+  assign mid_advance = mid_valid & ~out_valid[1];
+  assign mid_load = ~mid_valid | mid_advance;
+  assign store_read = mid_load & (stored != 8'd0);
+  assign store_write = d_valid & ~(mid_load & (stored == 8'd0));
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      mid_valid <= 1'b0;
+      mid_from_sram <= 1'b0;
+    end else if (mid_load) begin
+      mid_valid <= store_read | d_valid;
+      mid_from_sram <= store_read;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (mid_load & ~store_read & d_valid) begin
+      bypass_msg <= d_msg;
+    end
+  end
+
+  assign mid_msg = mid_from_sram ? read_word[WIDTH-1:0] : bypass_msg;
+
+  // MACRO POINTERS
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      write_ptr <= 7'd0;
+      read_ptr <= 7'd0;
+      stored <= 8'd0;
+    end else begin
+      if (store_write) begin
+        write_ptr <= write_ptr + 7'd1;
+      end
+      if (store_read) begin
+        read_ptr <= read_ptr + 7'd1;
+      end
+      stored <= stored + {7'd0, store_write} - {7'd0, store_read};
+    end
+  end
+
+  // MACROS
+  always_comb begin
+    write_word = '0;
+    write_word[WIDTH-1:0] = d_msg;
+  end
+
+  for (genvar k = 0; k < MACROS; k++) begin : gen_sram
+    fld_sram_tp128x64 u_sram (
+      .clk          (gated_clk),
+      .write_enable (store_write),
+      .write_addr   (write_ptr),
+      .write_data   (write_word[64*k +: 64]),
+      .read_enable  (store_read),
+      .read_addr    (read_ptr),
+      .read_data    (read_word[64*k +: 64])
+    );
+  end
+
+  // EAST OUTPUT BUFFER
+  // The middle stage pushes on the registered room flag alone. e_ready only
+  // steers the two entries, so it reaches no further back than their muxes.
+  assign pop = out_valid[0] & e_ready;
+  assign e_valid = out_valid[0];
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      out_valid <= 2'b00;
+    end else begin
+      case ({mid_advance, pop})
+        2'b10: out_valid <= {out_valid[0], 1'b1};
+        2'b01: out_valid <= {1'b0, out_valid[1]};
+        default: out_valid <= out_valid;
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (pop & out_valid[1]) begin
+      e_msg <= out_second;
+    end else if (mid_advance & (pop | ~out_valid[0])) begin
+      e_msg <= mid_msg;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (mid_advance & out_valid[0] & ~pop) begin
+      out_second <= mid_msg;
+    end
+  end
+
+endmodule
