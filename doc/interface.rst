@@ -244,9 +244,13 @@ message is dropped without a report.
 Data numbering
 ~~~~~~~~~~~~~~
 
-Each queued data flit takes the next data number, 7 bits, from 0 after
-reset and wrapping at 128. Dropped flits take no number, so the number of a
-payload equals the count of ``e_dat`` beats before it since reset. A home
+Each queued data flit takes the next data number, 8 bits, from 0 after
+reset and wrapping at 256. Dropped flits take no number, so the number of a
+payload equals the count of ``e_dat`` beats before it since reset, modulo
+256. Data credits return in number order (see Credits), so at most 128
+numbers are held by payloads or messages that have not both left, and a
+header can name at most three numbers beyond them. A number is therefore
+never given again while the agents may still hold its earlier owner. A home
 write carries in ``e_home_msg`` the number of its first data flit. A
 response beat carries the number of the first data flit that follows the
 data of the flit's home write. The accepted data responses of that beat own
@@ -307,8 +311,8 @@ East port (protocol agents)
      - Message
    * - home
      - ``e_home_valid`` (out), ``e_home_ready`` (in), ``e_home_msg[127:0]``
-     - bits 87:0 the home request as received, bits 94:88 the data number of
-       its first data flit (the next number when it has no data), 127:95 zero
+     - bits 87:0 the home request as received, bits 95:88 the data number of
+       its first data flit (the next number when it has no data), 127:96 zero
    * - snoop
      - ``e_snp_valid``, ``e_snp_ready``, ``e_snp_msg[127:0]``
      - bits 55:0 the snoop request as received, 127:56 zero
@@ -327,8 +331,7 @@ Response beat
 
 ``e_rsp_msg`` carries every accepted response of one header flit in one
 beat. Lane k (bits 40k+39 to 40k) holds slot k, and is all zero when slot k
-held no accepted response. Bits 126:120 hold the data number defined above,
-and bit 127 is zero.
+held no accepted response. Bits 127:120 hold the data number defined above.
 
 .. list-table:: One lane
    :header-rows: 1

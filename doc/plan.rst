@@ -96,15 +96,15 @@ registered at edge 3:
      - Width
      - Meaning
    * - ``d_home_valid``, ``d_home_msg``
-     - 1, 95
-     - accepted home request, bits 94:88 the data number
+     - 1, 96
+     - accepted home request, bits 95:88 the data number
    * - ``d_snp_valid``, ``d_snp_msg``
      - 1, 56
      - accepted snoop request
    * - ``d_rsp_valid``, ``d_rsp_entry``
-     - 1, 73
+     - 1, 74
      - response queue entry: lane k at bits 22k+21:22k is {status 4, data
-       flits 2, tag 8, node 3, opcode 4, valid 1}; bits 72:66 the data
+       flits 2, tag 8, node 3, opcode 4, valid 1}; bits 73:66 the data
        number of the beat
    * - ``d_dat_valid``, ``d_dat_payload``
      - 1, 192
@@ -133,7 +133,7 @@ its bank has a free skid entry, counted by a room counter per bank that
 starts at ``SKID_DEPTH``, falls by one per slot sent and rises on the bank's
 ``skid_pop`` pulse. A mask records the slots already sent. When a flit starts
 dispatch, its order record is written (``oq_write``, ``oq_record``: valid
-mask 3, bank of each slot 3 x 3, data number 7, 19 bits in all), provided the
+mask 3, bank of each slot 3 x 3, data number 8, 20 bits in all), provided the
 order queue has room (``oq_ready``). When the last accepted slot leaves,
 ``rsp_credit_return`` pulses.
 
@@ -221,9 +221,12 @@ Credits, errors and registers
 clear ends, and drives ``w_crd_*`` one pulse per cycle per class. Home and
 snoop returns come from their queues' ``pop``, response returns from
 ``rsp_credit_return``, and immediate returns from the decoder. Data credits
-retire in number order from a 128-bit bitmap of numbers whose header has
+retire in number order from a bitmap of numbers whose header has
 left the East port, set from the ``e_home`` and ``e_rsp`` handshakes, and a
-count of ``e_dat`` handshakes.
+count of ``e_dat`` handshakes. The bitmap has 256 entries, one per 8-bit
+number: a home write can leave the East port before its data arrive, and
+can name a number 128 above the oldest one still held, so a 128-entry map
+would mark that number for the older owner and retire it early.
 
 ``fld_err_report`` queues the events of the decoder and the merge (16
 entries, up to six writes a cycle, decoder lanes first), drives
@@ -278,3 +281,136 @@ Primitives
      - ``clk``, ``write_enable``, ``write_addr[6:0]``, ``write_data[63:0]``,
        ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``
      - one ``fakeregfile_128x64`` with the write mask held all ones
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 ns) runs every unit but the ring unit, which runs on
+``ring_clk`` (5.0 ns). The two are asynchronous. Every crossing is in the
+register handshake: ``hs_req``, ``hs_ack`` and ``core_active`` each pass a
+two-flop synchronizer, and the request's address and data, and the read
+data, are held stable while their handshake signal is high, so they are
+captured as qualified data. The constraints bound every crossing path by one
+core period and leave its hold check out.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. These four flops are the only ones with an
+asynchronous reset. Logic behind them uses a synchronous reset, so that every
+other flop has a scan equivalent. In ``test_mode`` the synchronizers pass
+the reset ports straight through, so that scan controls the resets.
+
+Clock gating and idle power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core tree is gated near its root. Each region has one ``fld_clock_gate``:
+the flit register, the decoder, the response queue, each of the four bank
+pairs, the home, snoop and data queues, the merge and the allocation path.
+The gates are placed within a few microns of the root buffer, and the tree is
+built below them. Each gate is enabled while its region holds work, while
+work arrives in the cycle, and while ``reset`` or the bank clear is active,
+so that synchronous reset reaches every flop and no enable is unknown after
+reset. Synthesis adds register-level gates below the region gates.
+
+With null flits only, the root, the region gates, the valid flops of the
+west pins and the ring domain are all that switch. The idle-power target
+(standard-cell power with null flits at most 15% of the full-load power) is
+measured on the workload run, from its load window and its idle window.
+
+Scan
+~~~~
+
+Every flop but the four reset synchronizer flops is replaced by its ``SDFH``
+equivalent after the floorplan, and the chains are stitched by location
+after the first global placement. Chains stay within one clock domain: 20
+core chains of at most 700 flops on ``scan_in`` and ``scan_out``, and one
+ring chain on ``scan_ring_in`` and ``scan_ring_out``. The region gates take
+``scan_en`` as their test enable, so shift clocks every flop. No chain ends on
+the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The data flow runs west to east, and the floorplan follows it.
+
+.. code-block:: text
+
+    north: ring unit, error report, clocks, resets, scan pins
+   +------------------------------------------------------------------+
+   | W |  bank0 |chan| bank1  bank2 |chan| bank3 |home |   | data    |
+   | e |   MY   |    |  R0      MY   |    |  R0   | MY  | e | R0      |
+   | s | rsp queue  central channel: X, skid buffers, order queue,   |
+   | t | R0  R0      merge, crossbar point                 |   | pins|
+   |   |  bank4 |chan| bank5  bank6 |chan| bank7 |snoop|   |         |
+   |   |  R180  |    |  MX      R180 |    |  MX   | MY  |   |         |
+   +------------------------------------------------------------------+
+    south: allocation pins and registers, under the bank array
+
+- The west band (14.5 um) holds W0, U and D at the 199 West pins.
+- The response queue's two macros sit east of the decoder at mid height,
+  pins facing west.
+- The eight banks form four pairs around the crossbar point. The two banks
+  of a pair face each other across the pair channel, which holds their R
+  and C stages, write-back buffers and the hold cells at their pins. North
+  pairs are ``MY`` and ``R0``, south pairs their mirrored forms ``R180`` and
+  ``MX``, so that the read-data pins face the pair channels, and every
+  pair channel lies the same distance from the crossbar point (54 um in
+  run r02).
+- Pairs stand back to back, 0.5 um apart, because a 6 um gap would leave
+  rows too short for taps.
+- The east band holds the home and snoop macros in one column and the data
+  macros against the east edge, with an 18.5 um channel between them for
+  the queue control and the East output registers.
+- Every row beside a macro is at least 14 um long, so that it gets taps.
+- Macros have a 2 um halo, and soft blockages keep logic out of the mouths
+  of the pair channels until placement is legal.
+
+Outline
+~~~~~~~
+
+The outline comes from the synthesized cell area and the macro area at 52%
+starting utilization. A row across the pairs needs the west band, four
+banks, two pair channels of at least 26 um, the response queue gap and the
+east band, so the width is the larger of that sum and the square root of
+the core area times the aspect ratio of 1.21. The pair channels take the
+width that is left. In run r02 (6,011 um2 of cells, 8,146 um2 of macros)
+this gives a core of 181.5 x 150.1 um (aspect 1.21, 51.9% utilization),
+pair channels of 31.0 um and a central channel of 38.1 um, inside a die of
+185.9 x 154.4 um. The outline is fixed at RTL freeze.
+
+Layers and power
+~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7 (M1 carries the cell rails), West and East pins on
+M4 and M6, North and South pins on M5 and M7. The grid has M1 and M2 rails,
+M5 to M7 straps, and an M8 and M9 mesh that carries power only, widened to
+2.0 um over the bank array and the east band (1.2 um elsewhere, 8 um pitch).
+The macros are joined by M5 straps over their M4 supply pins. Static IR drop
+is judged with each 50 um bump fed as points on the M9 straps under a 16 um
+pad, with the macros at 5 mW (single port) and 4 mW (two port).
+
+Sizes
+-----
+
+.. list-table:: Cells by kind at synthesis (run r01, SKID_DEPTH 6, 7-bit data numbers)
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+   * - flops
+     - 9,558
+   * - register clock gates (synthesis) and region gates
+     - 485
+   * - combinational
+     - 25,974
+   * - logic cells (buffers and ties aside)
+     - 36,017
+   * - buffers
+     - 164
+
+The skid depth is the parameter that moves size most. Each step of
+``SKID_DEPTH`` moves about 700 to 1,100 cells, and depth 6 gives the
+count nearest the planned 48,000 logic cells. The design is about a quarter
+smaller than planned, mostly because the skid and result entries carry 18
+and 40 bits where the estimate assumed 44 bits and wider state. The 8-bit
+data numbers and their 256-entry retirement map (run r02) added about
+2,400 cells. No logic is added to reach the planned size.

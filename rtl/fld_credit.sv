@@ -37,11 +37,11 @@ module fld_credit
   localparam int HOME_DNUM_LSB = 88;
 
   // RUNS OF DATA NUMBERS
-  function automatic logic [127:0] number_run(input logic [6:0] first, input logic [3:0] length);
-    logic [255:0] run;
-    run = {247'b0, ~(9'h1FF << length)};
+  function automatic logic [255:0] number_run(input logic [7:0] first, input logic [3:0] length);
+    logic [511:0] run;
+    run = {503'b0, ~(9'h1FF << length)};
     run = run << first;
-    return run[127:0] | run[255:128];
+    return run[255:0] | run[511:256];
   endfunction
 
   // INPUT STAGE
@@ -52,9 +52,9 @@ module fld_credit
   logic [2:0] snp_returns;
   logic [1:0] rsp_returns;
   logic       dat_return;
-  logic [6:0] home_first;
+  logic [7:0] home_first;
   logic [1:0] home_length;     // data numbers of a home write that left
-  logic [6:0] rsp_first;
+  logic [7:0] rsp_first;
   logic [3:0] rsp_length;      // data numbers of a response beat that left
   logic       dat_left;
 
@@ -139,9 +139,9 @@ module fld_credit
   );
 
   // DATA RETIREMENT
-  logic [127:0] header_left;   // indexed by data number
-  logic [127:0] retire_slot;   // one-hot copy of retired[6:0]
-  logic [127:0] left_now;
+  logic [255:0] header_left;   // indexed by data number
+  logic [255:0] retire_slot;   // one-hot copy of retired
+  logic [255:0] left_now;
   logic         retire;
 
   assign left_now = number_run(home_first, {2'b00, home_length}) |
@@ -151,14 +151,14 @@ module fld_credit
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       header_left <= '0;
-      retire_slot <= 128'd1;
+      retire_slot <= 256'd1;
       retired <= '0;
       dat_count <= '0;
       retire_pulse <= 1'b0;
     end else begin
       header_left <= (header_left & ~(retire ? retire_slot : '0)) | left_now;
       if (retire) begin
-        retire_slot <= {retire_slot[126:0], retire_slot[127]};
+        retire_slot <= {retire_slot[254:0], retire_slot[255]};
       end
       retired <= retired + {7'd0, retire};
       dat_count <= dat_count + {7'd0, dat_left};

@@ -25,11 +25,11 @@ module fld_decoder
   input  logic [1:0]        u_home_data,
   input  logic [3:0]        crd_pulse,         // registered w_crd_*, by class
   output logic              d_home_valid,
-  output logic [94:0]       d_home_msg,
+  output logic [95:0]       d_home_msg,
   output logic              d_snp_valid,
   output logic [SNP_W-1:0]  d_snp_msg,
   output logic              d_rsp_valid,
-  output logic [72:0]       d_rsp_entry,
+  output logic [73:0]       d_rsp_entry,
   output logic              d_dat_valid,
   output logic [FLIT_W-1:0] d_dat_payload,
   output logic [1:0]        d_return_home,

@@ -7,7 +7,7 @@ package fld_pkg;
   localparam int ENTRY_W = 64;
   localparam int NODES = 8;
   localparam int TAGS = 256;
-  localparam int DNUM_W = 7;
+  localparam int DNUM_W = 8;
   localparam int CREDITS = 128;
   localparam int CLEAR_CYCLES = 256;
   localparam int ERR_W = 32;

@@ -8,14 +8,14 @@ module fld_rsp_queue
   input  logic        reset,
   input  logic        scan_en,
   input  logic        d_rsp_valid,
-  input  logic [72:0] d_rsp_entry,
+  input  logic [73:0] d_rsp_entry,
   input  logic [7:0]  skid_pop,
   input  logic        oq_ready,
   output logic [2:0]  x_valid,
   output logic [8:0]  x_bank,
   output logic [53:0] x_resp,
   output logic        oq_write,
-  output logic [18:0] oq_record,
+  output logic [19:0] oq_record,
   output logic        rsp_credit_return,
   output logic        busy
 );
