@@ -11,7 +11,12 @@ LAYOUT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 LAYOUT_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LAYOUT_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 LAYOUT_LIBS := $(PLAIN_LIBS) $(SEQ_LIBS) $(MACRO_LIBS)
-LAYOUT_SCRIPTS := $(wildcard flow/*.tcl) flow/pin_order.txt
+FAST_PLAIN_LIBS := $(foreach vt,$(VT_NAMES),$(foreach group,$(subst _SS_,_FF_,$(PACKED_GROUPS)),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+FAST_SEQ_LIBS := $(foreach vt,$(VT_NAMES),$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+FAST_LIBS := $(FAST_PLAIN_LIBS) $(FAST_SEQ_LIBS) $(MACRO_LIBS)
+ROUTE_SCRIPTS := flow/open_stage.tcl flow/route_settings.tcl flow/cts.tcl flow/clock_report.tcl \
+  flow/route.tcl flow/final.tcl
+LAYOUT_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pin_order.txt
 
 # The scripts read OpenROAD flow variables from the environment. FLD_SCAN_FREE
 # leaves scan_en and test_mode free in the functional constraints, so that the
@@ -28,7 +33,15 @@ LAYOUT_ENV = DESIGN_NAME=fld_top \
   REPORTS_DIR="$(LAYOUT_REPORTS)" \
   SCAN_CHAIN_FILE="$(LAYOUT_DIR)/scan_chains.txt" \
   NUM_CORES=$(LAYOUT_THREADS) \
-  FLD_SCAN_FREE=1
+  FLD_SCAN_FREE=1 \
+  SLOW_LIB_FILES="$(LAYOUT_LIBS)" \
+  FAST_LIB_FILES="$(FAST_LIBS)" \
+  RCX_RULES="$(PLATFORM_DIR)/rcx_patterns.rules" \
+  CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+
+# Options of the tree builder that OpenROAD lacks: a bound on the skew that
+# it may spend on timing, and the slew at the register clock pins.
+LAYOUT_CTS_ARGS := -max_skew 30 -max_slew 50
 
 LAYOUT_RUN = mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS) && $(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -exit
 
@@ -41,6 +54,20 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) $(LAYOUT_
 $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_place.odb
 
+# CLOCK TREE, ROUTING AND FINISH
+ROUTE_INPUTS := $(LAYOUT_SCRIPTS) $(ROUTE_SCRIPTS) $(LAYOUT_LIBS) $(FAST_LIBS) $(wildcard constraints/*.sdc)
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(ROUTE_INPUTS)
+	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/4_cts.log flow/cts.tcl
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(ROUTE_INPUTS)
+	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/5_route.log flow/route.tcl
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(ROUTE_INPUTS)
+	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/6_final.log flow/final.tcl
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
 # PICTURE
 # The layout tool draws no pictures, so OpenROAD renders the placed DEF.
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.def flow/image.tcl
@@ -51,11 +78,19 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.def flow/image.tcl
 LAYOUT_CHECK = python3 flow/check_floorplan.py --settings flow/floorplan_settings.tcl \
   --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)
 
-.PHONY: floorplan place image check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route final gds image check-floorplan check-floorplan-bad
 
 floorplan: $(LAYOUT_DIR)/2_floorplan.odb
 
 place: $(LAYOUT_DIR)/3_place.odb
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+
+route: $(LAYOUT_DIR)/5_route.odb
+
+final: $(LAYOUT_DIR)/6_final.odb
+
+gds: $(LAYOUT_DIR)/6_final.gds
 
 image: $(LAYOUT_DIR)/layout.png
 
