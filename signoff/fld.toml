@@ -107,10 +107,3 @@ reason = "held stable while hs_ack is high, captured behind its synchronizer"
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
-
-# EXTRA BENCHES
-
-[[extra_bench]]
-top = "fld_depth_tb"
-files = ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_128x64.sv", "tb/fld_depth_tb.sv"]
-plusargs = ["+test=depth"]

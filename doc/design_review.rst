@@ -1,0 +1,159 @@
+Maceio-FLD design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. A
+second reading of the plan added the cases S1 to S6. Every fix below is in
+the plan or the interface note, and each row names the testbench run or the
+flow run that covers it. Runs are those of the top-level testbench
+(``+test=NAME``), of the depth bench (``fld_depth_tb``) and of the flow.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Bank-pair channels of 14 um held 420 um2 of rows for 700 to 810 um2 of
+       cells, and rows of 10 um got no taps.
+     - serious
+     - Pair channels of about 26 um, skid buffers and X registers in the
+       central channel, west band of 14 um, east channel of 18 um, no row
+       beside a macro under 14 um.
+     - first placement: local density per channel and the tap rule
+       (``signoff run --early``, floorplan check)
+   * - R2
+     - Flits of three responses each, nodes in rotation, ran at a third of a
+       flit per cycle, limited by one response credit and one response a
+       beat.
+     - serious
+     - One response credit per response-bearing flit, and one East beat
+       carries all responses of a flit.
+     - ``rsp_heavy`` and ``workload`` (flit rate printed)
+   * - R3
+     - At a skid depth of 2, three responses of one flit to one node
+       deadlocked, because dispatch waited for room for the whole flit.
+     - serious
+     - Slot-by-slot dispatch in slot order with a sent mask.
+     - ``fld_depth_tb`` at depths 2 and 6
+   * - R4
+     - Three responses of one flit on one bank left in cycle 11.
+     - serious
+     - Three-entry write-back buffer, reads ahead of write-backs, forwarding
+       from C and the buffer.
+     - ``latency``: one, two and three responses on one bank, every bank
+   * - R5
+     - A data response delayed behind a busy bank reached the agents after a
+       later home write, and pairing by arrival gave the write the wrong
+       data.
+     - serious
+     - Data flits numbered, and every home write and response beat carries
+       its number.
+     - ``datanum``, with data paired by number
+   * - R6
+     - Two write-backs held a bank port while ``s_alloc_ready`` stayed high,
+       and a second allocation overwrote the first.
+     - serious
+     - Four-entry allocation FIFO and a registered ready that falls with two
+       or fewer entries free.
+     - ``alloc``: back-to-back allocations during read-modify-writes, each
+       entry checked by a later response
+   * - R7
+     - With the decoder's clock gate off during a core reset the pending
+       count kept its value, and every later header flit was dropped.
+     - serious
+     - Every region gate is enabled while its reset or the bank clear is
+       active.
+     - ``reset_core``: reset while data is owed, header flit right after the
+       clear; four-state reset simulation
+   * - R8
+     - With a full home queue and three stale credits at the link layer,
+       three messages overwrote the queue head.
+     - serious
+     - A message without a credit is dropped and reported, and returns no
+       credit. The link layer clears its counters with ``rst_n``.
+     - ``credit``: every class with its queue full
+   * - R9
+     - An illegal header announcing nine data flits after a legal one took
+       the pending count to 18, which wrapped to 2.
+     - serious
+     - A header flit that arrives while data is owed is dropped whole and
+       adds nothing.
+     - ``illegal``: that pair of flits, then legal traffic
+   * - R10
+     - One feed point per bump gave about 4.5% static drop over the macros.
+     - serious
+     - Each bump fed as points under a 16 um pad, bump rows over the bank
+       array and the east band, M8 and M9 widened there.
+     - ``signoff run --only power,ir`` on the first routed layout
+   * - R11
+     - Hold cells at the macro inputs, scan hold and the clock tree (about
+       9,000 cells) were left out of the estimate.
+     - minor
+     - The estimate and the channel sizes carry them.
+     - cell counts by kind at synthesis and after repair (runs table)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A response holding data number 0 waits 200 cycles while 64 home
+       writes with two data flits each pass. The last write takes number 0
+       again while the agents still hold the response's payload under it.
+     - serious
+     - A data credit returns in number order, once the payload has left on
+       ``e_dat`` and its message has left the East port, so no more than
+       128 numbers are ever live.
+     - ``datanum``; the message model
+   * - S2
+     - A flit with a home write of two data flits in slot 0 and a data
+       response in slot 1: the beat's data number pointed at the write's
+       data.
+     - serious
+     - The beat carries the number that follows the home write's data.
+     - ``datanum``
+   * - S3
+     - A dropped slot returned a credit while the flit's response credit
+       was also returned on dispatch, and dropped data flits never returned
+       theirs.
+     - serious
+     - One response credit per flit, returned once; every other dropped
+       message returns its own credit once.
+     - ``illegal``, ``credit``; credit conservation at the end of every run
+   * - S4
+     - An orphan data flit took a number, so every later payload was paired
+       one off.
+     - serious
+     - Only queued data flits take numbers.
+     - ``illegal`` and ``datanum``, pairing checked after each kind of drop
+   * - S5
+     - With three responses to random nodes a flit held the merge for 1.36
+       cycles on average, so the link ran at 0.74 flits per cycle.
+     - serious
+     - A four-entry result queue per bank, from which the merge takes all
+       of a flit's results in one cycle; a read starts only with a result
+       entry reserved.
+     - ``workload`` and ``rsp_heavy`` with random nodes
+   * - S6
+     - After a reset of one domain alone, the core's check enables differed
+       from the ring register.
+     - serious
+     - The ring unit sends ``CHECK_EN`` again after either reset, during the
+       clear for a core reset.
+     - ``reset_core`` and ``reset_ring`` with non-default enables

@@ -1,0 +1,43 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Timing is at
+the slow corner (SS) in the functional mode. Before the clock tree it uses
+ideal clocks and parasitics estimated from placement, so it is an estimate,
+and every figure that rests on the SRAM macros' typical-only timing is an
+estimate too. Cell area counts standard cells without the macros (8,146
+um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - r01
+     - 49e109a
+     - synthesis at skid depths 2, 4 and 6
+     - see record
+     -
+     -
+     -
+     -
+     - 5,551 at depth 6
+     - ``r01_synthesis_depth.rst``
+   * - r02
+     - see record
+     - global placement, detailed placement
+     - +45.5
+     - 0
+     - +6.8
+     - 0 (estimate)
+     -
+     - 6,011 at synthesis, 56.3% placed utilization
+     - ``r02_first_placement.rst``
