@@ -2,6 +2,7 @@ set core_chains 20
 set max_chain_flops 700
 set scan_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 24
+set scan_out_gate AND2x2_ASAP7_75t_L
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -217,6 +218,8 @@ proc remove_tie {net} {
   }
 }
 
+set scan_out_gate_master [$db findMaster $scan_out_gate]
+set scan_out_gates {}
 foreach chain $chains {
   lassign $chain name clock scan_in scan_out members
   set in_port [$block findBTerm $scan_in]
@@ -238,7 +241,20 @@ foreach chain $chains {
   if {$old_net ne "NULL"} {
     remove_tie $old_net
   }
-  $out_port connect $previous
+
+  # The scan outputs are gated by scan_en, so that they stay low in operation
+  # as the interface requires, instead of following the last flop of a chain.
+  set tail [lindex $members end]
+  set gate [odb::dbInst_create $block $scan_out_gate_master scan_out_gate_$name]
+  $gate setSourceType TIMING
+  [$gate findITerm A] connect $previous
+  lappend scan_out_gates [$gate findITerm B]
+  set out_net [odb::dbNet_create $block scan_out_net_$name]
+  [$gate findITerm Y] connect $out_net
+  $out_port connect $out_net
+  set box [$tail getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
 }
 
 # SCAN ENABLE
@@ -285,7 +301,7 @@ set gate_order {}
 foreach inst [curve_order [lmap pin $gate_pins {$pin getInst}]] {
   lappend gate_order [$inst findITerm SE]
 }
-set enable_pins [concat $enable_pins $gate_order]
+set enable_pins [concat $enable_pins $gate_order $scan_out_gates]
 
 set buffer_master [$db findMaster $scan_buffer]
 set level 0

@@ -1,0 +1,30 @@
+foreach lib $::env(POWER_LIBS) {
+  read_liberty $lib
+}
+foreach lef $::env(POWER_LEFS) {
+  read_lef $lef
+}
+
+# DESIGN AND PARASITICS
+# A routed netlist brings its extracted parasitics. A placed design is read
+# from its DEF, and the wires are estimated from the placement.
+if {[info exists ::env(POWER_SPEF)]} {
+  read_verilog $::env(POWER_NETLIST)
+  link_design $::env(POWER_TOP)
+  read_sdc $::env(POWER_SDC)
+  read_spef $::env(POWER_SPEF)
+} else {
+  read_def $::env(POWER_DEF)
+  read_sdc $::env(POWER_SDC)
+  source $::env(POWER_RC)
+  estimate_parasitics -placement
+}
+
+# WINDOWS
+foreach {window vcd} $::env(POWER_WINDOWS) {
+  set report [file join $::env(POWER_REPORTS) power_$window.rpt]
+  read_vcd -scope $::env(POWER_SCOPE) $vcd
+  report_activity_annotation > $report
+  report_power -digits 5 >> $report
+  puts "power: $window window from $vcd in $report"
+}
