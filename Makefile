@@ -10,6 +10,7 @@ THREADS ?= 8
 include tools/flow.mk
 include tools/layout.mk
 include tools/bench.mk
+include tools/checks.mk
 include models/model.mk
 
 .PHONY: help ci function early signoff clean
@@ -29,7 +30,7 @@ function:
 early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
-ci: function depth-bench place equivalence early check-floorplan
+ci: function depth-bench place equivalence early check-floorplan own-checks own-checks-bad
 
 clean:
 	rm -rf $(BUILD)/fld $(BUILD)/ci
