@@ -1834,7 +1834,7 @@ class fld_bench;
     push_legal(800, 5);
 
     // one channel held for 400 cycles, the others go on
-    stalled_masks[CLASS_HOME] = 5'h1C;
+    stalled_masks[CLASS_HOME] = 5'h0C;
     stalled_masks[CLASS_SNOOP] = 5'h1B;
     stalled_masks[CLASS_RSP] = 5'h07;
     stalled_masks[CLASS_DATA] = 5'h0D;
@@ -1870,12 +1870,40 @@ class fld_bench;
       west_wait(0);
     end
 
+    skid_fill_pairs();
+
     // ready toggling every cycle
     set_ready(READY_TOGGLE);
     push_legal(600, 0, 30, 25, 60);
     drain_transactions();
     wait_quiet();
     check_core_registers();
+  endtask
+
+  // A skid buffer filled behind a stalled e_rsp, with a flit of two
+  // responses for its bank arriving at each fill level, and more single
+  // responses queued behind it than the buffer holds. Every round starts
+  // with such a flit into the empty buffer.
+  task skid_fill_pairs();
+    bit [191:0] pair;
+    bit [191:0] single;
+    wait_quiet();
+    for (int node = 0; node < NODES; node++)
+      for (int ahead = 0; ahead < 12; ahead++) begin
+        pair = header(pass_response(node), pass_response(node), empty_slot());
+        single = header(pass_response(node), empty_slot(), empty_slot());
+        ready_mode[CLASS_RSP] = READY_LOW;
+        west_push(SEND_LEGAL, FLIT_HEADER, pair);
+        for (int k = 0; k < ahead; k++)
+          west_push(SEND_LEGAL, FLIT_HEADER, single);
+        west_push(SEND_LEGAL, FLIT_HEADER, pair);
+        for (int k = 0; k < 14; k++)
+          west_push(SEND_LEGAL, FLIT_HEADER, single);
+        west_wait(0);
+        repeat (40)
+          @(posedge pins.clk);
+        wait_quiet();
+      end
   endtask
 
   // REGISTER RING
@@ -1974,6 +2002,21 @@ class fld_bench;
       west_push(SEND_LEGAL, FLIT_HEADER, header(home_request(OP_RESERVED, 3'd1, 8'(spacing), 2'd0),
                                                 home_request(OP_RESERVED, 3'd2, 8'(spacing), 2'd0),
                                                 home_request(OP_RESERVED, 3'd3, 8'(spacing), 2'd0)));
+      push_nulls(24);
+    end
+    wait_quiet();
+    check_core_registers();
+
+    // the same with five reports a cycle and none of code 1, so that bit 1
+    // of ERR_STATUS stays clear
+    ring_write(REG_ERR_STATUS, 32'h00001FFE);
+    model.err_status &= ~32'h00001FFE;
+    for (int spacing = 0; spacing < 9; spacing++) begin
+      west_push(SEND_LEGAL, FLIT_HEADER, header(invalid_response(0), invalid_response(1), invalid_response(2)));
+      push_nulls(spacing);
+      west_push(SEND_LEGAL, FLIT_HEADER, header(home_request(OP_RD_SHARED, 3'd1, 8'(spacing), 2'd0),
+                                                snoop_request(OP_SNP_SHARED, 3'd2, 8'(spacing)),
+                                                home_request(OP_RD_CUR, 3'd3, 8'(spacing), 2'd0)));
       push_nulls(24);
     end
     wait_quiet();
