@@ -3,9 +3,9 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 # MODE
-# The layout flow sets FLD_SCAN_FREE and times the shift paths at this clock too.
-# Shift mode holds scan_en at 1, and the timer then stops the clock at every
-# region gate, so only these constraints give the shift paths hold repair.
+# Placement sets FLD_SCAN_FREE, so that scan_en and test_mode are free and the
+# shift paths are placed with the rest. From the clock tree on, the flow reads
+# these constraints as sign-off does and times the shift mode on its own.
 if {![info exists ::env(FLD_SCAN_FREE)]} {
   # Scan shift is off in operation.
   set_case_analysis 0 [get_ports scan_en]

@@ -1,0 +1,33 @@
+# CLOCK TREE
+# The root buffer and the region gates stand in a block of gate_columns
+# around the mean place of the clk sinks, no gate further than
+# region_gate_reach from the root buffer.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_wire_layer M5
+set gate_columns 3
+set region_gate_reach 5.0
+set macro_clock_buffer BUFx12_ASAP7_75t_L  ;# drives the 25 fF clock pins of a macro
+set scan_enable_fanout 64                  ;# stitched at 24, regrouped by repair
+
+# REPAIR
+# The extracted wires came out a few ps faster than the estimates on hold
+# paths, so hold is repaired to 10 ps.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 0
+set hold_margin 10
+
+# GLOBAL ROUTING
+# The data flows west to east, so the horizontal layers carry most of the
+# demand. The vertical layers keep the platform's quarter for the detailed
+# router, and the horizontal ones count in full: derated too, a few gcell
+# edges beside the response queue stayed over capacity.
+set layer_adjustments {M3 0.25 M5 0.25 M7 0.25}
+set global_route_wns_floor -50
+
+# FINISH
+set filler_cells {}
+foreach vt {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
