@@ -11,12 +11,13 @@ LAYOUT_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 LAYOUT_CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 LAYOUT_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 LAYOUT_LIBS := $(PLAIN_LIBS) $(SEQ_LIBS) $(MACRO_LIBS)
+# The fast corner, timed from the clock tree on, with the macros' only view.
 FAST_PLAIN_LIBS := $(foreach vt,$(VT_NAMES),$(foreach group,$(subst _SS_,_FF_,$(PACKED_GROUPS)),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 FAST_SEQ_LIBS := $(foreach vt,$(VT_NAMES),$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 FAST_LIBS := $(FAST_PLAIN_LIBS) $(FAST_SEQ_LIBS) $(MACRO_LIBS)
 ROUTE_SCRIPTS := flow/open_stage.tcl flow/route_settings.tcl flow/cts.tcl flow/clock_report.tcl \
   flow/route.tcl flow/final.tcl
-LAYOUT_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) flow/pin_order.txt
+LAYOUT_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) flow/image.tcl flow/views.tcl,$(wildcard flow/*.tcl)) flow/pin_order.txt
 
 # The scripts read OpenROAD flow variables from the environment. FLD_SCAN_FREE
 # leaves scan_en and test_mode free in the functional constraints, so that the
@@ -29,6 +30,7 @@ LAYOUT_ENV = DESIGN_NAME=fld_top \
   LIB_FILES="$(LAYOUT_LIBS)" \
   SYNTH_NETLIST_FILES="$(LAYOUT_NETLIST)" \
   SDC_FILE="$(LAYOUT_SDC)" \
+  SHIFT_SDC_FILE=constraints/fld_shift.sdc \
   RESULTS_DIR="$(LAYOUT_DIR)" \
   REPORTS_DIR="$(LAYOUT_REPORTS)" \
   SCAN_CHAIN_FILE="$(LAYOUT_DIR)/scan_chains.txt" \
@@ -57,16 +59,35 @@ $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/scan_chains.txt:
 # CLOCK TREE, ROUTING AND FINISH
 ROUTE_INPUTS := $(LAYOUT_SCRIPTS) $(ROUTE_SCRIPTS) $(LAYOUT_LIBS) $(FAST_LIBS) $(wildcard constraints/*.sdc)
 
+# These stages time the shift mode beside the functional one, so they read
+# the functional constraints as sign-off does, without FLD_SCAN_FREE.
+ROUTE_RUN = mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS) && $(filter-out FLD_SCAN_FREE=1,$(LAYOUT_ENV)) \
+  laypnr -threads $(LAYOUT_THREADS) -exit
+
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(ROUTE_INPUTS)
-	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/4_cts.log flow/cts.tcl
+	$(ROUTE_RUN) -log $(LAYOUT_LOGS)/4_cts.log flow/cts.tcl
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(ROUTE_INPUTS)
-	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/5_route.log flow/route.tcl
+	$(ROUTE_RUN) -log $(LAYOUT_LOGS)/5_route.log flow/route.tcl
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(ROUTE_INPUTS)
-	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/6_final.log flow/final.tcl
+	$(ROUTE_RUN) -log $(LAYOUT_LOGS)/6_final.log flow/final.tcl
 
-$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
+
+# GDS
+# KLayout merges the routed DEF with the cell layouts. The kit draws neither
+# macro, so both stay empty.
+LAYOUT_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd routed=$(LAYOUT_DIR)/6_final.def -rd out=$@.part \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)" \
+	  -rd cells="$(LAYOUT_CELL_GDS)" -rd allow_empty='fake.*' > $(LAYOUT_LOGS)/6_final_gds.log 2>&1 || \
+	  { cat $(LAYOUT_LOGS)/6_final_gds.log; exit 1; }
+	tail -1 $(LAYOUT_LOGS)/6_final_gds.log
+	mv $@.part $@
 
 # PICTURE
 # The layout tool draws no pictures, so OpenROAD renders the placed DEF.
