@@ -11,15 +11,17 @@ include tools/flow.mk
 include tools/layout.mk
 include tools/bench.mk
 include tools/checks.mk
+include tools/handoff.mk
 include models/model.mk
 
-.PHONY: help ci function early signoff clean
+.PHONY: help ci function early signoff final-checks clean
 
 help:
 	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check"
 	@echo "make function  signoff lock, design, bench (and mutants)"
 	@echo "make place     synthesis, floorplan, scan swap, placement"
-	@echo "make signoff   every stage to GDS, then the whole sign-off run"
+	@echo "make signoff   every stage to GDS, then the whole sign-off run and the project checks"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, constraints, pin order into build/handoff"
 	@echo "make model     the protocol models"
 
 # FUNCTION
@@ -31,6 +33,15 @@ early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
 ci: function depth-bench place equivalence early check-floorplan own-checks own-checks-bad
+
+# SIGN-OFF
+# The project checks run on the routed netlist with its parasitics.
+final-checks: $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef
+	$(MAKE) own-checks own-checks-bad CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
+	  CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef CHECK_DEF=$(LAYOUT_DIR)/6_final.def
+
+signoff: gds final-checks
+	signoff run $(CONFIG)
 
 clean:
 	rm -rf $(BUILD)/fld $(BUILD)/ci
