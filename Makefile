@@ -40,7 +40,11 @@ final-checks: $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef
 	$(MAKE) own-checks own-checks-bad CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
 	  CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef CHECK_DEF=$(LAYOUT_DIR)/6_final.def
 
-signoff: gds final-checks
+# The feed points under the bumps follow the M9 straps of the routed layout.
+signoff/fld.sources.toml: $(LAYOUT_DIR)/6_final.def flow/bump_sources.py
+	python3 flow/bump_sources.py $< $@
+
+signoff: gds final-checks signoff/fld.sources.toml
 	signoff run $(CONFIG)
 
 clean:

@@ -1,4 +1,4 @@
-include = "signoff/fld.limits.toml"
+include = ["signoff/fld.limits.toml", "signoff/fld.sources.toml"]
 design = "design.json"
 
 [files]
