@@ -58,5 +58,5 @@ $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_SOURCE)/scan_chains.txt
 .PHONY: readme-picture
 
 readme-picture: $(LAYOUT_DIR)/6_final.def flow/image.tcl
-	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=640 \
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=900 \
 	  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/image.tcl
