@@ -502,6 +502,9 @@ class Netlist:
                         return True
                     if load != "PIN" and re.match(r"^(BUF|HB|INV|CKINV)", self.master(load)) and self.direction(load, load_pin) == "INPUT":
                         following.append(self.net_of.get((load, "Y")))
+                    # The scan-out gate passes the chain while scan_en is high.
+                    if load != "PIN" and load.startswith("scan_out_gate") and load_pin == "A":
+                        following.append(self.net_of.get((load, "Y")))
             frontier = following
         return False
 

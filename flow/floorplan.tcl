@@ -56,6 +56,13 @@ set core_w [expr {max(sqrt($core_area * $aspect_ratio), $row_fixed + 2 * $pair_c
 set core_w [expr {ceil($core_w / $site_w) * $site_w}]
 set core_h [expr {max($core_area / $core_w, $height_min)}]
 set core_h [expr {ceil($core_h / $row_h) * $row_h}]
+
+# The outline was fixed at RTL freeze from the netlist of that time. The
+# derivation above still runs, and the check below holds the netlist of
+# today to the starting utilization within its tolerance.
+if {[llength $frozen_core] == 2} {
+  lassign $frozen_core core_w core_h
+}
 set pair_channel [expr {($core_w - $row_fixed) / 2}]
 
 set aspect [expr {$core_w / $core_h}]

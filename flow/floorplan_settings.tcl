@@ -3,6 +3,7 @@ set utilization_tolerance 0.02
 set aspect_ratio 1.21
 set aspect_min 1.0
 set aspect_max 1.3
+set frozen_core {181.548 150.120}
 
 set site asap7sc7p5t
 set core_margin 2.16

@@ -18,6 +18,7 @@ module fld_msg_queue #(
 );
 
   localparam int WORD_W = 64 * MACROS;
+  localparam int SLICE_W = (WIDTH + MACROS - 1) / MACROS;   // message bits held by each macro
 
   logic gated_clk;
   logic busy;
@@ -30,7 +31,9 @@ module fld_msg_queue #(
 
   logic [WORD_W-1:0] write_word;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [WORD_W-1:0] read_word;         // bits above WIDTH are padding
+  logic [WORD_W-1:0] read_word;         // bits above each slice are padding
+  logic [SLICE_W*MACROS-1:0] padded_msg;
+  logic [SLICE_W*MACROS-1:0] read_msg;  // bits above WIDTH are padding
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic             mid_valid;
@@ -78,7 +81,7 @@ module fld_msg_queue #(
     end
   end
 
-  assign mid_msg = mid_from_sram ? read_word[WIDTH-1:0] : bypass_msg;
+  assign mid_msg = mid_from_sram ? read_msg[WIDTH-1:0] : bypass_msg;
 
   // MACRO POINTERS
   always_ff @(posedge gated_clk) begin
@@ -98,9 +101,21 @@ module fld_msg_queue #(
   end
 
   // MACROS
+  // The message is spread evenly over the macros, so that each of them holds
+  // a slice of every entry and none is left unread for a narrow message.
   always_comb begin
+    padded_msg = '0;
+    padded_msg[WIDTH-1:0] = d_msg;
     write_word = '0;
-    write_word[WIDTH-1:0] = d_msg;
+    for (int k = 0; k < MACROS; k++) begin
+      write_word[64*k +: SLICE_W] = padded_msg[SLICE_W*k +: SLICE_W];
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < MACROS; k++) begin
+      read_msg[SLICE_W*k +: SLICE_W] = read_word[64*k +: SLICE_W];
+    end
   end
 
   for (genvar k = 0; k < MACROS; k++) begin : gen_sram
