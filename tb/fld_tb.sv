@@ -9,39 +9,85 @@ import fld_model::*;
 interface fld_tb_pins;
   logic         clk = 1'b0;
   logic         ring_clk = 1'b0;
+
+  // INPUT DRIVES
+  // The bench class writes the drives, and a process per input copies each
+  // one onto its pin. In Verilator a write through a virtual interface, above
+  // all a blocking one after a delay, need not wake continuous assigns, so a
+  // netlist that reads its inputs through assigns would miss it. An event
+  // control on the value itself is woken.
+  logic         rst_n_drive = 1'b0;
+  logic         ring_rst_n_drive = 1'b0;
+  logic         test_mode_drive = 1'b0;
+  logic         scan_en_drive = 1'b0;
+  logic [19:0]  scan_in_drive = '0;
+  logic         scan_ring_in_drive = 1'b0;
+  logic         w_valid_drive = 1'b0;
+  logic [1:0]   w_type_drive = '0;
+  logic [191:0] w_flit_drive = '0;
+  logic         e_home_ready_drive = 1'b0;
+  logic         e_snp_ready_drive = 1'b0;
+  logic         e_rsp_ready_drive = 1'b0;
+  logic         e_dat_ready_drive = 1'b0;
+  logic         s_alloc_valid_drive = 1'b0;
+  logic [10:0]  s_alloc_index_drive = '0;
+  logic [63:0]  s_alloc_entry_drive = '0;
+  logic [7:0]   n_ring_in_drive = '0;
+
+  // DESIGN INPUTS
   logic         rst_n = 1'b0;
   logic         ring_rst_n = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
   logic [19:0]  scan_in = '0;
-  logic [19:0]  scan_out;
   logic         scan_ring_in = 1'b0;
-  logic         scan_ring_out;
   logic         w_valid = 1'b0;
   logic [1:0]   w_type = '0;
   logic [191:0] w_flit = '0;
+  logic         e_home_ready = 1'b0;
+  logic         e_snp_ready = 1'b0;
+  logic         e_rsp_ready = 1'b0;
+  logic         e_dat_ready = 1'b0;
+  logic         s_alloc_valid = 1'b0;
+  logic [10:0]  s_alloc_index = '0;
+  logic [63:0]  s_alloc_entry = '0;
+  logic [7:0]   n_ring_in = '0;
+
+  initial forever @(rst_n_drive) rst_n = rst_n_drive;
+  initial forever @(ring_rst_n_drive) ring_rst_n = ring_rst_n_drive;
+  initial forever @(test_mode_drive) test_mode = test_mode_drive;
+  initial forever @(scan_en_drive) scan_en = scan_en_drive;
+  initial forever @(scan_in_drive) scan_in = scan_in_drive;
+  initial forever @(scan_ring_in_drive) scan_ring_in = scan_ring_in_drive;
+  initial forever @(w_valid_drive) w_valid = w_valid_drive;
+  initial forever @(w_type_drive) w_type = w_type_drive;
+  initial forever @(w_flit_drive) w_flit = w_flit_drive;
+  initial forever @(e_home_ready_drive) e_home_ready = e_home_ready_drive;
+  initial forever @(e_snp_ready_drive) e_snp_ready = e_snp_ready_drive;
+  initial forever @(e_rsp_ready_drive) e_rsp_ready = e_rsp_ready_drive;
+  initial forever @(e_dat_ready_drive) e_dat_ready = e_dat_ready_drive;
+  initial forever @(s_alloc_valid_drive) s_alloc_valid = s_alloc_valid_drive;
+  initial forever @(s_alloc_index_drive) s_alloc_index = s_alloc_index_drive;
+  initial forever @(s_alloc_entry_drive) s_alloc_entry = s_alloc_entry_drive;
+  initial forever @(n_ring_in_drive) n_ring_in = n_ring_in_drive;
+
+  // DESIGN OUTPUTS
+  logic [19:0]  scan_out;
+  logic         scan_ring_out;
   logic         w_crd_home;
   logic         w_crd_snp;
   logic         w_crd_rsp;
   logic         w_crd_dat;
   logic         e_home_valid;
-  logic         e_home_ready = 1'b0;
   logic [127:0] e_home_msg;
   logic         e_snp_valid;
-  logic         e_snp_ready = 1'b0;
   logic [127:0] e_snp_msg;
   logic         e_rsp_valid;
-  logic         e_rsp_ready = 1'b0;
   logic [127:0] e_rsp_msg;
   logic         e_dat_valid;
-  logic         e_dat_ready = 1'b0;
   logic [191:0] e_dat_msg;
-  logic         s_alloc_valid = 1'b0;
-  logic [10:0]  s_alloc_index = '0;
-  logic [63:0]  s_alloc_entry = '0;
   logic         s_alloc_ready;
   logic [31:0]  n_err_report;
-  logic [7:0]   n_ring_in = '0;
   logic [7:0]   n_ring_out;
 endinterface
 
@@ -411,13 +457,13 @@ class fld_bench;
 
     noise = null_noise ? random_flit() : '0;
     if (null_noise && noise[0]) begin
-      pins.w_valid <= 1'b0;
-      pins.w_type <= noise[2:1];
-      pins.w_flit <= noise;
+      pins.w_valid_drive <= 1'b0;
+      pins.w_type_drive <= noise[2:1];
+      pins.w_flit_drive <= noise;
     end else begin
-      pins.w_valid <= 1'b1;
-      pins.w_type <= FLIT_NULL;
-      pins.w_flit <= noise;
+      pins.w_valid_drive <= 1'b1;
+      pins.w_type_drive <= FLIT_NULL;
+      pins.w_flit_drive <= noise;
     end
     if (rate_window)
       rate_cycles++;
@@ -439,15 +485,15 @@ class fld_bench;
       SEND_FORCE:
         send = pins.rst_n && core_up;
       SEND_IGNORED: begin
-        pins.w_valid <= 1'b1;
-        pins.w_type <= flit_type;
-        pins.w_flit <= flit;
+        pins.w_valid_drive <= 1'b1;
+        pins.w_type_drive <= flit_type;
+        pins.w_flit_drive <= flit;
         pop_west();
       end
       SEND_VALID_LOW: begin
-        pins.w_valid <= 1'b0;
-        pins.w_type <= flit_type;
-        pins.w_flit <= flit;
+        pins.w_valid_drive <= 1'b0;
+        pins.w_type_drive <= flit_type;
+        pins.w_flit_drive <= flit;
         pop_west();
       end
       default:
@@ -455,9 +501,9 @@ class fld_bench;
     endcase
     if (!send)
       return;
-    pins.w_valid <= 1'b1;
-    pins.w_type <= flit_type;
-    pins.w_flit <= flit;
+    pins.w_valid_drive <= 1'b1;
+    pins.w_type_drive <= flit_type;
+    pins.w_flit_drive <= flit;
     model.take_flit(flit_type, flit, cycle);
     if (trace)
       $display("%0d west type %0d mode %0d flit %h", cycle, flit_type, mode, flit);
@@ -476,14 +522,14 @@ class fld_bench;
   function void drive_south();
     bit [191:0] noise;
     if (alloc_index_q.size() > 0 && pins.rst_n && (pins.s_alloc_valid || $urandom_range(99) >= alloc_gap_pct)) begin
-      pins.s_alloc_valid <= 1'b1;
-      pins.s_alloc_index <= alloc_index_q[0];
-      pins.s_alloc_entry <= alloc_entry_q[0];
+      pins.s_alloc_valid_drive <= 1'b1;
+      pins.s_alloc_index_drive <= alloc_index_q[0];
+      pins.s_alloc_entry_drive <= alloc_entry_q[0];
     end else begin
       noise = random_flit();
-      pins.s_alloc_valid <= 1'b0;
-      pins.s_alloc_index <= noise[10:0];
-      pins.s_alloc_entry <= noise[127:64];
+      pins.s_alloc_valid_drive <= 1'b0;
+      pins.s_alloc_index_drive <= noise[10:0];
+      pins.s_alloc_entry_drive <= noise[127:64];
     end
     if (alloc_auto)
       alloc_generate();
@@ -498,10 +544,10 @@ class fld_bench;
         READY_TOGGLE: ready[c] = cycle[0];
         default: ready[c] = $urandom_range(99) < ready_pct[c];
       endcase
-    pins.e_home_ready <= ready[CLASS_HOME];
-    pins.e_snp_ready <= ready[CLASS_SNOOP];
-    pins.e_rsp_ready <= ready[CLASS_RSP];
-    pins.e_dat_ready <= ready[CLASS_DATA];
+    pins.e_home_ready_drive <= ready[CLASS_HOME];
+    pins.e_snp_ready_drive <= ready[CLASS_SNOOP];
+    pins.e_rsp_ready_drive <= ready[CLASS_RSP];
+    pins.e_dat_ready_drive <= ready[CLASS_DATA];
   endfunction
 
   function void set_ready(int mode, int pct = 70);
@@ -552,15 +598,15 @@ class fld_bench;
   function void drive_ring();
     if (!pins.ring_rst_n) begin
       ring_tx_q.delete();
-      pins.n_ring_in <= 8'h00;
+      pins.n_ring_in_drive <= 8'h00;
       return;
     end
     if (ring_tx_q.size() > 0) begin
       if (ring_tx_q.size() % 6 == 0)
         ring_tx_start = ring_cycle;
-      pins.n_ring_in <= ring_tx_q.pop_front();
+      pins.n_ring_in_drive <= ring_tx_q.pop_front();
     end else
-      pins.n_ring_in <= ring_idle_noise ? {1'b0, 7'($urandom)} : 8'h00;
+      pins.n_ring_in_drive <= ring_idle_noise ? {1'b0, 7'($urandom)} : 8'h00;
   endfunction
 
   // One request at a time: the frame, then idle bytes until a frame returns.
@@ -909,18 +955,18 @@ class fld_bench;
 
   // RESETS
   task start_up();
-    pins.rst_n = 1'b0;
-    pins.ring_rst_n = 1'b0;
+    pins.rst_n_drive = 1'b0;
+    pins.ring_rst_n_drive = 1'b0;
     repeat (4)
       @(posedge pins.ring_clk);
     #0.3;
-    pins.ring_rst_n = 1'b1;
+    pins.ring_rst_n_drive = 1'b1;
     ring_live = 1;
     repeat (6)
       @(posedge pins.clk);
     outputs_live = 1;
     #0.21;
-    pins.rst_n = 1'b1;
+    pins.rst_n_drive = 1'b1;
     wait_core_up();
   endtask
 
@@ -942,11 +988,11 @@ class fld_bench;
 
   task core_reset(int hold_cycles = 12);
     #0.37;
-    pins.rst_n = 1'b0;
+    pins.rst_n_drive = 1'b0;
     repeat (hold_cycles)
       @(posedge pins.clk);
     #0.29;
-    pins.rst_n = 1'b1;
+    pins.rst_n_drive = 1'b1;
   endtask
 
   // RUNS
@@ -1489,7 +1535,7 @@ class fld_bench;
     repeat (8)
       @(posedge pins.ring_clk);
     #0.37;
-    pins.rst_n = 1'b0;
+    pins.rst_n_drive = 1'b0;
     traffic_stop = 1;
     alloc_auto = 0;
     west_mode_q.delete();
@@ -1515,7 +1561,7 @@ class fld_bench;
     ring_write(REG_CHECK_EN, 32'h9);
     ring_read(REG_CHECK_EN, 32'h9);
     #0.29;
-    pins.rst_n = 1'b1;
+    pins.rst_n_drive = 1'b1;
 
     // flits into the clear are ignored, then a header and an allocation in
     // the first cycle the link layer and the port allow
@@ -1649,11 +1695,11 @@ class fld_bench;
     repeat (2)
       @(posedge pins.ring_clk);
     #1.1;
-    pins.ring_rst_n = 1'b0;
+    pins.ring_rst_n_drive = 1'b0;
     repeat (10)
       @(posedge pins.ring_clk);
     #0.7;
-    pins.ring_rst_n = 1'b1;
+    pins.ring_rst_n_drive = 1'b1;
     ring_check_en = CHECK_EN_RESET;
     ring_scratch = 0;
     ring_rx_q.delete();
@@ -1674,11 +1720,11 @@ class fld_bench;
       repeat (delay)
         @(posedge pins.ring_clk);
       #1.1;
-      pins.ring_rst_n = 1'b0;
+      pins.ring_rst_n_drive = 1'b0;
       repeat (4)
         @(posedge pins.ring_clk);
       #0.7;
-      pins.ring_rst_n = 1'b1;
+      pins.ring_rst_n_drive = 1'b1;
       wait (ring_done);
       @(posedge pins.ring_clk);
       #1.0;
