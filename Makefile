@@ -18,7 +18,7 @@ include models/model.mk
 
 help:
 	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check"
-	@echo "make function  signoff lock, design, bench (and mutants)"
+	@echo "make function  signoff lock, design, bench, coverage and mutants"
 	@echo "make place     synthesis, floorplan, scan swap, placement"
 	@echo "make signoff   every stage to GDS, then the whole sign-off run and the project checks"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, constraints, pin order into build/handoff"
@@ -26,7 +26,7 @@ help:
 
 # FUNCTION
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/ci/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/function
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD)/fld/3_place.def

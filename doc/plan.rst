@@ -206,7 +206,9 @@ Queues, merge and East port
 
 ``fld_msg_queue`` (home two macros, snoop two, data three) holds 128
 entries, with a bypass register when empty and the two-entry East output
-buffer at the pins. Its ``pop`` pulse marks an East handshake.
+buffer at the pins. Its ``pop`` pulse marks an East handshake. An entry is
+spread evenly over the queue's macros (home 48 bits in each, snoop 28, data
+64), so that every macro holds part of every entry.
 
 ``fld_order_queue`` holds the order records. ``fld_merge`` takes the head
 record, waits until every bank it names holds that flit's results, pops them
@@ -375,7 +377,10 @@ the core area times the aspect ratio of 1.21. The pair channels take the
 width that is left. In run r02 (6,011 um2 of cells, 8,146 um2 of macros)
 this gives a core of 181.5 x 150.1 um (aspect 1.21, 51.9% utilization),
 pair channels of 31.0 um and a central channel of 38.1 um, inside a die of
-185.9 x 154.4 um. The outline is fixed at RTL freeze.
+185.9 x 154.4 um. This outline was fixed at RTL freeze
+(``flow/floorplan_settings.tcl``). The floorplan still derives it from the
+netlist of the day and fails when the starting utilization leaves 52% by
+more than two points.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -386,7 +391,11 @@ M5 to M7 straps, and an M8 and M9 mesh that carries power only, widened to
 2.0 um over the bank array and the east band (1.2 um elsewhere, 8 um pitch).
 The macros are joined by M5 straps over their M4 supply pins. Static IR drop
 is judged with each 50 um bump fed as points on the M9 straps under a 16 um
-pad, with the macros at 5 mW (single port) and 4 mW (two port).
+pad, with the macros at 5 mW (single port) and 4 mW (two port). Each rail
+has its bumps at a 50 um pitch in both directions, VDD from (25, 25) um and
+VSS from (50, 50) um, so that the rails form a checkerboard, and each pad
+feeds the straps of its rail under it at points 4 um apart
+(``flow/bump_sources.py``).
 
 Sizes
 -----
@@ -413,4 +422,6 @@ count nearest the planned 48,000 logic cells. The design is about a quarter
 smaller than planned, mostly because the skid and result entries carry 18
 and 40 bits where the estimate assumed 44 bits and wider state. The 8-bit
 data numbers and their 256-entry retirement map (run r02) added about
-2,400 cells. No logic is added to reach the planned size.
+2,400 cells, and the frozen RTL synthesizes to 38,414 logic cells (9,842
+flops). Clock tree, hold and repair cells bring the routed design to about
+48,300 cells (run r04). No logic is added to reach the planned size.

@@ -41,3 +41,13 @@ um2).
      -
      - 6,011 at synthesis, 56.3% placed utilization
      - ``r02_first_placement.rst``
+
+RTL freeze
+----------
+
+The RTL was frozen at commit c955cf6, after run r03 called for its last
+change (the queue entries spread over their macros). The outline was fixed
+at the same commit from the synthesized area of that RTL. A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit. Coverage joins the continuous integration checks from the
+freeze on.
