@@ -32,7 +32,7 @@ um2).
      - 5,551 at depth 6
      - ``r01_synthesis_depth.rst``
    * - r02
-     - see record
+     - d4d61b4
      - global placement, detailed placement
      - +45.5
      - 0
@@ -41,6 +41,26 @@ um2).
      -
      - 6,011 at synthesis, 56.3% placed utilization
      - ``r02_first_placement.rst``
+   * - r03
+     - 67ec8bc
+     - GDS, whole sign-off
+     - +52.1
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 7,433
+     - ``r03_first_signoff.rst``
+   * - r04
+     - 10c7d3f
+     - GDS, whole sign-off (recorded)
+     - +64.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 7,456
+     - ``r04_freeze_signoff.rst``
 
 RTL freeze
 ----------
