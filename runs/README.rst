@@ -61,6 +61,16 @@ um2).
      - 0
      - 7,456
      - ``r04_freeze_signoff.rst``
+   * - r05
+     - see record
+     - power and IR on the layout of r04
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``r05_ir_bumps.rst``
 
 RTL freeze
 ----------
