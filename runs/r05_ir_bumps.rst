@@ -42,3 +42,15 @@ between the M9 straps and the macros' M4 pins. The second arrangement is
 kept (best figure 3.21%), and the miss is listed in ``signoff/pending``.
 The next step is wider M5 to M7 straps and more vias over the east band,
 which needs a new layout.
+
+A whole sign-off run with the kept arrangement and the miss listed then
+ended as follows (same layout as r04, figures unchanged in
+``runs/signoff.csv``):
+
+::
+
+    OPEN  ir           1 of 2 items passed, 756 s
+            fail drop/VDD: 3.2119 % (at most 3), 22.5 mV at
+            u_dat_queue.gen_sram[2].u_sram.u_macro (179.518, 21.264) [open: ...]
+    SIGNOFF OPEN fld (not signed off): 27 passed; open: ir; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
