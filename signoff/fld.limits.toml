@@ -99,3 +99,12 @@ min = 99.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# OUTLINE
+# Fixed at RTL freeze: the 181.548 x 150.120 um core at 52% starting
+# utilization, with its 2.16 um margin.
+
+[[goal]]
+figure = "die_area_um2"
+min = 28680.0
+max = 28710.0
