@@ -296,9 +296,32 @@ one pulse per cycle per class. Later returns of one class that fall in the
 same cycle are spread over the following cycles. The link layer clears its
 own counters with ``rst_n``.
 
-After a data credit error the pairing of later data by number is not
-guaranteed until the next core reset, because the link layer has broken the
-protocol.
+After a data credit error
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A data flit owed to an accepted message that finds the decoder's data copy
+at zero is dropped, reported with code 8 and returns no credit. The message
+is still delivered, and still carries the numbers that its data would have
+taken. Until the next core reset the block then works as follows.
+
+- Later data flits are checked, numbered and delivered as usual. The number
+  of a payload is still the count of ``e_dat`` beats before it since reset,
+  modulo 256.
+- The payloads that follow take the numbers that the message carried, so
+  two messages can carry one number, and the pairing of data by number is
+  not guaranteed.
+- Data credits still return in number order, one for each data flit that
+  found a credit. The credit of number n returns once its payload has left
+  on ``e_dat`` and a message carrying n has left on ``e_home`` or ``e_rsp``
+  since the credit of n last returned. Either of two messages that carry n
+  releases it, so a credit can return before the message that announced its
+  payload has left.
+- Once every message and payload has left, the decoder's data copy is back
+  at 128.
+
+A core reset restarts the numbers from zero and forgets every number that a
+message carried, so the pairing holds again from the first flit after the
+clear.
 
 East port (protocol agents)
 ---------------------------
@@ -562,6 +585,43 @@ its place, the access is made, and the response frame (hop count zero) goes
 out in place of later idle bytes. Responses pass unchanged. The ring master
 must keep one request outstanding at a time and send only idle bytes until
 its response returns, so that a response never meets another frame.
+
+Answer time
+~~~~~~~~~~~
+
+The answer time of a request runs from the ring cycle that carries its last
+byte on ``n_ring_in`` to the ring cycle that carries the first byte of its
+response on ``n_ring_out``. The ring unit answers the ring registers, and
+addresses without a register, on its own. A core register, and a write of
+``CHECK_EN``, are reached through a request and acknowledge handshake with
+the core, and each side samples the other through a two-flop synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ring cycles
+   * - Last byte registered at the pin, request complete
+     - 2
+   * - Request queued and raised to the core. The core synchronizes it,
+       makes the access and raises the acknowledge within 4 core cycles,
+       inside the second of these ring cycles.
+     - 2
+   * - Acknowledge synchronized into the ring domain, with one cycle allowed
+       for the synchronizer
+     - 2 to 3
+   * - Response loaded, first byte registered at the pin
+     - 2
+
+A ring register is therefore answered in 4 ring cycles, and a core register
+or a write of ``CHECK_EN`` in at most 9. The bound of 9 also holds for the
+answers given during a core reset or the bank clear.
+
+The ring unit sends its own copy of ``CHECK_EN`` to the core through the
+same handshake after a core reset and after a ring reset (see Resets). A
+request whose last byte falls within 20 ring cycles of the end of the bank
+clear, or of the release of ``ring_rst_n``, can wait up to 6 ring cycles for
+that transfer, and is answered in at most 15.
 
 Registers
 ~~~~~~~~~

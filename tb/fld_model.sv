@@ -84,6 +84,13 @@ package fld_model;
   localparam bit [2:0] KIND_CORE_RESET = 3'd6;
   localparam bit [2:0] KIND_NO_REGISTER = 3'd7;
 
+  // RING ANSWER TIMES
+  // Ring cycles from the last byte of a request to the first of its answer.
+  localparam int ANSWER_RING = 4;       // ring registers and missing addresses
+  localparam int ANSWER_CORE = 9;       // through the handshake with the core
+  localparam int ANSWER_RESEND = 6;     // more, behind a CHECK_EN transfer
+  localparam int RESEND_WINDOW = 20;    // around a clear end or a ring reset release
+
   // MESSAGE HELPERS
   function automatic int opcode_class(bit [3:0] opcode);
     if (opcode >= 4'd1 && opcode <= 4'd6)
@@ -114,6 +121,12 @@ package fld_model;
     if (opcode == OP_DATA_SHARED || opcode == OP_DATA_UNIQUE)
       return 2'd1;
     return 2'd2;
+  endfunction
+
+  function automatic int answer_limit(bit [2:0] kind, bit [7:0] addr, bit near_reset);
+    if ((addr < REG_ERR_STATUS || addr > REG_RSP_COUNT) && !(kind == KIND_WRITE && addr == REG_CHECK_EN))
+      return ANSWER_RING;
+    return near_reset ? ANSWER_CORE + ANSWER_RESEND : ANSWER_CORE;
   endfunction
 
   function automatic bit [87:0] slot_bits(bit [191:0] flit, int slot);
@@ -271,8 +284,8 @@ package fld_model;
     // data numbering and credit retirement
     int     data_owner [longint];
     bit     payload_left [longint];
-    bit     owner_left [int];
-    bit     owner_exempt [int];
+    bit     number_carried [NUMBERS];   // a message carrying it has left since it last retired
+    bit     numbers_open;               // data credit error since the core reset
     longint data_seen;
     longint retired;
     longint agent_payload [int];
@@ -355,8 +368,9 @@ package fld_model;
       retired = 0;
       data_owner.delete();
       payload_left.delete();
-      owner_left.delete();
-      owner_exempt.delete();
+      foreach (number_carried[n])
+        number_carried[n] = 0;
+      numbers_open = 0;
       agent_payload.delete();
       home_q.delete();
       snoop_q.delete();
@@ -461,8 +475,7 @@ package fld_model;
       spend(CLASS_DATA, cycle, found);
       if (!found) begin
         add_flit_report(ERR_CREDIT, CLASS_DATA, cycle);
-        if (slot_owner.keep)
-          owner_exempt[slot_owner.owner] = 1;
+        numbers_open = 1;
         return;
       end
       if (!slot_owner.keep) begin
@@ -765,13 +778,19 @@ package fld_model;
              cycle);
     endfunction
 
-    function void header_left(int owner, longint cycle);
-      owner_left[owner] = 1;
+    function void numbers_left(longint first, int count, longint cycle);
+      for (int k = 0; k < count; k++)
+        number_carried[(first + k) % NUMBERS] = 1;
       retire(cycle);
     endfunction
 
+    // A number retires once its payload has left and a message carrying it
+    // has left since the number last retired. Until a data credit error that
+    // message is the payload's own. After one, a message whose data found no
+    // credit carries numbers that later payloads take as well.
     function void retire(longint cycle);
-      while (payload_left.exists(retired) && owner_left.exists(data_owner[retired])) begin
+      while (payload_left.exists(retired) && number_carried[retired % NUMBERS]) begin
+        number_carried[retired % NUMBERS] = 0;
         payload_left.delete(retired);
         data_owner.delete(retired);
         retired++;
@@ -781,8 +800,9 @@ package fld_model;
 
     // An agent pairs a header with the payloads that carry its numbers. The
     // number of a payload is the count of e_dat beats before it, modulo 256.
-    function void agent_pair(int owner, longint first, int count, bit [7:0] number, longint cycle);
-      if (owner_exempt.exists(owner))
+    // The pairing is open from a data credit error to the next core reset.
+    function void agent_pair(longint first, int count, bit [7:0] number, longint cycle);
+      if (numbers_open)
         return;
       for (int k = 0; k < count; k++) begin
         bit [7:0] agent_number;
@@ -809,9 +829,9 @@ package fld_model;
       if (msg != item.msg[127:0])
         fail($sformatf("e_home message %h, expected %h", msg, item.msg[127:0]), cycle);
       check_latency("home", item.latency, item.west_cycle, cycle);
-      agent_pair(item.owner, item.data_index, item.data_count, msg[95:88], cycle);
+      agent_pair(item.data_index, item.data_count, msg[95:88], cycle);
       due[CLASS_HOME]++;
-      header_left(item.owner, cycle);
+      numbers_left(item.data_index, item.data_count, cycle);
     endfunction
 
     function void observe_snoop(bit [127:0] msg, longint cycle);
@@ -896,11 +916,11 @@ package fld_model;
         number = msg[127:120];
         for (int lane = 0; lane < 3; lane++)
           if (beat.first_data[lane] >= 0) begin
-            agent_pair(beat.owner, beat.first_data[lane], int'(beat.flits[lane]), number, cycle);
+            agent_pair(beat.first_data[lane], int'(beat.flits[lane]), number, cycle);
             number += 8'(beat.flits[lane]);
           end
       end
-      header_left(beat.owner, cycle);
+      numbers_left(longint'(beat.number), beat.data_count, cycle);
       match_beat_reports(cycle);
     endfunction
 

@@ -174,6 +174,8 @@ class fld_bench;
   bit         ring_idle_noise = 0;
   bit [31:0]  ring_check_en = 32'hF;
   bit [31:0]  ring_scratch = 32'h0;
+  longint     clear_end_ring_cycle = -1000;
+  longint     ring_release_cycle = -1000;
 
   // credit proximity check for violations
   longint last_pulse [4];
@@ -321,6 +323,7 @@ class fld_bench;
         fail($sformatf("clear ended %0d cycles after the reset, under the 256 of the bank clear",
                        cycle - release_cycle));
       core_up = 1;
+      clear_end_ring_cycle = ring_cycle;
       model.check_enable = ring_check_en[3:0];
     end
   endfunction
@@ -568,8 +571,11 @@ class fld_bench;
     if (!pins.ring_rst_n) begin
       ring_reset_edges++;
       ring_rx_count = 0;
-    end else
+    end else begin
+      if (ring_reset_edges > 0)
+        ring_release_cycle = ring_cycle;
       ring_reset_edges = 0;
+    end
     if (!ring_live)
       return;
     if (ring_reset_edges >= 2 && pins.n_ring_out != 0)
@@ -631,8 +637,31 @@ class fld_bench;
     if (ring_rx_q.size() > 0) begin
       frame = ring_rx_q.pop_front();
       got = 1;
+      if (hop == 0 && (kind == KIND_READ || kind == KIND_WRITE))
+        check_answer_time(kind, addr);
     end
   endtask
+
+  // A request cut by a ring reset has no answer time.
+  function void check_answer_time(bit [2:0] kind, bit [7:0] addr);
+    longint last_byte;
+    longint taken;
+    bit     near_reset;
+    int     limit;
+    if (ring_release_cycle >= ring_tx_start)
+      return;
+    last_byte = ring_tx_start + 5;
+    taken = ring_rx_cycle_q[0] - 1 - last_byte;
+    near_reset = last_byte - ring_release_cycle <= RESEND_WINDOW ||
+                 (last_byte - clear_end_ring_cycle <= RESEND_WINDOW &&
+                  clear_end_ring_cycle - last_byte <= RESEND_WINDOW);
+    limit = answer_limit(kind, addr, near_reset);
+    if (trace)
+      $display("%0d ring kind %0d at %h answered in %0d ring cycles", cycle, kind, addr, taken);
+    if (taken > limit)
+      fail($sformatf("ring: kind %0d at %h answered %0d ring cycles after its last byte, over %0d", kind, addr,
+                     taken, limit));
+  endfunction
 
   task ring_expect(bit [2:0] kind, bit [7:0] addr, bit [31:0] data, bit [2:0] expect_kind,
                              bit check_data, bit [31:0] expect_data, output bit [31:0] seen_data);
@@ -1326,7 +1355,10 @@ class fld_bench;
     wait_no_pulse(CLASS_RSP, 60);
     wait_quiet(12000);
 
-    // data: 128 payloads held, then a write whose flits find no credit
+    // data: 128 payloads held, then a write whose flits find no credit,
+    // held on e_home
+    alloc_push(11'((6 << 8) | 150), random_entry(2'd1, 2'd3));
+    wait_allocs();
     ready_mode[CLASS_DATA] = READY_LOW;
     for (int k = 0; k < 43; k++)
       push_message(header(home_request(OP_WR_BACK, 3'($urandom), 8'(k), 2'(k == 42 ? 2 : 3)), empty_slot(),
@@ -1334,6 +1366,9 @@ class fld_bench;
     wait_no_pulse(CLASS_DATA, 40);
     if (model.link_credits(CLASS_DATA) != 0)
       fail($sformatf("data credits left after 128 held payloads: %0d", model.link_credits(CLASS_DATA)));
+    while (model.home_q.size() > 0)
+      @(posedge pins.clk);
+    ready_mode[CLASS_HOME] = READY_LOW;
     west_push(SEND_LEGAL, FLIT_HEADER, header(home_request(OP_WR_PARTIAL, 3'd5, 8'd99, 2'd3), empty_slot(),
                                               empty_slot()));
     for (int k = 0; k < 3; k++) begin
@@ -1341,6 +1376,18 @@ class fld_bench;
       push_nulls(2);
     end
     wait_no_pulse(CLASS_DATA, 60);
+
+    // the payloads of a data response take the write's numbers and retire,
+    // then the write leaves and carries those numbers once more
+    ready_mode[CLASS_DATA] = READY_HIGH;
+    push_message(header(response(OP_DATA_SHARED, 3'd6, 8'd150, 2'd3), empty_slot(), empty_slot()));
+    wait_no_pulse(CLASS_DATA, 60);
+    ready_mode[CLASS_HOME] = READY_HIGH;
+    while (model.home_q.size() > 0)
+      @(posedge pins.clk);
+    if (!model.number_carried[(model.retired - 1) % NUMBERS])
+      fail("bench: no number carried twice after the held write left");
+    held_payloads(128);
     wait_quiet();
     check_core_registers();
 
@@ -1350,6 +1397,27 @@ class fld_bench;
     set_ready(READY_RANDOM, 60);
     push_legal(200, 10, 40, 20, 40, 5'h0F);
     wait_quiet();
+  endtask
+
+  // One-flit writes, each held on e_home until its payload has left, so that
+  // its credit must wait for it. The numbers step past every distance from
+  // the numbers carried twice.
+  task held_payloads(int count);
+    longint payloads;
+    longint homes;
+    for (int k = 0; k < count; k++) begin
+      payloads = model.seen[CLASS_DATA];
+      homes = model.seen[CLASS_HOME];
+      ready_mode[CLASS_HOME] = READY_LOW;
+      push_message(header(home_request(OP_WR_BACK, 3'(k), 8'(k), 2'd1), empty_slot(), empty_slot()));
+      while (model.seen[CLASS_DATA] == payloads)
+        @(posedge pins.clk);
+      repeat (12)
+        @(posedge pins.clk);
+      ready_mode[CLASS_HOME] = READY_HIGH;
+      while (model.seen[CLASS_HOME] == homes)
+        @(posedge pins.clk);
+    end
   endtask
 
   // ALLOCATION MEETS RESPONSE (R6)
@@ -1970,6 +2038,17 @@ class fld_bench;
     ring_read(REG_CHECK_EN, CHECK_EN_RESET);
     ring_read(REG_SCRATCH, 32'h0);
     check_core_registers();
+
+    // Idle gaps of 0 to 6 ring cycles put the requests at every offset from
+    // a handshake that the unit may have started on its own.
+    for (int gap = 0; gap < 7; gap++) begin
+      repeat (gap)
+        @(posedge pins.ring_clk);
+      ring_read(REG_RSP_COUNT, 32'h0);
+      repeat (gap)
+        @(posedge pins.ring_clk);
+      ring_write(REG_CHECK_EN, 32'hF);
+    end
 
     // addresses without a register
     foreach (missing[k]) begin
