@@ -11,8 +11,8 @@ parser.add_argument("--layer", default="M9")
 parser.add_argument("--pitch", type=float, default=50.0)
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--step", type=float, default=4.0)
-parser.add_argument("--vdd-origin", type=float, nargs=2, default=[3.0, 25.0])
-parser.add_argument("--vss-origin", type=float, nargs=2, default=[28.0, 25.0])
+parser.add_argument("--vdd-origin", type=float, nargs=2, default=[25.0, 25.0])
+parser.add_argument("--vss-origin", type=float, nargs=2, default=[50.0, 50.0])
 arguments = parser.parse_args()
 
 # STRAPS OF EACH NET
@@ -30,10 +30,8 @@ for block in re.split(r"\n\s*- ", special)[1:]:
         straps.setdefault(net, []).append([float(value) / units for value in (x0, y0, x1, y1)])
 
 # BUMPS
-# Each rail has bumps at the pitch in both directions. The rows are shared and
-# the rails alternate along them, half a pitch apart, with the origins chosen
-# so that rows lie over the bank pairs and a column of each rail over the
-# east band, whose data macros draw the most current near the edge.
+# Each rail has bumps at the pitch in both directions, the two rails offset
+# by half a pitch each way, so that together they form a checkerboard.
 origins = {"VDD": arguments.vdd_origin, "VSS": arguments.vss_origin}
 points = {}
 for net, (origin_x, origin_y) in origins.items():

@@ -12,23 +12,15 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
-# The macros draw 76 mW on 0.029 mm2, so the M8/M9 straps are 2.0 um wide
-# (the layers' limit) over the bank array and east band and 1.2 um elsewhere,
-# each pair on an 8 um pitch so that a 16 um bump pad covers two of each net.
-set mesh_pitch 8.0
-set bank_array_y0 [expr {$y_south_pairs - $halo - $core_y0}]
-set bank_array_y1 [expr {$y_north_pairs + $bank_h + $halo - $core_y0}]
-set wide_x0 [expr {$x_west_pairs - $halo - $core_x0}]
-foreach {layer from to width} [list \
-    M8 0 $bank_array_y0 1.2 \
-    M8 $bank_array_y0 $bank_array_y1 2.0 \
-    M8 $bank_array_y1 $core_h 1.2 \
-    M9 0 $wide_x0 1.2 \
-    M9 $wide_x0 $core_w 2.0] {
-  set count [expr {int(($to - $from) / $mesh_pitch)}]
-  if {$count < 1} continue
-  set offset [expr {$from + ($to - $from - $count * $mesh_pitch) / 2 + ($mesh_pitch / 2 - $width) / 2}]
-  add_pdn_stripe -grid core -layer $layer -width $width -spacing [expr {$mesh_pitch / 2 - $width}] \
+# Signals stay on M7 and below, so M8 and M9 are filled to their limits:
+# 2.0 um straps, 1.0 um apart, alternating between the nets. A 16 um bump
+# pad then covers two or three straps of its own net.
+set mesh_width 2.0
+set mesh_pitch 6.0
+foreach {layer extent} [list M8 $core_h M9 $core_w] {
+  set count [expr {int($extent / $mesh_pitch)}]
+  set offset [expr {($extent - $count * $mesh_pitch) / 2 + ($mesh_pitch / 2 - $mesh_width) / 2}]
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset $offset -number_of_straps $count
 }
 
@@ -50,10 +42,26 @@ add_pdn_stripe -grid bank_grid -layer M5 -width 0.12 -spacing 1.0 -pitch 3.2 -of
 add_pdn_connect -grid bank_grid -layers {M4 M5}
 add_pdn_connect -grid bank_grid -layers {M5 M6}
 
+# The queue macros draw the most current of any macro, so each gets four
+# wide M5 pairs over its supply pins and its own M7 pairs up to the mesh.
+# Their grids reach the core edge above and below, because pdngen can't
+# repair the short channel that would be left between a macro and the edge.
+# East buses leave on M4 and M6, which these straps leave free.
+set queue_bottom $core_h
+set queue_top $core_h
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
+  set box [$inst getBBox]
+  set queue_bottom [expr {min($queue_bottom, double([$box yMin]) / $dbu - $core_y0)}]
+  set queue_top [expr {min($queue_top, $core_y0 + $core_h - double([$box yMax]) / $dbu)}]
+}
 define_pdn_grid -macro -name queue_grid -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
-add_pdn_stripe -grid queue_grid -layer M5 -width 0.12 -spacing 1.0 -pitch 3.6 -offset 1.0 -number_of_straps 2
+  -halo [list $grid_halo $queue_bottom $grid_halo $queue_top]
+add_pdn_stripe -grid queue_grid -layer M5 -width 0.408 -spacing 0.442 -pitch 1.7 -offset 1.0 -number_of_straps 4
+add_pdn_stripe -grid queue_grid -layer M7 -width 0.544 -spacing 0.816 -pitch 2.72 -offset 1.0 -number_of_straps 3
 add_pdn_connect -grid queue_grid -layers {M4 M5}
 add_pdn_connect -grid queue_grid -layers {M5 M6}
+add_pdn_connect -grid queue_grid -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid queue_grid -layers {M7 M8}
 
 pdngen
