@@ -78,7 +78,9 @@ Results
 -------
 
 Layout of the new grid with the netlist of r04 (``build/g1``): routed with
-0 violations, no overflow, utilization 58.0%, final setup WNS +58.9 ps at SS
+0 violations, utilization 58.0%, global routing left 2 tracks of overflow
+on 2 gcell edges (1,875 after the first routes, against 2,346 in r04),
+which detailed routing cleared, final setup WNS +58.9 ps at SS
 and hold WNS +8.4 ps at FF (router's own report), so the grid costs no
 timing.
 
