@@ -35,10 +35,14 @@ early: $(BUILD)/fld/3_place.def
 ci: function depth-bench place equivalence early check-floorplan own-checks own-checks-bad
 
 # SIGN-OFF
-# The project checks run on the routed netlist with its parasitics.
-final-checks: $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef
+# The project checks run on the routed netlist with its parasitics, and the
+# floorplan check on the routed layout.
+final-checks: $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/scan_chains.txt
 	$(MAKE) own-checks own-checks-bad CHECK_NETLIST=$(LAYOUT_DIR)/6_final.v \
 	  CHECK_SPEF=$(LAYOUT_DIR)/6_final.spef CHECK_DEF=$(LAYOUT_DIR)/6_final.def
+	mkdir -p $(CHECKS_DIR)
+	$(LAYOUT_CHECK) --pin-order flow/pin_order.txt --def $(LAYOUT_DIR)/6_final.def \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt | tee $(CHECKS_DIR)/floorplan_final.txt
 
 # The feed points under the bumps follow the M9 straps of the routed layout.
 signoff/fld.sources.toml: $(LAYOUT_DIR)/6_final.def flow/bump_sources.py

@@ -9,6 +9,7 @@ import subprocess
 import sys
 import time
 
+import power_groups
 import simulation
 
 HERE = pathlib.Path(__file__).resolve().parent
@@ -23,6 +24,7 @@ FAILURE = re.compile(r"^FAIL .*$", re.M)
 POWER_ROW = re.compile(r"^(\w+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+[\d.]+%$", re.M)
 ANNOTATION_ROW = re.compile(r"^(\w+)\s+(\d+)$", re.M)
 WINDOW_END = re.compile(r"^WINDOW END ([\d.]+)$", re.M)
+CORNER = re.compile(r"_(TT|SS|FF)_")
 
 
 class PowerError(Exception):
@@ -73,6 +75,42 @@ def judge(load_report, idle_report, max_pct, min_dump_pct):
     if share > max_pct:
         failures.append(f"idle power is {share:.1f}% of full-load power, above {max_pct:g}%")
     return failures
+
+
+def corner_of(libs):
+    corners = set()
+    for lib in libs:
+        match = CORNER.search(lib.name)
+        if match:
+            corners.add(match.group(1))
+    if len(corners) != 1:
+        raise PowerError(f"the Liberty files name {sorted(corners) or 'no'} corners, expected one")
+    return corners.pop()
+
+
+def judge_groups(cell_list, netlist, lefs, idle_instances, load_instances, idle_report):
+    """Splits the standard-cell power of both windows by the groups of power_groups."""
+    try:
+        lef = power_groups.read_lef_pins(lefs)
+        cells = power_groups.read_cell_list(cell_list)
+        groups = power_groups.group_instances(netlist, cells, lef)
+        rows = power_groups.breakdown(groups, power_groups.read_instance_report(idle_instances),
+                                      power_groups.read_instance_report(load_instances))
+    except (OSError, power_groups.GroupError) as error:
+        return [f"cannot split the power by group: {error}"]
+    idle_mw = read_report(idle_report)["cells_mw"]
+    total = sum(row[2] for row in rows)
+    if abs(total - idle_mw) > 5e-3 * idle_mw:
+        return [f"the idle instances add up to {total:.4f} mW, the design report gives {idle_mw:.4f} mW"]
+    print("idle standard-cell power by group, largest first:")
+    table = [("group", "cells", "idle mW", "share", "load mW")]
+    table += [(group, str(count), f"{idle:.4f}", f"{100 * idle / total:.1f}%", f"{load:.3f}")
+              for group, count, idle, load in rows]
+    widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))]
+    for row in table:
+        print("  " + "  ".join(cell.ljust(width) if column == 0 else cell.rjust(width)
+                               for column, (cell, width) in enumerate(zip(row, widths))))
+    return []
 
 
 # SIMULATION
@@ -138,7 +176,7 @@ def run_power(args):
     else:
         environment.update(POWER_DEF=str(args.placed_def), POWER_RC=str(args.rc))
     reports = [args.work / f"power_{window}.rpt" for window in WINDOWS]
-    for report in reports:
+    for report in reports + [args.work / f"power_{window}_instances.rpt" for window in WINDOWS] + [args.work / "cells.txt"]:
         report.unlink(missing_ok=True)
     log = args.work / "power.log"
     start = time.monotonic()
@@ -180,14 +218,31 @@ def main():
     compare = commands.add_parser("judge", help="compare two power reports")
     compare.add_argument("--load", type=pathlib.Path, required=True)
     compare.add_argument("--idle", type=pathlib.Path, required=True)
+    compare.add_argument("--cell-list", type=pathlib.Path, help="instances and masters, to split the power by group")
+    compare.add_argument("--netlist", type=pathlib.Path)
+    compare.add_argument("--lefs", type=pathlib.Path, nargs="+")
+    compare.add_argument("--load-instances", type=pathlib.Path)
+    compare.add_argument("--idle-instances", type=pathlib.Path)
     args = parser.parse_args()
+    if args.command == "run":
+        args.cell_list = args.work / "cells.txt"
+        args.load_instances = args.work / "power_load_instances.rpt"
+        args.idle_instances = args.work / "power_idle_instances.rpt"
+    split = [args.cell_list, args.netlist, args.lefs, args.load_instances, args.idle_instances]
+    if any(split) and not all(split):
+        parser.error("splitting by group needs --cell-list, --netlist, --lefs, --load-instances and --idle-instances")
 
     try:
         if args.command == "run":
+            corner = corner_of(args.libs)
             load_report, idle_report = run_power(args)
+            print(f"corner: {corner}, from the standard-cell Liberty files")
         else:
             load_report, idle_report = args.load, args.idle
         failures = judge(load_report, idle_report, args.max_pct, args.min_dump_pct)
+        if all(split):
+            failures += judge_groups(args.cell_list, args.netlist, args.lefs, args.idle_instances, args.load_instances,
+                                     idle_report)
     except (PowerError, simulation.SimulationError) as error:
         print(f"IDLE POWER FAIL: {error}")
         return 1

@@ -20,11 +20,19 @@ if {[info exists ::env(POWER_SPEF)]} {
   estimate_parasitics -placement
 }
 
+# CELLS
+set cell_list [open [file join $::env(POWER_REPORTS) cells.txt] w]
+foreach cell [get_cells *] {
+  puts $cell_list "[get_full_name $cell] [get_property $cell ref_name]"
+}
+close $cell_list
+
 # WINDOWS
 foreach {window vcd} $::env(POWER_WINDOWS) {
   set report [file join $::env(POWER_REPORTS) power_$window.rpt]
   read_vcd -scope $::env(POWER_SCOPE) $vcd
   report_activity_annotation > $report
   report_power -digits 5 >> $report
+  report_power -instances [get_cells *] -digits 6 > [file join $::env(POWER_REPORTS) power_${window}_instances.rpt]
   puts "power: $window window from $vcd in $report"
 }

@@ -10,14 +10,6 @@ module power_window_tb;
   string dump;
   bit    window_end = 1'b0;   // gives the dump a last time stamp at the window's end
 
-  // The stitched chains drive scan_out from their last flops, which the
-  // testbench expects low in operation. Its copy of the scan outputs is held
-  // low, so that every other check of the run still counts.
-  initial begin
-    force bench.pins.scan_out = '0;
-    force bench.pins.scan_ring_out = 1'b0;
-  end
-
   // The testbench writes no files, so the dump is made here, one window for
   // each run, and the run stops at the window's end. Without +dump the
   // testbench runs to its own end.

@@ -5,7 +5,9 @@ Sign-off measures most of what Maceio-FLD must meet. We cover the rest with
 four short checks of our own: a scan shift through every chain, unknown
 outputs after reset, the share of SLVT cells and the idle power. The scripts
 are in ``checks/``, the make rules in ``tools/checks.mk``, and every result
-goes to ``build/checks/``.
+goes to ``build/checks/``. The floorplan check (``flow/check_floorplan.py``,
+``make check-floorplan``) also reports the cell density of the channels
+between the macros, described at the end of this note.
 
 .. list-table::
    :header-rows: 1
@@ -22,21 +24,27 @@ goes to ``build/checks/``.
      - outputs after reset, in four states
      - the RTL
      - no control output unknown
+   * - ``reset-x-netlist``
+     - the same, on the netlist
+     - the netlist that the other checks read
+     - no control output unknown
    * - ``vt-mix``
      - cells by Vt flavour
      - a netlist
      - SLVT at most 35% of the cells (the specification's)
    * - ``idle-power``
-     - standard-cell power with null flits against full load
+     - standard-cell power with null flits against full load, split by group
      - the placed design, or the routed netlist with its parasitics
      - at most 15% (the specification's)
 
-``make own-checks`` runs the four, and ``make own-checks-bad`` shows each of
-them failing on a small bad case from ``tests/cases/`` with the expected
+``make own-checks`` runs the five, and ``make own-checks-bad`` shows each
+check failing on a small bad case from ``tests/cases/`` with the expected
 message. By default the checks read the placed netlist
 (``build/fld/3_place.v``, ``scan_chains.txt`` and ``3_place.def``).
 ``CHECK_NETLIST``, ``CHECK_CHAINS``, ``CHECK_DEF`` and ``CHECK_SPEF`` point
-them at another stage, for example the routed ``6_final.v`` with its SPEF.
+them at another stage. ``make final-checks``, which ``make signoff`` runs,
+points them at the routed ``6_final.v`` with its SPEF and DEF, and runs the
+floorplan check on ``6_final.def`` into ``build/checks/floorplan_final.txt``.
 
 The kit has simulation models for its RVT cells only. The scripts write a
 wrapper around the RVT model for each LVT and SLVT cell, and empty modules for
@@ -111,8 +119,14 @@ The first ``w_crd_home`` pulse marks the end of the bank clear, and a run in
 which none comes within 1,000 cycles of a core release fails. The inputs stay
 idle, so no valid rises and the data outputs are never checked in practice.
 The outputs during the first reset, before either synchronizer has released,
-are not checked. ``CHECK_RESET_SOURCES`` runs the same bench on a netlist (with
-the macro models added by the rule).
+are not checked.
+
+``reset-x-netlist`` runs the same bench on ``CHECK_NETLIST`` with the kit's
+cell models and the macro models, into ``reset_x_netlist.txt``. Every flop of
+the netlist starts unknown, so the run also covers what synthesis and the
+layout flow added, such as the scan-out gates, the hold buffers and the clock
+tree. ``CHECK_RESET_SOURCES`` can still point ``reset-x`` itself at any set of
+sources.
 
 SLVT share
 ----------
@@ -136,10 +150,9 @@ bounds. ``checks/idle_power.py`` runs it three times on the netlist, inside
 #. Two runs side by side, each dumping one window to VCD (the netlist's nets
    and the pins of every cell) and stopping at the window's end.
 
-The stitched chains drive ``scan_out`` from their last flops, while the
-testbench expects it low in operation (see Findings). The harness therefore
-holds the testbench's copy of the scan outputs low. The design's own scan
-outputs are dumped as they switch.
+The harness leaves the scan outputs alone. The layout flow gates each chain's
+last flop with ``scan_en``, so the testbench's check that ``scan_out`` stays
+low in operation also holds on the netlist.
 
 ``checks/power.tcl`` then runs in OpenROAD at the typical corner (TT), which is
 the sign-off power check's default. It reads the Liberty files of the three
@@ -153,22 +166,56 @@ Standard-cell power is the sum of the sequential, combinational and clock
 groups, without the macros and pads. The check fails above 15%, and also when
 fewer than 95% of the pins in a window take their activity from the dump,
 since a scope that matches nothing would otherwise give an idle window of
-almost nothing.
+almost nothing. The report names the corner, taken from the Liberty file
+names, and fails unless they name exactly one.
+
+Split by group
+~~~~~~~~~~~~~~
+
+The same run writes the power of every instance in both windows
+(``report_power -instances``) and a list of the instances with their masters.
+``checks/power_groups.py`` then gives each instance one group, and the report
+lists the groups by their idle power, with their share of the idle figure and
+their power under load. The first rule that matches decides:
+
+#. The clock tree, by the names that clock tree synthesis gives its buffers
+   (``clkbuf_*``, ``clock_root_buffer``, ``macro_clock_buffer_*``), split into
+   the ``clk`` and ``ring_clk`` trees.
+#. The reset synchronizers (``u_core_reset_sync``, ``u_ring_reset_sync``), the
+   17 region clock gates (``*.u_*gate.u_icg``), the register clock gates that
+   synthesis adds (``clockgate$*``), the scan enable buffers and scan-out
+   gates, the ring unit (``u_ring``) and the port buffers (``input*``,
+   ``output*``), by name.
+#. Every other instance with a hierarchy name, by its first level
+   (``u_credit``, ``gen_bank`` and so on).
+#. Cells that lost their name in synthesis or were added by repair. Each goes
+   to the group of the first named load that it reaches through logic. The
+   logic cones of the region gates' enable pins are searched first and form
+   the group ``region gate enables``, then the ring unit, the reset
+   synchronizers and the other groups in name order. Cells that reach only
+   output ports join ``output ports``.
+
+The check fails when the instance rows and the cell list differ, when an
+instance has no LEF or is missing from the netlist, or when the standard-cell
+instances add up to more than 0.5% off the design report. The split has no
+limit of its own. Cells shared by two cones are counted once, in the group
+searched first.
 
 On the placed design the clocks are ideal and there is no clock tree yet. The
 clock nets are single large nets, with slews over 1 ns at some macro clock
 pins, so the internal power at clock pins is only a rough figure until the
 routed netlist is measured. The tree's buffers above the region gates keep
-switching with null flits, so the idle share will rise after clock tree
-synthesis. Glitches, the macros' own power and the other corners are not
-covered.
+switching with null flits, so the idle share rises after clock tree synthesis,
+from 2.1% (0.248 of 11.821 mW) on ``3_place.v`` to 2.8% on ``6_final.v`` of
+the same layout. Glitches, the macros' own power and the other corners are
+not covered.
 
 Results
 -------
 
-On the placed netlist of 21 December 2026 (``3_place.v`` with 43,167 standard
-cells, 17 macros and 9,838 scan flops; its DEF adds 4,884 tap cells), run with
-4 threads:
+On the routed layout of 21 December 2026 (``6_final.v`` with 48,357 standard
+cells, 17 macros and 9,838 scan flops, with its SPEF and DEF), run with 4
+threads:
 
 .. list-table::
    :header-rows: 1
@@ -179,44 +226,214 @@ cells, 17 macros and 9,838 scan flops; its DEF adds 4,884 tap cells), run with
      - Result
    * - ``scan-shift``
      - 21 of 21 chains flushed (20 core chains of 482 or 483 flops, the ring
-       chain of 179), 0 to 12 inverters on the links of a core chain
-     - 3 s
+       chain of 179)
+     - 4 s
      - pass
    * - ``reset-x``
-     - 0 unknown outputs in the three runs; first credit 258 cycles after each
-       core release
+     - 0 unknown outputs in the three runs on the RTL
      - 1 s
      - pass
+   * - ``reset-x-netlist``
+     - 0 unknown outputs in the three runs (459, 671 and 977 ``clk`` cycles
+       checked), first credit 258 cycles after each core release, as on the
+       RTL
+     - 2 to 3 s
+     - pass
    * - ``vt-mix``
-     - SLVT 6.3% (2,698 cells), LVT 34.6%, RVT 59.1%
+     - SLVT 1.3% (635 cells), LVT 28.3%, RVT 70.4%
      - 2 s
      - pass
    * - ``idle-power``
-     - idle 0.255 mW, load 11.866 mW, 2.2%; macros (left out) 2.2 mW idle
-       and 44.2 mW under load; 100% of pins from the dump
-     - 3 min
+     - at TT, idle 0.424 mW, load 15.094 mW, 2.8%; macros (left out) 2.191 mW
+       idle and 46.812 mW under load; 100% of pins from the dump
+     - 3 min 47 s
      - pass
 
 The power run spends about a minute on the two window simulations, which run
-side by side and write 171 MB and 12 MB of VCD, and 1.7 to 2.5 min in
-OpenROAD, most of it in ``report_power``. ``make own-checks-bad`` takes about
-2 s.
+side by side and write 210 MB and 14 MB of VCD, and 2.7 min in OpenROAD, most
+of it in ``report_power``. The split by group adds about 3 s. ``make
+own-checks-bad`` takes about 2 s.
 
-The path for a routed netlist was tried only with a SPEF written from the same
-placement estimate. It gave 10.469 mW under load and 0.255 mW idle (2.4%). The
-difference lies in the internal power at clock pins, from the large pre-tree
-slews, and the figures of the two paths should not be compared.
+The idle figure splits as follows (``idle_power.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Idle (mW)
+     - Share of idle
+     - Load (mW)
+   * - clock tree, ``clk``
+     - 534
+     - 0.1838
+     - 43.4%
+     - 3.126
+   * - ``u_alloc``
+     - 930
+     - 0.0487
+     - 11.5%
+     - 0.235
+   * - ``u_credit``
+     - 2,931
+     - 0.0431
+     - 10.2%
+     - 0.912
+   * - input ports
+     - 299
+     - 0.0343
+     - 8.1%
+     - 0.217
+   * - ring unit
+     - 651
+     - 0.0276
+     - 6.5%
+     - 0.028
+   * - clock tree, ``ring_clk``
+     - 16
+     - 0.0238
+     - 5.6%
+     - 0.024
+   * - ``gen_bank``
+     - 21,238
+     - 0.0220
+     - 5.2%
+     - 4.091
+   * - ``u_core_regs``
+     - 526
+     - 0.0085
+     - 2.0%
+     - 0.129
+   * - region clock gates
+     - 17
+     - 0.0064
+     - 1.5%
+     - 0.053
+   * - register clock gates
+     - 2,403
+     - 0.0059
+     - 1.4%
+     - 0.639
+   * - ``u_err_report``
+     - 4,770
+     - 0.0034
+     - 0.8%
+     - 0.009
+   * - reset synchronizers
+     - 21
+     - 0.0032
+     - 0.8%
+     - 0.003
+   * - region gate enables
+     - 634
+     - 0.0011
+     - 0.3%
+     - 0.156
+   * - 11 other groups
+     - 13,387
+     - 0.0119
+     - 2.8%
+     - 5.472
 
 Findings
 --------
 
-- On the stitched netlist, ``scan_out`` in operation follows the last flop of
-  each core chain. In the ``both`` run on ``3_place.v`` (``make reset-x
-  CHECK_RESET_SOURCES=build/fld/3_place.v``), 15 of the 20 core scan outputs
-  are still unknown at the first cycle after the core release. In the
-  workload run, ``scan_out[11]``, ``[12]`` and ``[14]`` are still unknown at
-  the end of the idle window. ``scan_ring_out`` is known. The RTL ties
-  the scan outputs low, so the RTL run does not see this.
-- For the same reason the testbench fails its ``scan_out`` check on the
-  placed netlist (``scan_out high in operation``). With its copy held low, the
-  workload passes on the netlist.
+- The clock tree draws 49% of the idle figure, 43% in the ``clk`` tree above
+  the region gates and 6% in the ``ring_clk`` tree. All 17 region gates are
+  off in the idle window, since each draws the same 0.38 uW at its clock pin
+  alone.
+- 32 flops of ``u_credit`` (for example ``home_returns``, ``home_length`` and
+  ``rsp_first``) hang on leaves of the ungated ``clk`` tree and are clocked in
+  every idle cycle, 0.041 mW in all.
+- While ``s_alloc_valid`` is low the testbench drives noise on
+  ``s_alloc_entry``. In the idle window this switches the input buffers
+  (8.1%), the hold buffers in front of the allocation pin registers (0.025 mW
+  of the 0.049 mW of ``u_alloc``) and the enable multiplexers of those
+  registers. The idle share is pessimistic by about that much.
+- The ring unit (6.5%), the reset synchronizers (0.8%) and the logic of the
+  region gates' enables (0.3%) are small.
+- The earlier finding on ``scan_out`` is closed. The layout flow now gates
+  each chain's last flop with ``scan_en``, ``reset-x-netlist`` sees no
+  unknown output on ``3_place.v`` or ``6_final.v``, and the workload passes on
+  the netlist without its copy of the scan outputs held low.
+
+Channel density
+---------------
+
+The design review (finding R1) asks for the local cell density of each
+channel at the first placement. The ``density`` part of the floorplan check
+finds the channels from the macro placement, by instance name, and reports
+for each the cell area over the free row area. The free row area is the
+area of the rows inside the channel, less any macro halo that a row enters.
+Fill and decap cells are left out, and tap cells count. A cell that straddles
+the edge of a channel counts with the part inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Bounds
+   * - pair channel
+     - between the facing edges of the two banks of a pair, over their height
+   * - central channel
+     - between the south banks' top edge and the north banks' bottom edge,
+       over the width of the bank array; it holds the response queue macros
+   * - east channel
+     - between the home and snoop column and the data column, over the east
+       band macros' height
+
+Neither the plan nor the review sets a density limit, so the check reports
+the figures and fails only when it cannot find the eight banks or the east
+band, or when a channel has no free rows. ``make bad-floorplan-density`` shows
+the last case on ``tests/cases/density_no_rows.def``, which keeps the macros
+of the layout but has no rows in the channel of pair 0,1.
+
+.. list-table:: Channel density on the layout of 21 December 2026
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Free rows (um2)
+     - Placed (``3_place.def``)
+     - Routed (``6_final.def``)
+   * - core
+     - 181.55 x 150.12
+     - 16,429.0
+     - 43.7%
+     - 46.2%
+   * - pair 0,1
+     - 31.18 x 42.00
+     - 1,138.5
+     - 47.2%
+     - 50.7%
+   * - pair 2,3
+     - 31.18 x 42.00
+     - 1,138.5
+     - 48.0%
+     - 52.2%
+   * - pair 4,5
+     - 31.18 x 42.00
+     - 1,138.5
+     - 48.0%
+     - 50.9%
+   * - pair 6,7
+     - 31.18 x 42.00
+     - 1,138.5
+     - 44.2%
+     - 46.8%
+   * - central
+     - 129.42 x 43.32
+     - 4,371.2
+     - 52.7%
+     - 54.9%
+   * - east
+     - 18.64 x 145.92
+     - 2,222.8
+     - 46.8%
+     - 51.0%
+
+Each pair channel holds 503 to 547 um2 of cells after placement and 533 to
+595 um2 after routing, where the review's failing case had 700 to 810 um2 of
+cells in 420 um2 of rows. The routed figures add the clock tree, hold and
+repair cells. The check takes 4 s on the placed DEF and 10 s on the routed
+one.

@@ -247,10 +247,13 @@ def check_outline(design, lef, settings, context):
 
     # Cells from the netlist count at their synthesized size: a scan flop
     # counts as its plain twin, and taps and repair buffers are left out.
+    # Fill and decap cells of a routed layout count in neither figure.
     start_area = 0.0
     placed_area = 0.0
     for component in design.components.values():
         master = component["master"]
+        if lef[master]["class"] == "CORE SPACER":
+            continue
         width_um, height_um = lef[master]["size"]
         area = width_um * height_um
         placed_area += area
@@ -428,6 +431,93 @@ def check_macros(design, lef, settings, context):
     if east_column - west_column < EAST_CHANNEL_UM - 1e-6:
         failures.append(f"east channel {east_column - west_column:.2f} um, under {EAST_CHANNEL_UM}")
     context.append(f"crossbar point ({centre[0]:.2f}, {centre[1]:.2f}), pair channels {min(distances):.2f} um from it")
+    return failures
+
+
+def clip(box, window):
+    return (max(box[0], window[0]), max(box[1], window[1]), min(box[2], window[2]), min(box[3], window[3]))
+
+
+def box_area(box):
+    return max(box[2] - box[0], 0.0) * max(box[3] - box[1], 0.0)
+
+
+def free_row_area(design, window, keepouts):
+    total = 0.0
+    for row in design.rows:
+        segment = clip(row, window)
+        if box_area(segment) <= 0:
+            continue
+        # Rows stop short of the halos, so this cut is normally empty.
+        blocked = sorted((max(box[0], segment[0]), min(box[2], segment[2])) for box in keepouts
+                         if overlap(segment, box))
+        covered = 0.0
+        reach = segment[0]
+        for start, end in blocked:
+            start = max(start, reach)
+            if end > start:
+                covered += end - start
+                reach = end
+        total += (segment[2] - segment[0] - covered) * (segment[3] - segment[1])
+    return total
+
+
+def channels_of(design, lef):
+    """Pair, central and east channels, found from the macro placement."""
+    banks = bank_boxes(design, lef)
+    if sorted(banks) != list(range(8)):
+        return None, f"tracking banks found: {sorted(banks)}"
+    channels = []
+    for pair in range(4):
+        west, east = banks[2 * pair], banks[2 * pair + 1]
+        channels.append((f"pair {2 * pair},{2 * pair + 1}",
+                         (west[2], min(west[1], east[1]), east[0], max(west[3], east[3]))))
+    north = [banks[bank] for bank in range(4)]
+    south = [banks[bank] for bank in range(4, 8)]
+    channels.append(("central", (min(box[0] for box in north + south), max(box[3] for box in south),
+                                 max(box[2] for box in north + south), min(box[1] for box in north))))
+    east_band = defaultdict(list)
+    for name, component in macros_of(design, lef).items():
+        queue = QUEUE_NAME.match(name)
+        if queue and queue.group(1) != "rsp":
+            east_band["dat" if queue.group(1) == "dat" else "column"].append(bbox(component, lef))
+    if not east_band["column"] or not east_band["dat"]:
+        return channels, "east band: no home, snoop or data queue macros"
+    boxes = east_band["column"] + east_band["dat"]
+    channels.append(("east", (max(box[2] for box in east_band["column"]), min(box[1] for box in boxes),
+                              min(box[0] for box in east_band["dat"]), max(box[3] for box in boxes))))
+    return channels, None
+
+
+def check_density(design, lef, settings, context):
+    failures = []
+    channels, problem = channels_of(design, lef)
+    if channels is None:
+        return [problem]
+    if problem:
+        failures.append(problem)
+    keepouts = [grow(bbox(component, lef), component["halo"] or [0.0] * 4)
+                for component in macros_of(design, lef).values()]
+    cells = []
+    for component in design.components.values():
+        kind = lef[component["master"]]["class"]
+        if component["at"] is not None and not kind.startswith("BLOCK") and kind != "CORE SPACER":
+            cells.append(bbox(component, lef))
+
+    context.append("cell area over free row area, fill and decap cells left out, no limit set")
+    context.append(("region", "size (um)", "cells", "cell um2", "row um2", "density"))
+    for name, window in [("core", core_of(design))] + channels:
+        rows = free_row_area(design, window, keepouts)
+        inside = [clip(cell, window) for cell in cells]
+        cell_area = sum(box_area(box) for box in inside)
+        count = sum(box_area(box) > 0 for box in inside)
+        size = f"{window[2] - window[0]:.2f} x {window[3] - window[1]:.2f}"
+        if window[2] <= window[0] or window[3] <= window[1]:
+            failures.append(f"{name}: the channel is empty ({size} um)")
+        elif rows <= 0:
+            failures.append(f"{name}: no free rows in {size} um, {cell_area:.1f} um2 of cells")
+        else:
+            context.append((name, size, str(count), f"{cell_area:.1f}", f"{rows:.1f}", f"{100 * cell_area / rows:.1f}%"))
     return failures
 
 
@@ -617,7 +707,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--only", help="comma-separated checks: outline,keepouts,pins,macros,chains,layers")
+    parser.add_argument("--only", help="comma-separated checks: outline,keepouts,pins,macros,chains,layers,density")
     arguments = parser.parse_args()
 
     lef = read_lef(arguments.lef)
@@ -631,6 +721,7 @@ def main():
         "macros": lambda context: check_macros(design, lef, settings, context),
         "chains": lambda context: check_chains(design, lef, settings, context, read_chains(arguments.chains)),
         "layers": lambda context: check_layers(design, lef, settings, context),
+        "density": lambda context: check_density(design, lef, settings, context),
     }
     selected = arguments.only.split(",") if arguments.only else list(checks)
     if "chains" in selected and not arguments.chains:
@@ -640,7 +731,12 @@ def main():
     for name in selected:
         context = []
         failures = checks[name](context)
-        print(f"{'FAIL' if failures else 'PASS'} {name}: {'; '.join(context)}")
+        print(f"{'FAIL' if failures else 'PASS'} {name}: {'; '.join(item for item in context if isinstance(item, str))}")
+        # Tables come as rows of cells.
+        table = [item for item in context if isinstance(item, tuple)]
+        widths = [max(len(row[column]) for row in table) for column in range(len(table[0]))] if table else []
+        for row in table:
+            print("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
         for failure in failures[:40]:
             print(f"  {failure}")
         if len(failures) > 40:

@@ -5,8 +5,23 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 read_def $::env(DEF_FILE)
 
 # PICTURE
-# Wires would hide the cells, so only the macros, cells and pins are drawn.
-set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
-save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option {Misc/Instances/Names false} $::env(IMAGE_FILE)
+# Signal and clock wires would hide the cells, and M1 to M4 hold no straps,
+# only the rails and the macro obstructions. Only the VDD straps are drawn,
+# because the VSS straps lie between them at the same pitch and the two
+# together cover most of the core on M8 and M9.
+set options {
+  {Nets/Signal false}
+  {Nets/Clock false}
+  {Nets/Ground false}
+  {Misc/Instances/Names false}
+  {Layers/M1 false}
+  {Layers/M2 false}
+  {Layers/M3 false}
+  {Layers/M4 false}
+}
+set arguments {}
+foreach option $options {
+  lappend arguments -display_option $option
+}
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width {*}$arguments $::env(IMAGE_FILE)
