@@ -24,10 +24,10 @@ POWER_LIBS := $(foreach vt,$(VT_NAMES),$(foreach group,$(PACKED_GROUPS),$(KIT_LI
 POWER_DESIGN = --lefs $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) \
   $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--def $(CHECK_DEF) --rc $(PLATFORM_DIR)/setRC.tcl)
 
-.PHONY: scan-shift reset-x vt-mix idle-power own-checks own-checks-bad \
-  bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power
+.PHONY: scan-shift reset-x reset-x-netlist vt-mix idle-power own-checks own-checks-bad \
+  bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power bad-power-groups bad-floorplan-density
 
-own-checks: scan-shift reset-x vt-mix idle-power
+own-checks: scan-shift reset-x reset-x-netlist vt-mix idle-power
 
 # SCAN SHIFT
 scan-shift: $(CHECK_NETLIST) $(CHECK_CHAINS)
@@ -42,6 +42,12 @@ reset-x: $(CHECK_RESET_SOURCES)
 	mkdir -p $(CHECKS_DIR)
 	python3 -B checks/reset_x.py --sources $(CHECK_RESET_SOURCES) $(MACRO_MODELS) --cells $(CELL_MODELS) \
 	  --simulate '$(CHECK_SIMULATE)' --work $(CHECKS_DIR)/reset_x | tee $(CHECKS_DIR)/reset_x.txt
+
+# The same bench on the netlist that the other checks read.
+reset-x-netlist: $(CHECK_NETLIST)
+	mkdir -p $(CHECKS_DIR)
+	python3 -B checks/reset_x.py --sources $(CHECK_NETLIST) $(MACRO_MODELS) --cells $(CELL_MODELS) \
+	  --simulate '$(CHECK_SIMULATE)' --work $(CHECKS_DIR)/reset_x_netlist | tee $(CHECKS_DIR)/reset_x_netlist.txt
 
 # VT MIX
 vt-mix: $(CHECK_NETLIST)
@@ -61,7 +67,7 @@ idle-power: $(CHECK_NETLIST) $(if $(CHECK_SPEF),$(CHECK_SPEF),$(CHECK_DEF))
 # Each check must fail on its case, with the message named here.
 BAD_LOG = $(CHECKS_DIR)/$@.txt
 
-own-checks-bad: bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power
+own-checks-bad: bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power bad-power-groups bad-floorplan-density
 
 bad-scan-shift:
 	mkdir -p $(CHECKS_DIR)
@@ -86,3 +92,20 @@ bad-idle-power:
 	! python3 -B checks/idle_power.py judge --load tests/cases/power_load.rpt --idle tests/cases/power_idle_over.rpt \
 	  > $(BAD_LOG) 2>&1 || { cat $(BAD_LOG); exit 1; }
 	grep -F 'idle power is 22.3% of full-load power, above 15%' $(BAD_LOG)
+
+# The split of the idle power by group, with instance rows from another run.
+bad-power-groups:
+	mkdir -p $(CHECKS_DIR)
+	! python3 -B checks/idle_power.py --max-pct 100 judge --load tests/cases/power_load.rpt \
+	  --idle tests/cases/power_idle_over.rpt --cell-list tests/cases/power_groups_cells.txt \
+	  --netlist tests/cases/power_groups.v --lefs $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) \
+	  --load-instances tests/cases/power_groups_load.rpt --idle-instances tests/cases/power_groups_idle.rpt \
+	  > $(BAD_LOG) 2>&1 || { cat $(BAD_LOG); exit 1; }
+	grep -F 'the idle instances add up to 0.8960 mW, the design report gives 2.6385 mW' $(BAD_LOG)
+
+# The channel density of the floorplan check, with no rows left in one pair channel.
+bad-floorplan-density:
+	mkdir -p $(CHECKS_DIR)
+	! $(LAYOUT_CHECK) --only density --pin-order flow/pin_order.txt --def tests/cases/density_no_rows.def \
+	  > $(BAD_LOG) 2>&1 || { cat $(BAD_LOG); exit 1; }
+	grep -F 'pair 0,1: no free rows in 31.18 x 42.00 um' $(BAD_LOG)
