@@ -387,14 +387,18 @@ Layers and power
 
 Signals route on M2 to M7 (M1 carries the cell rails), West and East pins on
 M4 and M6, North and South pins on M5 and M7. The grid has M1 and M2 rails,
-M5 to M7 straps, and an M8 and M9 mesh that carries power only, widened to
-2.0 um over the bank array and the east band (1.2 um elsewhere, 8 um pitch).
-The macros are joined by M5 straps over their M4 supply pins. Static IR drop
-is judged with each 50 um bump fed as points on the M9 straps under a 16 um
-pad, with the macros at 5 mW (single port) and 4 mW (two port). Each rail
-has its bumps at a 50 um pitch in both directions, VDD from (25, 25) um and
-VSS from (50, 50) um, so that the rails form a checkerboard, and each pad
-feeds the straps of its rail under it at points 4 um apart
+M5 to M7 straps, and an M8 and M9 mesh that carries power only. Because no
+signal uses M8 or M9, the mesh is filled to the layers' limits: 2.0 um
+straps on a 6 um pitch per pair, so that a 16 um pad covers two or three
+straps of its net. The banks are joined by M5 straps over their M4 supply
+pins. The queue macros draw the most current per area, so each gets four
+0.408 um M5 pairs over its pins and three M7 pairs of its own up to the
+mesh. Static IR drop is judged with each 50 um bump fed as points on the M9
+straps under a 16 um pad, with the macros at 5 mW (single port) and 4 mW
+(two port) on top of their Liberty power. Each rail has its bumps at a
+50 um pitch in both directions, VDD from (25, 25) um and VSS from
+(50, 50) um, so that the rails form a checkerboard, and each pad feeds the
+straps of its rail under it at points 4 um apart
 (``flow/bump_sources.py``).
 
 Sizes
