@@ -5,36 +5,10 @@ These notes are for the link controller that places four Maceio-FLD blocks,
 one behind each coherent link's link layer. The ports and their behaviour
 are in Maceio-FLD interface. The plan gives the floorplan and the clocks.
 
-Hand-off views
---------------
-
-``make handoff`` builds every view from the checkout into ``build/handoff``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - layout
-     - ``fld_top.gds``
-   * - abstract
-     - ``fld_top.lef``
-   * - timing, slow, typical and fast corners
-     - ``fld_top_SS.lib``, ``fld_top_TT.lib``, ``fld_top_FF.lib``
-   * - scan-inserted netlist
-     - ``fld_top.v``
-   * - parasitics
-     - ``fld_top.spef``
-   * - constraints
-     - ``fld_func.sdc``, ``fld_shift.sdc``, ``fld_common.sdc``
-   * - pin order of each edge
-     - ``pin_order.txt`` (the same as ``flow/pin_order.txt``)
-   * - scan chains
-     - ``scan_chains.txt``
-
-The timing views are written one corner per session, from constraints
-without the driving cells, so that the fast view carries the fast
-clock-to-output times.
+The block is one flat macro of 185.868 x 154.440 um with its pins on all four
+edges and its supplies on M9. Figures below name the run that made them.
+Pin positions and chain lengths are those of the layout of run r04, which
+run r05 signed off again with its final bump arrangement.
 
 Neighbours
 ----------
@@ -56,32 +30,419 @@ The block relies on its neighbours for the following.
   idle bytes until its response returns, and sends at least six idle bytes
   after a ring reset.
 
-Clocks and resets
------------------
+Pins
+----
+
+Every bus runs from its highest bit to bit 0 in the direction of the edge
+listed with each table, so the link layer on the west and the mesh stop on
+the east keep bit 0 at the south end and can abut without crossing. On the
+north and south edges bit 0 is at the east end. Bits alternate between the
+two layers of their edge. Pins on M4 and M5 are 0.024 um wide and reach
+0.084 um into the block, and pins on M6 and M7 are 0.032 um wide and reach
+0.070 um. Positions run along the edge and come from the layout of run r04.
+The exact shapes are in ``fld_top.lef`` and ``pins.txt``.
+
+.. list-table:: West edge (x = 0), north to south
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Layers
+     - y (um)
+     - Pitch (um)
+   * - ``w_crd_home``, ``w_crd_snp``, ``w_crd_rsp``, ``w_crd_dat``
+     - out
+     - M4, M6
+     - 149.9 to 147.7
+     - 0.7
+   * - ``w_valid``
+     - in
+     - M4
+     - 147.0
+     -
+   * - ``w_type[1:0]``
+     - in
+     - M6, M4
+     - 146.3 to 145.5
+     - 0.76
+   * - ``w_flit[191:0]``
+     - in
+     - M6, M4
+     - 144.8 to 4.5
+     - 0.73
+
+.. list-table:: East edge (x = 185.868), north to south
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Layers
+     - y (um)
+     - Pitch (um)
+   * - ``e_home_valid``, ``e_home_ready``
+     - out, in
+     - M4, M6
+     - 150.2, 149.9
+     -
+   * - ``e_home_msg[127:0]``
+     - out
+     - M4, M6
+     - 149.7 to 117.9
+     - 0.25
+   * - ``e_rsp_valid``, ``e_rsp_ready``
+     - out, in
+     - M4, M6
+     - 117.6, 117.4
+     -
+   * - ``e_rsp_msg[127:0]``
+     - out
+     - M4, M6
+     - 117.1 to 85.3
+     - 0.25
+   * - ``e_snp_valid``, ``e_snp_ready``
+     - out, in
+     - M4, M6
+     - 85.1, 84.9
+     -
+   * - ``e_snp_msg[127:0]``
+     - out
+     - M4, M6
+     - 84.6 to 52.8
+     - 0.25
+   * - ``e_dat_valid``, ``e_dat_ready``
+     - out, in
+     - M4, M6
+     - 52.6, 52.3
+     -
+   * - ``e_dat_msg[191:0]``
+     - out
+     - M4, M6
+     - 52.1 to 4.3
+     - 0.25
+
+.. list-table:: North edge (y = 154.440), west to east
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Layers
+     - x (um)
+     - Pitch (um)
+   * - ``n_ring_in[7:0]``
+     - in
+     - M5, M7
+     - 5.0 to 16.5
+     - 1.65
+   * - ``n_ring_out[7:0]``
+     - out
+     - M5, M7
+     - 18.2 to 29.7
+     - 1.65
+   * - ``ring_clk``, ``ring_rst_n``, ``scan_ring_in``, ``scan_ring_out``,
+       ``test_mode``, ``scan_en``
+     - in, in, in, out, in, in
+     - M5, M7
+     - 31.4 to 39.6
+     - 1.65
+   * - ``scan_in[n]``, ``scan_out[n]`` in pairs, n = 0 to 9
+     - in, out
+     - M5, M7
+     - 41.3 to 72.6
+     - 1.65
+   * - ``rst_n``, ``clk``
+     - in
+     - M5, M7
+     - 74.3, 75.9
+     -
+   * - ``n_err_report[31:0]``
+     - out
+     - M5, M7
+     - 77.5 to 128.7
+     - 1.65
+   * - ``scan_in[n]``, ``scan_out[n]`` in pairs, n = 10 to 19
+     - in, out
+     - M5, M7
+     - 130.3 to 161.7
+     - 1.65
+
+.. list-table:: South edge (y = 0), west to east
+   :header-rows: 1
+
+   * - Pins
+     - Dir
+     - Layers
+     - x (um)
+     - Pitch (um)
+   * - ``s_alloc_valid``
+     - in
+     - M5
+     - 51.3
+     -
+   * - ``s_alloc_index[10:0]``
+     - in
+     - M7, M5
+     - 52.1 to 60.6
+     - 0.84
+   * - ``s_alloc_entry[63:0]``
+     - in
+     - M5, M7
+     - 61.4 to 114.5
+     - 0.84
+   * - ``s_alloc_ready``
+     - out
+     - M5
+     - 115.4
+     -
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run from y =
+2.2 to 152.3 um in the layout of run r04. Each rail has 20 straps 2.0 um
+wide at an 8 um pitch from x = 21 um eastward, the two rails 4 um apart, and
+one 1.2 um strap over the west band (VSS at x = 6.8 um, VDD at 10.8 um). M8
+carries the block's own mesh and is blocked in the abstract, together with
+the signal layers M1 to M7, so the top joins the block on M9 only.
+
+The static drop is judged at 0.7 V with ideal sources at the bump feed
+points below, and the 3% limit covers the block and the socket's grid
+together. The block's own share is the drop from those points to its cells.
+
+.. list-table:: Static drop of the block (run r05)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst point
+     - Mean drop
+   * - VDD
+     - 3.21% (22.5 mV)
+     - bottom data-queue macro, (179.5, 21.3) um
+     - 3.1 mV
+   * - VSS
+     - 2.20% (15.4 mV)
+     - middle data-queue macro, (179.5, 55.4) um
+     - 2.8 mV
+
+The drop comes from 138.1 mW of workload power at TT (run r05), of which the
+17 macros draw 123.1 mW, their Liberty power plus a fixed 5 mW for each bank
+macro and 4 mW for each queue macro. The feed points are 16 um pads at a
+50 um pitch per rail in rows at y = 25, 75 and 125 um, VDD columns from x = 3
+um and VSS columns from x = 28 um, and each pad feeds the straps of its rail
+under it at points 4 um apart (105 points per rail). The block alone
+therefore takes all of the VDD budget and more, and leaves 0.8 points of the
+VSS budget to the socket's grid. The VDD miss is open in the block's
+sign-off, and these figures change with the grid over the east band. The
+worst instances, the drop at every cell and the feed points themselves are
+in ``ir/``.
+
+Clocks, resets and clear
+------------------------
 
 ``clk`` and ``ring_clk`` are asynchronous, and each has its own reset, which
-can be asserted at any time. A core reset alone is followed by 256 cycles of
-bank clear, and the credits come back after it. ``test_mode`` bypasses both
-reset synchronizers and must be low in operation.
+can be asserted at any time. ``test_mode`` bypasses both reset synchronizers
+and must be low in operation.
 
-The port budgets, counted from the mean arrival of the clock at the
-registers, are the specification's: West 400 ps, East 500 ps, South 450 ps,
-the error report 550 ps, and the ring 2.0 ns on ``ring_clk``.
+An asserted ``rst_n`` resets the core at once. ``s_alloc_ready``, every
+credit output and every East valid are low from the first ``clk`` edge after
+it falls. After ``rst_n`` rises, the sequence counts rising ``clk`` edges from
+the first one after the release.
+
+.. list-table:: Core reset release
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - the core reset ends (two-flop synchronizer)
+   * - 3 to 258
+     - bank clear, 256 cycles, in which flits are ignored
+   * - 258
+     - ``s_alloc_ready`` rises
+   * - 259
+     - the core tells the ring unit it is active
+   * - 260 to 387
+     - 128 pulses on each of ``w_crd_home``, ``w_crd_snp``, ``w_crd_rsp``
+       and ``w_crd_dat``
+
+The link layer sends its first flit against the first of these credits. The
+ring unit sees the core reset for at least the 256 clear cycles (about 51
+ring cycles), answers core registers with frame kind 6 meanwhile, and sends
+``CHECK_EN`` to the core again.
+
+``ring_rst_n`` is released after two ``ring_clk`` edges. During the ring
+reset ``n_ring_out`` carries idle bytes and the core keeps running. After it
+the ring unit sends ``CHECK_EN`` to the core. A request whose last byte falls
+within 20 ring cycles of the release of ``ring_rst_n``, or of the end of the
+bank clear, waits for that transfer and is answered in at most 15 ring
+cycles.
 
 Scan
 ----
 
-There are 20 core chains on ``scan_in`` and ``scan_out`` (``clk``) and one
-ring chain on ``scan_ring_in`` and ``scan_ring_out`` (``ring_clk``). Every
-chain inverts at each stage, so a chain of odd length inverts its data.
-The chain lengths are in ``scan_chains.txt``. Shift runs at 100 MHz with
-``scan_en`` and ``test_mode`` high.
+The chains stay within their clock domain. Shift runs at 100 MHz with
+``scan_en`` and ``test_mode`` high, and ``scan_en`` also opens every region
+clock gate. Every stage drives its inverted output, so a chain of odd
+length inverts its data. ``scan_out`` and ``scan_ring_out`` are low in
+operation. The four reset synchronizer flops are in no chain.
 
-Power
------
+.. list-table:: Scan chains (layout of run r04)
+   :header-rows: 1
 
-The block is fed from bumps at a 50 um pitch on M9. Each bump reaches the
-grid as points on the M9 straps under a 16 um pad. The macros draw 5 mW
-(each bank) and 4 mW (each queue macro) in the IR analysis. Both SRAM
-macros have a typical timing view only, so every figure that rests on their
-timing is an estimate.
+   * - Chains
+     - Clock
+     - Ports
+     - Flops
+     - Inverts
+   * - ``core_0`` to ``core_19``, except ``core_2``
+     - ``clk``
+     - ``scan_in[n]``, ``scan_out[n]``
+     - 483 each
+     - yes
+   * - ``core_2``
+     - ``clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 482
+     - no
+   * - ``ring``
+     - ``ring_clk``
+     - ``scan_ring_in``, ``scan_ring_out``
+     - 179
+     - yes
+
+Timing views
+------------
+
+There is one Liberty cell ``fld_top`` for each corner (SS, TT and FF), each
+written in a session of its own from the routed layout and its extracted
+parasitics, in the functional mode. With several corners loaded, a fast
+view would carry the slow clock-to-output times and hide hold misses at
+the top. The views model:
+
+- clock-to-output arcs on ``clk`` and ``ring_clk``, early and late (the
+  early ones are the groups with an ``sdf_cond``),
+- setup and hold of every timed input against its clock, and the release of
+  ``rst_n`` and ``ring_rst_n`` as a setup check with no hold,
+- the clock tree latency behind each clock pin (minimum and maximum clock
+  tree path), and the minimum period and pulse width,
+- pin capacitance, and the transition and capacitance limits.
+
+They do not model:
+
+- a driving cell at the inputs, the constraints' on-chip variation derate or
+  the clock uncertainty, which the top applies itself,
+- the shift mode, so the scan ports carry no arcs. ``timing/shift_*.rpt``
+  times shift in the block,
+- the crossings between ``clk`` and ``ring_clk``, which stay inside the block,
+- the SRAM macros at their own corner. The kit gives them a typical view
+  only, so the SS and FF views, and every figure that rests on macro
+  timing, are estimates.
+
+.. list-table:: Views of the layout of run r04 at a 20 ps transition and a 4 fF load
+   :header-rows: 1
+
+   * - Corner
+     - ``e_home_valid`` clock-to-output (ps)
+     - ``w_valid`` setup (ps)
+     - ``w_valid`` hold (ps)
+   * - SS
+     - 457.8 to 506.8
+     - 137.3
+     - 155.3
+   * - TT
+     - 335.9 to 365.1
+     - 89.5
+     - 123.0
+   * - FF
+     - 264.0 to 285.1
+     - 61.6
+     - 104.3
+
+The port budgets, counted from the mean arrival of the clock at the
+registers, are the specification's. The slack in the table is the block's
+own, with the parasitics of the hand-off.
+
+.. list-table:: Port budgets and worst port slack (layout of run r04)
+   :header-rows: 1
+
+   * - Ports
+     - Budget (ps)
+     - Setup at SS, in / out (ps)
+     - Hold at FF, in / out (ps)
+   * - West
+     - 400
+     - 106.2 / 211.8
+     - 16.0 / 95.8
+   * - East
+     - 500
+     - 71.2 / 166.3
+     - 21.2 / 45.8
+   * - South
+     - 450
+     - 244.4 / 344.4
+     - 16.1 / 73.4
+   * - North error report
+     - 550
+     - \- / 258.8
+     - \- / 47.9
+   * - Ring, on ``ring_clk``
+     - 2,000
+     - 2,720.0 / 2,712.1
+     - 12.9 / 45.2
+
+Hand-off views
+--------------
+
+``make handoff`` follows ``make signoff``. It reads the routed layout in
+``build/fld`` and the sign-off run in ``build/signoff/fld``, and writes into
+``build/handoff``. It times six sessions of two minutes each, so ``make -j 3
+handoff`` takes about five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - layout
+     - ``fld_top.gds``
+   * - abstract
+     - ``fld_top.lef``
+   * - timing views
+     - ``fld_top_SS.lib``, ``fld_top_TT.lib``, ``fld_top_FF.lib``
+   * - scan-inserted netlist
+     - ``fld_top.v``
+   * - parasitics
+     - ``fld_top.spef``
+   * - constraints
+     - ``fld_func.sdc``, ``fld_shift.sdc``, ``fld_common.sdc``, and
+       ``timing/MODE_CORNER.sdc`` as the timer read them
+   * - extracted timing
+     - ``timing_summary.txt``, and ``timing/MODE_CORNER.rpt`` with the worst
+       paths at the ports of each interface
+   * - static drop
+     - ``ir/ir_summary.txt``, ``ir/VDD.log``, ``ir/VSS.log``, the drop at
+       every cell (``ir/*.voltage.csv``) and ``ir/feed_points.toml``
+   * - pins
+     - ``pin_order.txt`` with layers and positions, ``pins.txt``
+   * - scan chains
+     - ``scan_chains.txt``, ``scan_summary.txt``
+   * - reader results
+     - ``views_read.txt``
+
+The constraints source the port procedures of the sign-off command
+(``/opt/signoff/sdc.tcl``), which pick the register nearest the mean clock
+arrival as the reference of every port delay. ``timing/MODE_CORNER.sdc``
+name that register and source nothing.
+
+The kit has one set of extraction rules, so ``fld_top.spef`` serves every
+corner. The sign-off run extracts the layout again under each corner's name
+with the same rules, and its setup slack at SS reads up to 14 ps more than
+ours (``timing_summary.txt`` quotes both).
+
+The rule fails when a view cannot be read by a program other than its
+writer (KLayout for the GDS and the abstract, OpenSTA for each Liberty
+view), when a pin leaves its edge or layer, when the fast view's
+clock-to-output is not below the typical one's and that below the slow
+one's, or when the sign-off run read another layout or fed its grid at
+other points than the feed-point file gives. ``make handoff-bad`` shows
+each of these checks failing on a broken copy.

@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from bisect import bisect_right
+from pathlib import Path
+
+FIGURES = ("setup_wns", "setup_tns", "hold_wns", "setup_violations", "hold_violations")
+INTERFACES = ("west", "east", "south", "north", "ring", "scan", "reset")
+CORNERS = ("SS", "TT", "FF")
+
+
+# LIBERTY
+def block(text, start):
+    depth = 0
+    for at in range(text.index("{", start), len(text)):
+        if text[at] == "{":
+            depth += 1
+        elif text[at] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start:at + 1]
+    raise ValueError("unbalanced braces")
+
+
+def templates(text):
+    found = {}
+    for match in re.finditer(r"lu_table_template\((\w+)\)", text):
+        body = block(text, match.start())
+        variables = re.findall(r"variable_\d : (\w+);", body)
+        indices = [[float(value) for value in index.split(",")] for index in re.findall(r'index_\d\("([^"]*)"\)', body)]
+        found[match.group(1)] = list(zip(variables, indices))
+    return found
+
+
+def interpolate(axes, values, point):
+    if not axes:
+        return values[0]
+    (name, index), rest = axes[0], axes[1:]
+    at = min(max(bisect_right(index, point[name]) - 1, 0), len(index) - 2)
+    low, high = index[at], index[at + 1]
+    share = (point[name] - low) / (high - low)
+    width = len(values) // len(index)
+    below = interpolate(rest, values[at * width:(at + 1) * width], point)
+    above = interpolate(rest, values[(at + 1) * width:(at + 2) * width], point)
+    return below + share * (above - below)
+
+
+def arcs(text, tables, pin, timing_type, point):
+    start = re.search(rf'\bpin\("{re.escape(pin)}"\)', text)
+    if not start:
+        raise ValueError(f"no pin {pin}")
+    body = block(text, start.start())
+    found = {"early": [], "late": []}
+    for match in re.finditer(r"timing\(\)", body):
+        group = block(body, match.start())
+        if f"timing_type : {timing_type};" not in group or 'related_pin : "clk";' not in group:
+            continue
+        side = "early" if "sdf_cond" in group else "late"
+        for table in re.finditer(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)", group):
+            content = block(group, table.start())
+            values = [float(value) for row in re.findall(r'"([^"]*)"', content) for value in row.split(",")]
+            found[side].append(interpolate(tables.get(table.group(2), []), values, point))
+    if not found["late"]:
+        raise ValueError(f"no {timing_type} arc from clk to {pin}")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--timing", nargs="+", required=True)
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--liberty", nargs=3, required=True, metavar=("SS", "TT", "FF"))
+    parser.add_argument("--output-pin", default="e_home_valid")
+    parser.add_argument("--input-pin", default="w_valid")
+    parser.add_argument("--slew", type=float, default=20.0)
+    parser.add_argument("--load", type=float, default=4.0)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    failures = []
+
+    # TIMING OF EACH MODE AND CORNER
+    runs = []
+    for path in args.timing:
+        figures = {}
+        for line in Path(path).read_text().splitlines():
+            key, *values = line.split("\t")
+            figures[key] = values[0] if len(values) == 1 else values
+        missing = [key for key in ("mode", "corner", "spef", "unannotated") + FIGURES if key not in figures]
+        missing += [f"port_{name}" for name in INTERFACES if f"port_{name}" not in figures]
+        if missing:
+            failures.append(f"{path}: no {', '.join(missing)}")
+            continue
+        if figures["unannotated"] != "0":
+            failures.append(f"{path}: {figures['unannotated']} loaded drivers without parasitics")
+        runs.append(figures)
+    # SIGN-OFF FIGURES
+    # Quoted beside ours, since sign-off extracts the layout again on its own.
+    quoted = {}
+    report = json.loads(Path(args.report).read_text())
+    for item in report.get("checks", {}).get("slack", {}).get("items", []):
+        found = re.match(r"(setup|output_setup|recovery|hold|output_hold|removal)/(\w+)/(\w+)$", item["name"])
+        slack = re.match(r"(-?[\d.]+) ns", item["text"])
+        if found and slack:
+            side = "setup" if found.group(1) in ("setup", "output_setup", "recovery") else "hold"
+            key = (found.group(2), found.group(3), side)
+            quoted[key] = min(quoted.get(key, float("inf")), float(slack.group(1)) * 1000)
+    for figures in runs:
+        for side in ("setup", "hold"):
+            key = (figures["mode"], figures["corner"], side)
+            if key not in quoted:
+                failures.append(f"{args.report}: no {side} slack for {figures['mode']} at {figures['corner']}")
+            figures[f"signoff_{side}"] = f"{quoted.get(key, float('nan')):.1f}"
+
+    order = {corner: at for at, corner in enumerate(CORNERS)}
+    runs.sort(key=lambda figures: (figures["mode"], order.get(figures["corner"], 9)))
+    spefs = sorted({figures["spef"] for figures in runs})
+
+    lines = ["TIMING OF THE ROUTED BLOCK",
+             f"Slack in ps, from fld_top.v with {', '.join(spefs)}, one mode and corner per session.",
+             f"The sign-off columns quote {args.report}, which times its own extraction of the layout it read.", "",
+             "mode   corner  setup_WNS  sign-off  setup_TNS  hold_WNS  sign-off  setup_violations  hold_violations"]
+    for figures in runs:
+        lines.append(f"{figures['mode']:<6} {figures['corner']:<6}  {figures['setup_wns']:>9}  {figures['signoff_setup']:>8}"
+                     f"  {figures['setup_tns']:>9}  {figures['hold_wns']:>8}  {figures['signoff_hold']:>8}"
+                     f"  {figures['setup_violations']:>16}  {figures['hold_violations']:>15}")
+    lines += ["", "WORST SLACK AT THE PORTS",
+              "Paths from the inputs and to the outputs of each interface; - has no such ports, none no timed path.", "",
+              "mode   corner  interface  setup_in  setup_out  hold_in  hold_out"]
+    for figures in runs:
+        for name in INTERFACES:
+            setup_in, setup_out, hold_in, hold_out = figures[f"port_{name}"]
+            lines.append(f"{figures['mode']:<6} {figures['corner']:<6}  {name:<9}  {setup_in:>8}  {setup_out:>9}"
+                         f"  {hold_in:>7}  {hold_out:>8}")
+
+    # LIBERTY VIEWS
+    # A fast view with the slow corner's clock-to-output would hide hold
+    # misses at the top, so the views must order by corner.
+    lines += ["", "LIBERTY VIEWS",
+              f"{args.output_pin} clock-to-output (early to late) and {args.input_pin} setup and hold, in ps,",
+              f"at a clock and data transition of {args.slew:g} ps and a load of {args.load:g} fF.", "",
+              "corner  clock_to_output    setup     hold"]
+    late_outputs = []
+    for corner, path in zip(CORNERS, args.liberty):
+        try:
+            text = Path(path).read_text()
+            tables = templates(text)
+            point = {"input_net_transition": args.slew, "related_pin_transition": args.slew,
+                     "constrained_pin_transition": args.slew, "total_output_net_capacitance": args.load}
+            output = arcs(text, tables, args.output_pin, "rising_edge", point)
+            setup = arcs(text, tables, args.input_pin, "setup_rising", point)
+            hold = arcs(text, tables, args.input_pin, "hold_rising", point)
+        except (OSError, ValueError) as error:
+            failures.append(f"{path}: {error}")
+            continue
+        early = min(output["early"] or output["late"])
+        late = max(output["late"])
+        late_outputs.append((corner, late))
+        lines.append(f"{corner:<6}  {early:6.1f} to {late:6.1f}  {max(setup['early'] + setup['late']):7.1f}"
+                     f"  {max(hold['early'] + hold['late']):7.1f}")
+    for (faster, fast), (slower, slow) in zip(late_outputs[1:], late_outputs):
+        if fast >= slow:
+            failures.append(f"{args.output_pin}: clock-to-output {fast:.1f} ps at {faster}, "
+                            f"not below {slow:.1f} ps at {slower}")
+
+    for failure in failures:
+        print(f"FAIL: {failure}")
+    if failures:
+        sys.exit(1)
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    worst = min(runs, key=lambda figures: float(figures["setup_wns"]))
+    print(f"timing: {len(runs)} sessions, worst setup {worst['setup_wns']} ps ({worst['mode']} {worst['corner']})")
+
+
+if __name__ == "__main__":
+    main()

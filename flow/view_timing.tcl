@@ -1,0 +1,148 @@
+set mode $::env(TIMING_MODE)
+set corner $::env(TIMING_CORNER)
+set stem $::env(TIMING_DIR)/${mode}_$corner
+set_thread_count 1
+suppress_message STA 1212
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_verilog $::env(NETLIST_FILE)
+link_design fld_top
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival at the registers, so the
+# parasitics are read before the constraints ask for it. They are read again
+# afterwards, as sign-off does, since the arrival query keeps each net's
+# reduced model.
+read_spef $::env(SPEF_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+read_spef $::env(SPEF_FILE)
+write_sdc -no_timestamp -digits 6 $stem.sdc
+
+# PARASITICS
+# Unused outputs (tie cells, spare SRAM read bits) have no wire to annotate,
+# so only drivers with a load count as unannotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
+  error "cannot read report_parasitic_annotation"
+}
+set unannotated 0
+foreach line [split $annotation \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    incr unannotated
+  }
+}
+
+proc worst_slack {args} {
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [$path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return none
+  }
+  return [format %.1f [sta::time_sta_ui $worst]]
+}
+
+proc violations {side} {
+  set count 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -slack_max 0] {
+    if {[$path slack] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# INTERFACES
+# Ports by edge and clock, as the constraints group them.
+set interfaces [dict create \
+  west  {w_valid w_type* w_flit* w_crd_*} \
+  east  {e_*} \
+  south {s_alloc_*} \
+  north {n_err_report*} \
+  ring  {n_ring_in* n_ring_out*} \
+  scan  {scan_en test_mode scan_in* scan_out* scan_ring_in scan_ring_out} \
+  reset {rst_n ring_rst_n}]
+set inputs [all_inputs]
+set ends {}
+dict for {name patterns} $interfaces {
+  set from {}
+  set to {}
+  foreach port [get_ports $patterns] {
+    if {$port in $inputs} {
+      lappend from $port
+    } else {
+      lappend to $port
+    }
+  }
+  dict set ends $name [list $from $to]
+}
+
+# SUMMARY
+set summary [open $stem.tsv w]
+puts $summary "mode\t$mode"
+puts $summary "corner\t$corner"
+puts $summary "spef\t[file tail $::env(SPEF_FILE)]"
+puts $summary "unannotated\t$unannotated"
+puts $summary "setup_wns\t[worst_slack -path_delay max]"
+puts $summary "setup_tns\t[format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $summary "hold_wns\t[worst_slack -path_delay min]"
+puts $summary "setup_violations\t[violations max]"
+puts $summary "hold_violations\t[violations min]"
+dict for {name found} $ends {
+  lassign $found from to
+  set slacks {}
+  foreach side {max min} {
+    lappend slacks [expr {[llength $from] ? [worst_slack -path_delay $side -from $from] : "-"}]
+    lappend slacks [expr {[llength $to] ? [worst_slack -path_delay $side -to $to] : "-"}]
+  }
+  puts $summary "port_$name\t[join $slacks \t]"
+}
+close $summary
+
+# PATHS AT THE PORTS
+set report $stem.rpt
+set channel [open $report w]
+puts $channel "Mode $mode, corner $corner, [file tail $::env(NETLIST_FILE)] with [file tail $::env(SPEF_FILE)]\n"
+close $channel
+report_wns -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+dict for {name found} $ends {
+  foreach ports $found direction {INPUTS OUTPUTS} option {-from -to} {
+    if {![llength $ports]} {
+      continue
+    }
+    foreach side {max min} check {SETUP HOLD} {
+      set channel [open $report a]
+      puts $channel "\n[string toupper $name] $direction, $check"
+      close $channel
+      report_checks -path_delay $side $option $ports -group_path_count 3 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $report
+    }
+  }
+}
