@@ -1,33 +1,44 @@
 # HAND-OFF VIEWS
+# Everything here comes from the routed layout and the sign-off run that read it.
 
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE ?= $(LAYOUT_DIR)
-TYPICAL_PLAIN_LIBS := $(foreach vt,$(VT_NAMES),$(foreach group,$(subst _SS_,_TT_,$(PACKED_GROUPS)),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
-TYPICAL_SEQ_LIBS := $(foreach vt,$(VT_NAMES),$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
-TYPICAL_LIBS := $(TYPICAL_PLAIN_LIBS) $(TYPICAL_SEQ_LIBS) $(MACRO_LIBS)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/fld
+HANDOFF_BAD := $(HANDOFF_DIR)-bad
+HANDOFF_THREADS ?= 3
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+VIEW_SDC := $(wildcard constraints/*.sdc)
 
-# $(call view_run,CORNER,LIBRARIES)
-view_run = mkdir -p $(HANDOFF_DIR) && FLD_VIEW=1 SDC_FILE=constraints/fld_func.sdc VIEW_DIR=$(HANDOFF_DIR) \
-  VIEW_DATABASE=$(HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(HANDOFF_SOURCE)/6_final.spef \
-  VIEW_CORNER=$(1) VIEW_LIB_FILES="$(2)" \
-  laypnr -threads $(LAYOUT_THREADS) -exit -log $(HANDOFF_DIR)/views_$(1).log flow/views.tcl
+# LIBRARIES OF EACH CORNER
+VIEW_LIB_DIR ?= $(LIB_DIR)
+TYPICAL_PLAIN_LIBS := $(foreach vt,$(VT_NAMES),$(foreach group,$(subst _SS_,_TT_,$(PACKED_GROUPS)),$(VIEW_LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
+view_seq_libs = $(foreach vt,$(VT_NAMES),$(VIEW_LIB_DIR)/clock_gates/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+VIEW_LIBS_SS := $(PLAIN_LIBS) $(call view_seq_libs,SS) $(MACRO_LIBS)
+VIEW_LIBS_TT := $(TYPICAL_PLAIN_LIBS) $(call view_seq_libs,TT) $(MACRO_LIBS)
+VIEW_LIBS_FF := $(FAST_PLAIN_LIBS) $(call view_seq_libs,FF) $(MACRO_LIBS)
+VIEW_LIBS := $(sort $(VIEW_LIBS_SS) $(VIEW_LIBS_TT) $(VIEW_LIBS_FF))
 
+$(TYPICAL_PLAIN_LIBS): $(VIEW_LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	mkdir -p $(@D)
+	gunzip -c $< > $@.part
+	mv $@.part $@
+
+# The kit's clock gate passes CLK to GCLK under a condition on ENA and SE, and
+# the timer passes no clock edge through it where either is held at 1. In the
+# shift mode that leaves every register behind a gate untimed, so these copies
+# drop the condition from the clock arcs, as sign-off does.
+$(VIEW_LIB_DIR)/clock_gates/%.lib: $(KIT_LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	awk '!(previous ~ /timing_type : combinational/ && /when : "\(ENA\) \+ \(!ENA \* SE\)"/) { print } { previous = $$0 }' \
+	  $< > $@.part
+	test $$(wc -l < $@.part) -lt $$(wc -l < $<)
+	mv $@.part $@
+
+# COPIES
 HANDOFF_COPIES := $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.v $(HANDOFF_DIR)/fld_top.spef \
   $(HANDOFF_DIR)/fld_func.sdc $(HANDOFF_DIR)/fld_shift.sdc $(HANDOFF_DIR)/fld_common.sdc \
-  $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/scan_chains.txt
-
-.PHONY: handoff
-
-handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top_TT.lib $(HANDOFF_DIR)/fld_top_FF.lib
-
-$(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top.lef: $(HANDOFF_SOURCE)/6_final.odb $(LAYOUT_LIBS) flow/views.tcl
-	$(call view_run,SS,$(LAYOUT_LIBS))
-
-$(HANDOFF_DIR)/fld_top_TT.lib: $(HANDOFF_SOURCE)/6_final.odb $(TYPICAL_LIBS) flow/views.tcl
-	$(call view_run,TT,$(TYPICAL_LIBS))
-
-$(HANDOFF_DIR)/fld_top_FF.lib: $(HANDOFF_SOURCE)/6_final.odb $(FAST_LIBS) flow/views.tcl
-	$(call view_run,FF,$(FAST_LIBS))
+  $(HANDOFF_DIR)/scan_chains.txt
 
 $(HANDOFF_DIR)/fld_top.gds: $(HANDOFF_SOURCE)/6_final.gds
 	mkdir -p $(@D)
@@ -45,13 +56,156 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/pin_order.txt: flow/pin_order.txt
-	mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_SOURCE)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
+
+# PINS AND CHAINS
+$(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/pins.txt $(HANDOFF_DIR)/scan_summary.txt &: $(HANDOFF_SOURCE)/6_final.def \
+  flow/pin_order.txt $(HANDOFF_SOURCE)/scan_chains.txt flow/view_pins.py
+	mkdir -p $(@D)
+	python3 -B flow/view_pins.py --def $< --pin-order flow/pin_order.txt --chains $(HANDOFF_SOURCE)/scan_chains.txt \
+	  --pins-out $(HANDOFF_DIR)/pins.txt --order-out $(HANDOFF_DIR)/pin_order.txt \
+	  --chains-out $(HANDOFF_DIR)/scan_summary.txt
+
+# LIBERTY AND LEF
+# Written from constraints without the driving cell, which the writer would
+# count into every arc.
+# $(call view_run,CORNER,MORE_VARIABLES)
+view_run = mkdir -p $(HANDOFF_DIR)/logs && env -u FLD_SCAN_FREE FLD_VIEW=1 SDC_FILE=constraints/fld_func.sdc \
+  VIEW_DATABASE=$(HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(HANDOFF_SOURCE)/6_final.spef VIEW_CORNER=$(1) \
+  VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" VIEW_LIBERTY=$(HANDOFF_DIR)/fld_top_$(1).lib $(2) \
+  laypnr -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null
+
+VIEW_INPUTS := $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef $(VIEW_SDC) flow/views.tcl
+
+$(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top.lef &: $(VIEW_INPUTS) $(VIEW_LIBS_SS)
+	$(call view_run,SS,VIEW_LEF=$(HANDOFF_DIR)/fld_top.lef)
+
+$(HANDOFF_DIR)/fld_top_TT.lib: $(VIEW_INPUTS) $(VIEW_LIBS_TT)
+	$(call view_run,TT)
+
+$(HANDOFF_DIR)/fld_top_FF.lib: $(VIEW_INPUTS) $(VIEW_LIBS_FF)
+	$(call view_run,FF)
+
+# EXTRACTED TIMING
+# One mode at one corner per session (MODE_CORNER), from the handed-over
+# netlist, parasitics and constraints. Run make with -j 3 to take three at once.
+TIMING_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+timing_mode = $(firstword $(subst _, ,$(1)))
+timing_corner = $(lastword $(subst _, ,$(1)))
+
+$(HANDOFF_DIR)/timing/%.tsv $(HANDOFF_DIR)/timing/%.rpt $(HANDOFF_DIR)/timing/%.sdc: $(HANDOFF_DIR)/fld_top.v \
+  $(HANDOFF_DIR)/fld_top.spef $(HANDOFF_DIR)/fld_func.sdc $(HANDOFF_DIR)/fld_shift.sdc $(HANDOFF_DIR)/fld_common.sdc \
+  $(VIEW_LIBS) flow/view_timing.tcl
+	mkdir -p $(@D) $(HANDOFF_DIR)/logs
+	env -u FLD_SCAN_FREE -u FLD_VIEW TIMING_MODE=$(call timing_mode,$*) TIMING_CORNER=$(call timing_corner,$*) \
+	  TIMING_DIR=$(@D) TECH_LEF=$(LAYOUT_TECH_LEF) SC_LEF="$(LAYOUT_CELL_LEFS)" ADDITIONAL_LEFS="$(LAYOUT_MACRO_LEFS)" \
+	  LIB_FILES="$(VIEW_LIBS_$(call timing_corner,$*))" NETLIST_FILE=$(HANDOFF_DIR)/fld_top.v \
+	  SPEF_FILE=$(HANDOFF_DIR)/fld_top.spef SDC_FILE=$(HANDOFF_DIR)/fld_$(call timing_mode,$*).sdc \
+	  openroad -no_init -no_splash -threads 1 -exit flow/view_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || \
+	  { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/timing_summary.txt: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) \
+  $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib) $(HANDOFF_SIGNOFF)/report.json flow/view_summary.py
+	python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(filter %.lib,$^) \
+	  --report $(HANDOFF_SIGNOFF)/report.json --out $@
+
+# STATIC IR DROP
+# Quoted from the sign-off run, which must have read this layout and fed the
+# grid at the points of IR_SOURCES.
+IR_SOURCES ?= signoff/fld.sources.toml
+IR_RAILS := VDD VSS
+IR_FILES := $(foreach rail,$(IR_RAILS),$(HANDOFF_SIGNOFF)/ir/$(rail).log $(HANDOFF_SIGNOFF)/ir/$(rail).voltage.csv \
+  $(HANDOFF_SIGNOFF)/ir/$(rail).tcl)
+
+$(HANDOFF_DIR)/ir/ir_summary.txt: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(IR_SOURCES) \
+  $(HANDOFF_SOURCE)/6_final.def flow/view_ir.py
+	mkdir -p $(@D)
+	python3 -B flow/view_ir.py --report $< --ir-dir $(HANDOFF_SIGNOFF)/ir --sources $(IR_SOURCES) \
+	  --def $(HANDOFF_SOURCE)/6_final.def --out $@.part
+	cp $(filter %.log %.csv,$(IR_FILES)) $(@D)
+	cp $(IR_SOURCES) $(@D)/feed_points.toml
+	mv $@.part $@
+
+# READERS
+# Each view is opened by another program than the one that wrote it.
+$(HANDOFF_DIR)/views_read.txt: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.lef \
+  $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib) $(HANDOFF_DIR)/pins.txt flow/view_read.py flow/view_liberty.tcl
+	python3 -B flow/view_read.py --pins $(HANDOFF_DIR)/pins.txt --gds $(HANDOFF_DIR)/fld_top.gds \
+	  --lef $(HANDOFF_DIR)/fld_top.lef | tee $@.part
+	PINS_FILE=$(HANDOFF_DIR)/pins.txt LIBERTY_FILES="$(filter %.lib,$^)" \
+	  sta -no_init -no_splash -exit flow/view_liberty.tcl | tee -a $@.part
+	mv $@.part $@
+
+.PHONY: handoff handoff-bad bad-view-gds bad-view-lef bad-view-liberty bad-view-corners bad-view-ir bad-view-feed \
+  bad-view-pins
+
+handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/timing_summary.txt \
+  $(HANDOFF_DIR)/ir/ir_summary.txt $(HANDOFF_DIR)/views_read.txt handoff-bad
+
+# BAD CASES
+# Each reader and check must fail on a broken copy, with the message named here.
+BAD_VIEW_LOG = $(HANDOFF_BAD)/$@.txt
+
+handoff-bad: bad-view-gds bad-view-lef bad-view-liberty bad-view-corners bad-view-ir bad-view-feed bad-view-pins
+
+bad-view-gds: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/pins.txt
+	mkdir -p $(HANDOFF_BAD)
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(HANDOFF_BAD)/fld_top.gds
+	! python3 -B flow/view_read.py --pins $(HANDOFF_DIR)/pins.txt --gds $(HANDOFF_BAD)/fld_top.gds \
+	  > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'Unexpected end-of-file' $(BAD_VIEW_LOG)
+
+bad-view-lef: $(HANDOFF_DIR)/fld_top.lef $(HANDOFF_DIR)/pins.txt
+	mkdir -p $(HANDOFF_BAD)
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(HANDOFF_BAD)/fld_top.lef
+	! python3 -B flow/view_read.py --pins $(HANDOFF_DIR)/pins.txt --lef $(HANDOFF_BAD)/fld_top.lef \
+	  > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'fld_top.lef: Unexpected end of file' $(BAD_VIEW_LOG)
+
+bad-view-liberty: $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/pins.txt
+	mkdir -p $(HANDOFF_BAD)
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(HANDOFF_BAD)/fld_top_SS.lib
+	! PINS_FILE=$(HANDOFF_DIR)/pins.txt LIBERTY_FILES=$(HANDOFF_BAD)/fld_top_SS.lib \
+	  sta -no_init -no_splash -exit flow/view_liberty.tcl > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'fld_top_SS.lib line' $(BAD_VIEW_LOG)
+
+# The fast view handed in as the slow one, and the slow one as the fast.
+bad-view-corners: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib) \
+  $(HANDOFF_SIGNOFF)/report.json
+	mkdir -p $(HANDOFF_BAD)
+	! python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(HANDOFF_DIR)/fld_top_FF.lib \
+	  $(HANDOFF_DIR)/fld_top_TT.lib $(HANDOFF_DIR)/fld_top_SS.lib --report $(HANDOFF_SIGNOFF)/report.json \
+	  --out $(HANDOFF_BAD)/timing_summary.txt \
+	  > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -E 'e_home_valid: clock-to-output [0-9.]+ ps at TT, not below [0-9.]+ ps at SS' $(BAD_VIEW_LOG)
+
+# A layout that the sign-off run did not read.
+bad-view-ir: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(IR_SOURCES) $(HANDOFF_SOURCE)/6_final.def
+	mkdir -p $(HANDOFF_BAD)
+	head -c 100000 $(HANDOFF_SOURCE)/6_final.def > $(HANDOFF_BAD)/6_final.def
+	! python3 -B flow/view_ir.py --report $< --ir-dir $(HANDOFF_SIGNOFF)/ir --sources $(IR_SOURCES) \
+	  --def $(HANDOFF_BAD)/6_final.def --out $(HANDOFF_BAD)/ir_summary.txt > $(BAD_VIEW_LOG) 2>&1 || \
+	  { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'the sign-off run read another' $(BAD_VIEW_LOG)
+
+# The first VDD feed point moved away from where the analysis put it.
+bad-view-feed: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(IR_SOURCES) $(HANDOFF_SOURCE)/6_final.def
+	mkdir -p $(HANDOFF_BAD)
+	sed -E '/^sources.VDD/ s/\[\["M9", [0-9.]+/[["M9", 0.500/' $(IR_SOURCES) > $(HANDOFF_BAD)/feed_points.toml
+	! python3 -B flow/view_ir.py --report $< --ir-dir $(HANDOFF_SIGNOFF)/ir --sources $(HANDOFF_BAD)/feed_points.toml \
+	  --def $(HANDOFF_SOURCE)/6_final.def --out $(HANDOFF_BAD)/ir_summary.txt > $(BAD_VIEW_LOG) 2>&1 || \
+	  { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'the points of VDD.tcl differ from' $(BAD_VIEW_LOG)
+
+# The floorplan check's case: an East port on the west edge.
+bad-view-pins: $(HANDOFF_SOURCE)/scan_chains.txt
+	mkdir -p $(HANDOFF_BAD)
+	! python3 -B flow/view_pins.py --def tests/cases/pin_wrong_edge.def --pin-order tests/cases/pin_wrong_edge_order.txt \
+	  --chains $< --pins-out $(HANDOFF_BAD)/pins.txt --order-out $(HANDOFF_BAD)/pin_order.txt \
+	  --chains-out $(HANDOFF_BAD)/scan_summary.txt > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'e_home_valid: on the west edge, expected east' $(BAD_VIEW_LOG)
 
 # README PICTURE
 # doc/layout.png is committed; this rule makes it from the routed layout.
