@@ -35,7 +35,7 @@ now drives its pins from processes of its own. The whole sign-off run
      - pass
    * - power at TT, workload
      -
-     - 138.1 mW (macros 76 mW)
+     - 138.1 mW (macros 123.1 mW: Liberty power plus 5 or 4 mW each)
    * - static drop VDD, VSS
      -
      - 1.72%, 4.19%

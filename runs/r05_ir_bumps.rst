@@ -3,7 +3,8 @@ r05: static drop and the bump arrangement
 
 Run r04 missed the static drop limit on VSS only. Three arrangements of the
 bumps were judged on the routed layout of r04 with ``signoff run --only
-power,ir`` (workload power 138.1 mW at TT, of which the macros draw 76 mW).
+power,ir`` (workload power 138.1 mW at TT, of which the macros draw 123.1 mW, their
+Liberty power plus 5 or 4 mW each).
 Every arrangement keeps a 50 um pitch per rail in both directions and feeds
 each bump as points 4 um apart on the M9 straps under a 16 um pad.
 
