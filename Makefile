@@ -21,7 +21,7 @@ help:
 	@echo "make function  signoff lock, design, bench, coverage and mutants"
 	@echo "make place     synthesis, floorplan, scan swap, placement"
 	@echo "make signoff   every stage to GDS, then the whole sign-off run and the project checks"
-	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, constraints, pin order into build/handoff"
+	@echo "make handoff   views, extracted timing, IR summary and reader checks into build/handoff (use -j 3)"
 	@echo "make model     the protocol models"
 
 # FUNCTION
@@ -48,8 +48,11 @@ final-checks: $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef $(LAYOUT_DIR)/6
 signoff/fld.sources.toml: $(LAYOUT_DIR)/6_final.def flow/bump_sources.py
 	python3 flow/bump_sources.py $< $@
 
+# SIGNOFF_FLAGS can add --record or --release.
+SIGNOFF_FLAGS ?=
+
 signoff: gds final-checks signoff/fld.sources.toml
-	signoff run $(CONFIG)
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/fld $(BUILD)/ci
