@@ -212,5 +212,5 @@ bad-view-pins: $(HANDOFF_SOURCE)/scan_chains.txt
 .PHONY: readme-picture
 
 readme-picture: $(LAYOUT_DIR)/6_final.def flow/image.tcl
-	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=900 \
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1200 \
 	  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/image.tcl
