@@ -12,6 +12,7 @@ include tools/layout.mk
 include tools/bench.mk
 include tools/checks.mk
 include tools/handoff.mk
+include tools/frozen.mk
 include models/model.mk
 
 .PHONY: help ci function early signoff final-checks clean

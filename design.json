@@ -14,6 +14,7 @@
     "rtl/fld_xbar.sv",
     "rtl/fld_bank.sv",
     "rtl/fld_alloc.sv",
+    "rtl/fld_out_buffer.sv",
     "rtl/fld_msg_queue.sv",
     "rtl/fld_order_queue.sv",
     "rtl/fld_merge.sv",

@@ -50,10 +50,7 @@ module fld_merge
   logic [2:0][39:0] lane;
   logic [127:0]     beat;
 
-  logic             pop;
-  logic [1:0]       out_valid;              // [0] drives e_rsp_valid
-  logic [127:0]     out_first;
-  logic [127:0]     out_second;
+  logic             out_full;
 
   logic [2:0][3:0]  event_opcode;
   logic [2:0][7:0]  event_tag;
@@ -68,7 +65,7 @@ module fld_merge
     .gated_clk   (gated_clk)
   );
 
-  assign busy = current_valid | out_valid[0];
+  assign busy = current_valid | e_rsp_valid;
 
   // RECORD DECODE
   // The record is decoded into per-bank counts and one-hot lane selects
@@ -119,7 +116,7 @@ module fld_merge
     end
   end
 
-  assign fire = current_valid & ~out_valid[1] & (&bank_ready);
+  assign fire = current_valid & ~out_full & (&bank_ready);
   assign oq_pop = oq_head_valid & (~current_valid | fire);
 
   always_comb begin
@@ -167,35 +164,19 @@ module fld_merge
   assign beat = {current_dnum, lane[2], lane[1], lane[0]};
 
   // EAST OUTPUT BUFFER
-  assign pop = out_valid[0] & e_rsp_ready;
-  assign e_rsp_valid = out_valid[0];
-  assign e_rsp_msg = out_first;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      out_valid <= 2'b00;
-    end else begin
-      case ({fire, pop})
-        2'b10: out_valid <= {out_valid[0], 1'b1};
-        2'b01: out_valid <= {1'b0, out_valid[1]};
-        default: out_valid <= out_valid;
-      endcase
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pop & out_valid[1]) begin
-      out_first <= out_second;
-    end else if (fire & (pop | ~out_valid[0])) begin
-      out_first <= beat;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (fire & out_valid[0] & ~pop) begin
-      out_second <= beat;
-    end
-  end
+  fld_out_buffer #(
+    .WIDTH (128)
+  ) u_out_buffer (
+    .clk      (gated_clk),
+    .reset    (reset),
+    .push     (fire),
+    .push_msg (beat),
+    .full     (out_full),
+    .valid    (e_rsp_valid),
+    .ready    (e_rsp_ready),
+    .msg      (e_rsp_msg),
+    .pop      ()
+  );
 
   // ERROR EVENTS AND COUNT
   always_ff @(posedge gated_clk) begin

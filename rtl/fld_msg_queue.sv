@@ -43,8 +43,7 @@ module fld_msg_queue #(
   logic [WIDTH-1:0] bypass_msg;
   logic [WIDTH-1:0] mid_msg;
 
-  logic [1:0]       out_valid;          // [0] drives e_valid, [1] the second entry
-  logic [WIDTH-1:0] out_second;
+  logic             out_full;
 
   // REGION CLOCK GATE
   fld_clock_gate u_gate (
@@ -54,13 +53,13 @@ module fld_msg_queue #(
     .gated_clk   (gated_clk)
   );
 
-  assign busy = (stored != 8'd0) | mid_valid | out_valid[0];
+  assign busy = (stored != 8'd0) | mid_valid | e_valid;
 
   // MIDDLE STAGE
   // The middle entry holds either the bypass register or the macro read data.
   // The macro output holds its value while no read is issued, so a stalled
   // entry read from the macros needs no copy.
-  assign mid_advance = mid_valid & ~out_valid[1];
+  assign mid_advance = mid_valid & ~out_full;
   assign mid_load = ~mid_valid | mid_advance;
   assign store_read = mid_load & (stored != 8'd0);
   assign store_write = d_valid & ~(mid_load & (stored == 8'd0));
@@ -131,35 +130,18 @@ module fld_msg_queue #(
   end
 
   // EAST OUTPUT BUFFER
-  // The middle stage pushes on the registered room flag alone. e_ready only
-  // steers the two entries, so it reaches no further back than their muxes.
-  assign pop = out_valid[0] & e_ready;
-  assign e_valid = out_valid[0];
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      out_valid <= 2'b00;
-    end else begin
-      case ({mid_advance, pop})
-        2'b10: out_valid <= {out_valid[0], 1'b1};
-        2'b01: out_valid <= {1'b0, out_valid[1]};
-        default: out_valid <= out_valid;
-      endcase
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (pop & out_valid[1]) begin
-      e_msg <= out_second;
-    end else if (mid_advance & (pop | ~out_valid[0])) begin
-      e_msg <= mid_msg;
-    end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    if (mid_advance & out_valid[0] & ~pop) begin
-      out_second <= mid_msg;
-    end
-  end
+  fld_out_buffer #(
+    .WIDTH (WIDTH)
+  ) u_out_buffer (
+    .clk      (gated_clk),
+    .reset    (reset),
+    .push     (mid_advance),
+    .push_msg (mid_msg),
+    .full     (out_full),
+    .valid    (e_valid),
+    .ready    (e_ready),
+    .msg      (e_msg),
+    .pop      (pop)
+  );
 
 endmodule
