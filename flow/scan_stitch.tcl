@@ -239,6 +239,10 @@ foreach chain $chains {
   set old_net [$out_port getNet]
   $out_port disconnect
   if {$old_net ne "NULL"} {
+    # Synthesis may share the tie cell of the port with other logic. The net
+    # then stays, and it must lose the port's name, or a netlist written from
+    # the layout joins it to the port again.
+    $old_net rename "scan_tie_$name"
     remove_tie $old_net
   }
 
