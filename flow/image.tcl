@@ -7,8 +7,8 @@ read_def $::env(DEF_FILE)
 # PICTURE
 # Signal and clock wires would hide the cells, and M1 to M4 hold no straps,
 # only the rails and the macro obstructions. Only the VDD straps are drawn,
-# because the VSS straps lie between them at the same pitch and the two
-# together cover most of the core on M8 and M9.
+# because the VSS straps lie between them at the same pitch. The M8 mesh is
+# left out too, since with M9 it would cover most of the core.
 set options {
   {Nets/Signal false}
   {Nets/Clock false}
@@ -18,6 +18,7 @@ set options {
   {Layers/M2 false}
   {Layers/M3 false}
   {Layers/M4 false}
+  {Layers/M8 false}
 }
 set arguments {}
 foreach option $options {

@@ -71,6 +71,26 @@ um2).
      - 
      - 
      - ``r05_ir_bumps.rst``
+   * - r06
+     - 9f1cf5f
+     - GDS of the new grid on the netlist of r04, power and IR
+     - +58.9 (router)
+     - 0
+     - +8.4 (router)
+     - 2 after global route
+     - 0
+     - 7,465
+     - ``r06_ir_grid.rst``
+   * - r07
+     - 477999c
+     - GDS from a clean checkout, whole sign-off (recorded), SIGNOFF PASS
+     - +51.3
+     - 0
+     - +6.5
+     - 1 after global route
+     - 0
+     - 7,499
+     - ``r07_signoff_pass.rst``
 
 RTL freeze
 ----------
@@ -79,5 +99,7 @@ The RTL was frozen at commit c955cf6, after run r03 called for its last
 change (the queue entries spread over their macros). The outline was fixed
 at the same commit from the synthesized area of that RTL. A later RTL
 change needs a reason from a report, a review or a failing test, named in
-its commit. Coverage joins the continuous integration checks from the
+its commit. One such change followed: commit 7a374c6 moved the East
+two-entry output buffer, written twice, into one module, and the netlists
+of the frozen and the new RTL were proved equivalent. Coverage joins the continuous integration checks from the
 freeze on.

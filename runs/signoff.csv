@@ -7,16 +7,16 @@ fld,bench_latency_cycles,9
 fld,bench_load_end_ns,5648.5
 fld,bench_load_start_ns,1646.5
 fld,bench_rsp_flit_rate_pct,100
-fld,cell_area_um2,7455.67
+fld,cell_area_um2,7498.87
 fld,core_area_um2,27254
 fld,die_area_um2,28705.5
 fld,excepted_endpoints,356
 fld,exceptions,12
-fld,hold_slack_ns,0.009404
+fld,hold_slack_ns,0.006504
 fld,max_delays_ns,1
 fld,period_ns,1
-fld,power_mw,138.079
-fld,setup_slack_ns,0.064261
-fld,synth_cells,38649
+fld,power_mw,137.958
+fld,setup_slack_ns,0.051277
+fld,synth_cells,38903
 fld,timed_endpoints,43655
-fld,wire_length_um,384984
+fld,wire_length_um,392181
