@@ -7,8 +7,8 @@ are in Maceio-FLD interface. The plan gives the floorplan and the clocks.
 
 The block is one flat macro of 185.868 x 154.440 um with its pins on all four
 edges and its supplies on M9. Figures below name the run that made them.
-Pin positions and chain lengths are those of the layout of run r04, which
-run r05 signed off again with its final bump arrangement.
+Pin positions, chain lengths, drop and timing are those of run r07, the
+layout that signed off.
 
 Neighbours
 ----------
@@ -39,7 +39,7 @@ the east keep bit 0 at the south end and can abut without crossing. On the
 north and south edges bit 0 is at the east end. Bits alternate between the
 two layers of their edge. Pins on M4 and M5 are 0.024 um wide and reach
 0.084 um into the block, and pins on M6 and M7 are 0.032 um wide and reach
-0.070 um. Positions run along the edge and come from the layout of run r04.
+0.070 um. Positions run along the edge and come from the layout of run r07.
 The exact shapes are in ``fld_top.lef`` and ``pins.txt``.
 
 .. list-table:: West edge (x = 0), north to south
@@ -198,17 +198,17 @@ Supply
 ------
 
 ``VDD`` and ``VSS`` are pins on the block's M9 straps, which run from y =
-2.2 to 152.3 um in the layout of run r04. Each rail has 20 straps 2.0 um
-wide at an 8 um pitch from x = 21 um eastward, the two rails 4 um apart, and
-one 1.2 um strap over the west band (VSS at x = 6.8 um, VDD at 10.8 um). M8
-carries the block's own mesh and is blocked in the abstract, together with
-the signal layers M1 to M7, so the top joins the block on M9 only.
+2.2 to 152.3 um in the layout of run r07. Each rail has 30 straps 2.0 um
+wide at a 6 um pitch, VSS from x = 3.4 um and VDD from x = 6.4 um, the two
+rails 3 um apart. M8 carries the block's own mesh at the same pitch and is
+blocked in the abstract, together with the signal layers M1 to M7, so the
+top joins the block on M9 only.
 
 The static drop is judged at 0.7 V with ideal sources at the bump feed
 points below, and the 3% limit covers the block and the socket's grid
 together. The block's own share is the drop from those points to its cells.
 
-.. list-table:: Static drop of the block (run r05)
+.. list-table:: Static drop of the block (run r07)
    :header-rows: 1
 
    * - Rail
@@ -216,25 +216,25 @@ together. The block's own share is the drop from those points to its cells.
      - Worst point
      - Mean drop
    * - VDD
-     - 3.21% (22.5 mV)
-     - bottom data-queue macro, (179.5, 21.3) um
-     - 3.1 mV
+     - 0.76% (5.3 mV)
+     - bank macro ``gen_bank[7]``, (139.7, 34.9) um
+     - 1.45 mV
    * - VSS
-     - 2.20% (15.4 mV)
-     - middle data-queue macro, (179.5, 55.4) um
-     - 2.8 mV
+     - 2.54% (17.8 mV)
+     - bottom data-queue macro, (179.5, 20.9) um
+     - 3.92 mV
 
-The drop comes from 138.1 mW of workload power at TT (run r05), of which the
+The drop comes from 138.0 mW of workload power at TT (run r07), of which the
 17 macros draw 123.1 mW, their Liberty power plus a fixed 5 mW for each bank
 macro and 4 mW for each queue macro. The feed points are 16 um pads at a
-50 um pitch per rail in rows at y = 25, 75 and 125 um, VDD columns from x = 3
-um and VSS columns from x = 28 um, and each pad feeds the straps of its rail
-under it at points 4 um apart (105 points per rail). The block alone
-therefore takes all of the VDD budget and more, and leaves 0.8 points of the
-VSS budget to the socket's grid. The VDD miss is open in the block's
-sign-off, and these figures change with the grid over the east band. The
-worst instances, the drop at every cell and the feed points themselves are
-in ``ir/``.
+50 um pitch per rail in a checkerboard, VDD from (25, 25) um and VSS from
+(50, 50) um, and each pad feeds the straps of its rail under it at points
+4 um apart (165 points on VDD, 104 on VSS). The block therefore leaves 2.2
+points of the VDD budget and 0.46 points of the VSS budget to the socket's
+grid. The VSS worst point is the data-queue column against the east edge,
+about 30 um from the nearest VSS bump, so a socket grid that adds a VSS
+bump nearer the east edge gains the most. The worst instances, the drop at
+every cell and the feed points themselves are in ``ir/``.
 
 Clocks, resets and clear
 ------------------------
@@ -286,7 +286,7 @@ clock gate. Every stage drives its inverted output, so a chain of odd
 length inverts its data. ``scan_out`` and ``scan_ring_out`` are low in
 operation. The four reset synchronizer flops are in no chain.
 
-.. list-table:: Scan chains (layout of run r04)
+.. list-table:: Scan chains (layout of run r07)
    :header-rows: 1
 
    * - Chains
@@ -338,7 +338,7 @@ They do not model:
   only, so the SS and FF views, and every figure that rests on macro
   timing, are estimates.
 
-.. list-table:: Views of the layout of run r04 at a 20 ps transition and a 4 fF load
+.. list-table:: Views of the layout of run r07 at a 20 ps transition and a 4 fF load
    :header-rows: 1
 
    * - Corner
@@ -346,23 +346,23 @@ They do not model:
      - ``w_valid`` setup (ps)
      - ``w_valid`` hold (ps)
    * - SS
-     - 457.8 to 506.8
-     - 137.3
-     - 155.3
+     - 474.1 to 516.0
+     - 176.4
+     - 157.4
    * - TT
-     - 335.9 to 365.1
-     - 89.5
-     - 123.0
+     - 345.4 to 373.7
+     - 109.2
+     - 127.8
    * - FF
-     - 264.0 to 285.1
-     - 61.6
-     - 104.3
+     - 269.3 to 291.1
+     - 72.4
+     - 109.2
 
 The port budgets, counted from the mean arrival of the clock at the
 registers, are the specification's. The slack in the table is the block's
 own, with the parasitics of the hand-off.
 
-.. list-table:: Port budgets and worst port slack (layout of run r04)
+.. list-table:: Port budgets and worst port slack (layout of run r07)
    :header-rows: 1
 
    * - Ports
@@ -371,24 +371,24 @@ own, with the parasitics of the hand-off.
      - Hold at FF, in / out (ps)
    * - West
      - 400
-     - 106.2 / 211.8
-     - 16.0 / 95.8
+     - 83.8 / 205.0
+     - 18.1 / 129.2
    * - East
      - 500
-     - 71.2 / 166.3
-     - 21.2 / 45.8
+     - 75.4 / 159.7
+     - 29.8 / 43.6
    * - South
      - 450
-     - 244.4 / 344.4
-     - 16.1 / 73.4
+     - 240.9 / 251.8
+     - 26.1 / 112.5
    * - North error report
      - 550
-     - \- / 258.8
-     - \- / 47.9
+     - \- / 242.6
+     - \- / 45.6
    * - Ring, on ``ring_clk``
      - 2,000
-     - 2,720.0 / 2,712.1
-     - 12.9 / 45.2
+     - 2,715.3 / 2,718.3
+     - 11.7 / 43.3
 
 Hand-off views
 --------------
