@@ -213,9 +213,10 @@ not covered.
 Results
 -------
 
-On the routed layout of 21 December 2026 (``6_final.v`` with 48,357 standard
-cells, 17 macros and 9,838 scan flops, with its SPEF and DEF), run with 4
-threads:
+On the routed layout of run r07 (``6_final.v`` with 49,035 standard cells,
+17 macros and 9,838 scan flops, with its SPEF and DEF), run by ``make
+signoff`` from a clean checkout with 4 threads. The times were measured on
+the layout of run r04, which has the same size.
 
 .. list-table::
    :header-rows: 1
@@ -240,21 +241,21 @@ threads:
      - 2 to 3 s
      - pass
    * - ``vt-mix``
-     - SLVT 1.3% (635 cells), LVT 28.3%, RVT 70.4%
+     - SLVT 1.0% (498 cells), LVT 26.6%, RVT 72.4%
      - 2 s
      - pass
    * - ``idle-power``
-     - at TT, idle 0.424 mW, load 15.094 mW, 2.8%; macros (left out) 2.191 mW
+     - at TT, idle 0.403 mW, load 14.991 mW, 2.7%; macros (left out) 2.191 mW
        idle and 46.812 mW under load; 100% of pins from the dump
-     - 3 min 47 s
+     - 3 to 4 min
      - pass
 
 The power run spends about a minute on the two window simulations, which run
-side by side and write 210 MB and 14 MB of VCD, and 2.7 min in OpenROAD, most
-of it in ``report_power``. The split by group adds about 3 s. ``make
-own-checks-bad`` takes about 2 s.
+side by side and write 213 MB and 14 MB of VCD, and about two minutes in
+OpenROAD, most of it in ``report_power``. The split by group adds about 3 s.
+``make own-checks-bad`` takes about 2 s.
 
-The idle figure splits as follows (``idle_power.txt``):
+The idle figure of run r07 splits as follows (``idle_power.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -265,93 +266,95 @@ The idle figure splits as follows (``idle_power.txt``):
      - Share of idle
      - Load (mW)
    * - clock tree, ``clk``
-     - 534
-     - 0.1838
-     - 43.4%
-     - 3.126
+     - 453
+     - 0.1608
+     - 40.0%
+     - 2.914
    * - ``u_alloc``
-     - 930
-     - 0.0487
-     - 11.5%
-     - 0.235
+     - 1,107
+     - 0.0546
+     - 13.6%
+     - 0.248
    * - ``u_credit``
-     - 2,931
+     - 3,046
      - 0.0431
-     - 10.2%
-     - 0.912
-   * - input ports
-     - 299
-     - 0.0343
-     - 8.1%
-     - 0.217
-   * - ring unit
-     - 651
-     - 0.0276
-     - 6.5%
-     - 0.028
+     - 10.7%
+     - 0.924
    * - clock tree, ``ring_clk``
-     - 16
-     - 0.0238
-     - 5.6%
-     - 0.024
+     - 24
+     - 0.0313
+     - 7.8%
+     - 0.031
+   * - ring unit
+     - 668
+     - 0.0276
+     - 6.9%
+     - 0.028
+   * - input ports
+     - 287
+     - 0.0245
+     - 6.1%
+     - 0.203
    * - ``gen_bank``
-     - 21,238
-     - 0.0220
+     - 21,474
+     - 0.0209
      - 5.2%
-     - 4.091
+     - 4.145
    * - ``u_core_regs``
-     - 526
-     - 0.0085
+     - 537
+     - 0.0082
      - 2.0%
-     - 0.129
+     - 0.132
    * - region clock gates
      - 17
      - 0.0064
-     - 1.5%
-     - 0.053
+     - 1.6%
+     - 0.052
    * - register clock gates
-     - 2,403
-     - 0.0059
+     - 2,361
+     - 0.0056
      - 1.4%
      - 0.639
    * - ``u_err_report``
-     - 4,770
-     - 0.0034
-     - 0.8%
-     - 0.009
+     - 4,878
+     - 0.0037
+     - 0.9%
+     - 0.020
    * - reset synchronizers
-     - 21
-     - 0.0032
+     - 22
+     - 0.0031
      - 0.8%
      - 0.003
    * - region gate enables
-     - 634
-     - 0.0011
-     - 0.3%
-     - 0.156
+     - 563
+     - 0.0009
+     - 0.2%
+     - 0.148
    * - 11 other groups
-     - 13,387
-     - 0.0119
-     - 2.8%
-     - 5.472
+     - see the report
+     - 0.0123
+     - 3.1%
+     - \-
 
 Findings
 --------
 
-- The clock tree draws 49% of the idle figure, 43% in the ``clk`` tree above
-  the region gates and 6% in the ``ring_clk`` tree. All 17 region gates are
+- The clock tree draws 48% of the idle figure in run r07, 40% in the ``clk``
+  tree above the region gates and 8% in the ``ring_clk`` tree. All 17 region gates are
   off in the idle window, since each draws the same 0.38 uW at its clock pin
   alone.
 - 32 flops of ``u_credit`` (for example ``home_returns``, ``home_length`` and
   ``rsp_first``) hang on leaves of the ungated ``clk`` tree and are clocked in
-  every idle cycle, 0.041 mW in all.
+  every idle cycle, 0.043 mW in all.
 - While ``s_alloc_valid`` is low the testbench drives noise on
   ``s_alloc_entry``. In the idle window this switches the input buffers
   (8.1%), the hold buffers in front of the allocation pin registers (0.025 mW
   of the 0.049 mW of ``u_alloc``) and the enable multiplexers of those
-  registers. The idle share is pessimistic by about that much.
-- The ring unit (6.5%), the reset synchronizers (0.8%) and the logic of the
-  region gates' enables (0.3%) are small.
+  registers. The idle share is pessimistic by about that much (input ports
+  6.1%, ``u_alloc`` 13.6% in run r07).
+- What keeps running while idle by design is small: the ring unit (6.9%),
+  the reset synchronizers (0.8%), the region gates themselves (1.6%) and
+  the logic of their enables (0.2%).
 - The earlier finding on ``scan_out`` is closed. The layout flow now gates
   each chain's last flop with ``scan_en``, ``reset-x-netlist`` sees no
   unknown output on ``3_place.v`` or ``6_final.v``, and the workload passes on
@@ -388,7 +391,7 @@ band, or when a channel has no free rows. ``make bad-floorplan-density`` shows
 the last case on ``tests/cases/density_no_rows.def``, which keeps the macros
 of the layout but has no rows in the channel of pair 0,1.
 
-.. list-table:: Channel density on the layout of 21 December 2026
+.. list-table:: Channel density on the layout of run r07
    :header-rows: 1
 
    * - Region
@@ -399,41 +402,41 @@ of the layout but has no rows in the channel of pair 0,1.
    * - core
      - 181.55 x 150.12
      - 16,429.0
-     - 43.7%
-     - 46.2%
+     - 43.9%
+     - 46.5%
    * - pair 0,1
      - 31.18 x 42.00
      - 1,138.5
-     - 47.2%
-     - 50.7%
+     - 48.7%
+     - 51.1%
    * - pair 2,3
      - 31.18 x 42.00
      - 1,138.5
-     - 48.0%
-     - 52.2%
+     - 48.3%
+     - 53.4%
    * - pair 4,5
      - 31.18 x 42.00
      - 1,138.5
-     - 48.0%
-     - 50.9%
+     - 49.1%
+     - 52.0%
    * - pair 6,7
      - 31.18 x 42.00
      - 1,138.5
-     - 44.2%
-     - 46.8%
+     - 44.3%
+     - 47.4%
    * - central
      - 129.42 x 43.32
      - 4,371.2
-     - 52.7%
-     - 54.9%
+     - 54.1%
+     - 56.3%
    * - east
      - 18.64 x 145.92
      - 2,222.8
-     - 46.8%
-     - 51.0%
+     - 46.4%
+     - 50.4%
 
-Each pair channel holds 503 to 547 um2 of cells after placement and 533 to
-595 um2 after routing, where the review's failing case had 700 to 810 um2 of
+Each pair channel holds 505 to 559 um2 of cells after placement and 540 to
+608 um2 after routing, where the review's failing case had 700 to 810 um2 of
 cells in 420 um2 of rows. The routed figures add the clock tree, hold and
-repair cells. The check takes 4 s on the placed DEF and 10 s on the routed
-one.
+repair cells. The check takes about 4 s on the placed DEF and 10 s on the
+routed one.
