@@ -91,6 +91,16 @@ um2).
      - 0
      - 7,499
      - ``r07_signoff_pass.rst``
+   * - r08
+     - 477999c
+     - release run on the build of r07, SIGNOFF PASS
+     - +51.3
+     - 0
+     - +6.5
+     -
+     - 0
+     - 7,499
+     - ``r08_release.rst``
 
 RTL freeze
 ----------
