@@ -1,7 +1,13 @@
 import re
+import sys
 from collections import defaultdict
+from pathlib import Path
 
 from netlist import NetlistError, port_bits, read_netlist
+
+# The floorplan check's LEF reader serves here too (pin directions and classes).
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from check_floorplan import read_lef as read_lef_pins  # noqa: E402
 
 INSTANCE_ROW = re.compile(r"^\s*([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+(\S+)\s*$")
 INSTANCE_HEADER = re.compile(r"^\s*(Internal\s|Power\s|-+$)")
@@ -29,35 +35,6 @@ PHYSICAL = "taps and fill"
 
 class GroupError(Exception):
     pass
-
-
-def read_lef_pins(paths):
-    """Pin directions and the class of every LEF macro."""
-    macros = {}
-    for path in paths:
-        name = None
-        pin = None
-        for line in path.read_text().splitlines():
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                name = words[1]
-                macros[name] = {"class": "", "pins": {}}
-            elif name is None:
-                continue
-            elif words[0] == "CLASS" and pin is None:
-                macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
-            elif words[0] == "PIN":
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin is not None:
-                macros[name]["pins"][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1:
-                if words[1] == pin:
-                    pin = None
-                elif words[1] == name:
-                    name = None
-    return macros
 
 
 def read_cell_list(path):
