@@ -93,3 +93,7 @@ branches) and mutants (28 of 30, 17 of 20 in control logic).
 
 Not run here: the project's idle-power check on the routed netlist ran
 separately (2.6% at TT).
+
+The timing and drop reports of this run were not kept, so its worst paths
+are not recorded here beyond the slack figures above. Run r04 and later
+records list them.

@@ -62,3 +62,40 @@ TT, with the extracted parasitics).
 
 Not run in this record: the hand-off views were written from run r03's
 database only.
+
+Worst paths
+-----------
+
+The timing reports of r04 itself were not kept. The whole run of r05 timed
+the same routed layout with the same figures, and its reports give these
+paths (``python3 runs/excerpt.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Slack
+     - Start
+     - End
+   * - func, setup at SS
+     - +64.3 ps
+     - ``gen_bank[6].u_bank.r_tag[2]``
+     - ``gen_bank[6].u_bank.res_entry[79]``
+   * - func, hold at FF
+     - +9.4 ps
+     - ``u_err_report.n_err_report[23]``
+     - ``u_err_report.entry[9][25]`` (SI)
+   * - shift, setup at SS
+     - +421.0 ps
+     - ``u_ring.hs_addr[4]``
+     - ``u_core_regs.hs_rdata[1]`` (1 ns max delay)
+   * - shift, hold at FF
+     - +9.4 ps
+     - ``u_err_report.n_err_report[23]``
+     - ``u_err_report.entry[9][25]`` (SI)
+
+The setup path is the bank's tag compare into the result entry (arrival
+1.188 ns against 1.252 ns required), the hold path a scan hop between two
+flops of the error log on the same leaf buffer. The worst static drop per
+rail of that layout, with the bumps of r05: VDD 3.21% (22.5 mV) at the
+bottom data-queue macro, VSS 2.20% (15.4 mV) at the middle one.
