@@ -24,3 +24,14 @@ rules in the kit, no rebuilt views, one flat level and no listed fault.
 
 ``make -j 3 handoff`` on the same build wrote every hand-off view and read
 each one back in 4.6 minutes (``doc/integration.rst``).
+
+The drc check samples 61 of the die's 304 windows. Two more draws on the
+same GDS (``signoff run --only drc --seed 2`` and ``--seed 3``) also passed
+with 0 violations, so 183 window draws in all were judged clean. Windows
+may repeat between draws, so this is not a count of distinct windows, and
+the die was not checked whole.
+
+::
+
+    PASS  drc          3 of 3 items passed (seed 2)
+    PASS  drc          3 of 3 items passed (seed 3)
