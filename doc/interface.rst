@@ -541,6 +541,26 @@ that finds the queue full is lost and counted in ``ERR_LOST``. A report whose
 check group is disabled in ``CHECK_EN`` is neither sent, logged nor counted,
 and the message is handled as with the check enabled.
 
+``ERR_MASK`` silences single codes on ``n_err_report``. A report whose code
+has its bit set in ``ERR_MASK`` is counted as usual, in ``ERR_STATUS``,
+``ERR_FIRST`` and ``ERR_COUNT``, but it takes no queue entry and is not
+sent, so it is never lost or counted in ``ERR_LOST``. The message is handled
+as with the bit clear. ``CHECK_EN`` comes first: a report of a disabled
+group is not counted, whatever its mask bit.
+
+Reports are counted in the cycle they reach the queue, up to six in one
+cycle. Within that cycle the reports that take a queue entry are counted
+first, in order, and the masked reports after them, in order. Bits 7:0 of a
+sent report, and ``ERR_FIRST``, follow this counting order. A report that
+finds the queue full is not counted in ``ERR_COUNT``, and does not delay the
+counting of the masked reports behind it.
+
+The mask acts on a report as it is counted. Reports already waiting in the
+queue when a bit is set are still sent, and clearing a bit affects only
+reports counted later. A report counted in the core cycle in which a write
+of ``ERR_MASK`` is made, or in the next cycle, may see the old or the new
+value. Later reports see the new value.
+
 Register ring
 ~~~~~~~~~~~~~
 
@@ -639,8 +659,8 @@ Registers
      - ``ID``
      - ring
      - read
-     - 0x464C4401
-     - block identifier
+     - 0x464C4402
+     - block identifier, bits 7:0 the revision (2 from release 1.1)
    * - 0x01
      - ``CHECK_EN``
      - ring, copied to the core
@@ -691,8 +711,17 @@ Registers
      - read
      - 0
      - responses checked, wraps
+   * - 0x16
+     - ``ERR_MASK``
+     - core
+     - read, write
+     - 0
+     - bit n (1 to 12) set: a counted report of code n is not queued or sent;
+       bits 0 and 31:13 read zero
 
 A write to a read-only register changes nothing and is answered with kind 5.
+Release 1.0 (revision 1, ``ID`` 0x464C4401) has no ``ERR_MASK``, and
+answers address 0x16 with kind 7.
 
 Meeting requests
 ----------------
@@ -728,6 +757,18 @@ Meeting requests
    * - A write of ``CHECK_EN`` during a core reset
      - Written in the ring domain. The core copy takes it when the core
        leaves reset.
+   * - A write of ``ERR_MASK`` in the cycle a report of that code is counted
+     - The order is free: that report, and a report counted in the next
+       core cycle, may see the old or the new value of the bit. Reports
+       counted later see the new value.
+   * - A write of ``ERR_MASK`` while reports of that code wait in the queue
+     - The waiting reports are sent. The mask applies only to reports
+       counted after the write.
+   * - An ``ERR_MASK`` access during a core reset, or in the first cycle
+       after the reset ends
+     - Answered with kind 6, as for every core register during the reset
+       and the bank clear that follows it. Nothing is written, and
+       ``ERR_MASK`` reads 0 once the clear ends.
 
 Resets
 ------
@@ -735,6 +776,7 @@ Resets
 A core reset alone (``rst_n``) drops every flit and message in flight,
 clears the banks, sets the data number and pending count to zero and
 restarts the credits from zero, with the 128 returns after the clear. The
+core registers, ``ERR_MASK`` among them, return to their reset values. The
 ring registers keep their values, and the ring unit sends ``CHECK_EN`` to the
 core again during the clear. ``s_alloc_ready``, every East valid and every
 credit output are low from the reset until the clear ends.
