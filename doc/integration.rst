@@ -310,6 +310,25 @@ operation. The four reset synchronizer flops are in no chain.
      - 179
      - yes
 
+Memories
+--------
+
+The block holds eight ``fakeram_256x64`` single-port macros, one per tracking
+bank, and nine ``fakeregfile_128x64`` two-port macros: two in the response
+queue, two each in the home and snoop queues and three in the data queue. No
+view of the kit states how their read data behave while a port is not
+enabled, so a build with other memories must meet these requirements.
+
+- The two-port memory must hold its read data while its read enable is low.
+  The home, snoop and data queues leave an entry that waits for the East
+  port on the read data of their macros, and take it from there when the
+  output buffer has room.
+- The single-port memory's read data are not used in the cycles after an
+  edge where it was not enabled, so it may drive unknown data then, as the
+  kit's simulation model does.
+
+Run r09 shows both in a four-state simulation of the bench.
+
 Timing views
 ------------
 

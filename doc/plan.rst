@@ -284,6 +284,18 @@ Primitives
        ``read_enable``, ``read_addr[6:0]``, ``read_data[63:0]``
      - one ``fakeregfile_128x64`` with the write mask held all ones
 
+The design relies on the memories in two ways, and a memory that replaces
+either macro must keep both.
+
+- The two-port memory must hold its read data while ``read_enable`` is low.
+  The middle stage of ``fld_msg_queue`` leaves an entry that waits for the
+  East output buffer on the read data of its macros, rather than copying
+  it, in the home, snoop and data queues. ``fld_rsp_queue`` uses its read
+  data only in the cycle after a read and needs no hold.
+- The read data of the single-port memory are never used in a cycle after
+  an edge with ``enable`` low, so they may be unknown then, as in the kit's
+  model.
+
 Clocks and resets
 -----------------
 

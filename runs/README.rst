@@ -101,6 +101,16 @@ um2).
      - 0
      - 7,499
      - ``r08_release.rst``
+   * - r09
+     - see record
+     - bench in two and four states, macro read data while not enabled
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r09_macro_read_hold.rst``
 
 RTL freeze
 ----------

@@ -10,13 +10,17 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // A write returns the old word, like the macro.
+  // A write returns the old word, like the macro. An edge with ce_in low
+  // leaves the read data unknown, as the kit's model does, so that logic
+  // using them then shows up in a four-state simulation.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];
       if (we_in) begin
         mem[addr_in] <= wd_in;
       end
+    end else begin
+      rd_out <= 'x;
     end
   end
 
