@@ -5,17 +5,20 @@ SHELL := /bin/bash
 
 BUILD := build
 CONFIG := signoff/fld.toml
+ECO_CONFIG := signoff/fld_eco.toml
+ECO_DIR := $(BUILD)/eco
 THREADS ?= 8
 
 include tools/flow.mk
 include tools/layout.mk
+include tools/eco.mk
 include tools/bench.mk
 include tools/checks.mk
 include tools/handoff.mk
 include tools/frozen.mk
 include models/model.mk
 
-.PHONY: help ci function early signoff final-checks clean
+.PHONY: help ci function early signoff final-checks clean eco-sources eco-function eco-patch eco-equivalence eco-checks
 
 help:
 	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check"
@@ -33,7 +36,51 @@ function:
 early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
-ci: function depth-bench place equivalence early check-floorplan own-checks own-checks-bad
+ci: function eco-function depth-bench place equivalence early check-floorplan own-checks own-checks-bad
+
+# ECO SOURCES
+# Release 1.1 is the frozen RTL and testbench with the patches of eco/ applied
+# to a copy, which has a design description of its own.
+ECO_SOURCES := $(ECO_DIR)/sources
+ECO_DESIGN := $(ECO_SOURCES)/design.json
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+
+$(ECO_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv tb/*.rst) $(ECO_PATCHES) eco/sources.py
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	for patch_file in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward --quiet < $$patch_file; \
+	done
+	python3 eco/sources.py design.json $@ $(ECO_SOURCES)
+
+eco-sources: $(ECO_DESIGN)
+
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/ci/eco_function
+
+include tools/eco_synth.mk
+
+# ECO PATCH
+# The routed 1.0 netlist against the synthesized 1.1 netlist: the edits that the
+# ECO stage applies to the routed database, and the new scan chain list.
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+
+$(ECO_PATCH_DIR)/edits.txt $(ECO_PATCH_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/6_final.v $(ECO_NETLIST) \
+  $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_LIBS) eco/patch.py checks/netlist.py
+	mkdir -p $(ECO_PATCH_DIR)
+	python3 -B eco/patch.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_NETLIST) --libs $(LAYOUT_LIBS) \
+	  --chains $(LAYOUT_DIR)/scan_chains.txt --scan-units u_core_regs. u_err_report. \
+	  --edits $(ECO_PATCH_DIR)/edits.txt --chains-out $(ECO_PATCH_DIR)/scan_chains.txt | tee $(ECO_PATCH_DIR)/patch.txt
+
+eco-patch: $(ECO_PATCH_DIR)/edits.txt
+
+# The routed netlist of the ECO against the patched RTL, by the rule that
+# proves the placed 1.0 netlist against the frozen RTL.
+eco-equivalence: $(ECO_DIR)/6_final.v $(ECO_NETLIST)
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_DIR)/6_final.v EQ_HINTS=$(ECO_SYNTH_DIR)/hints \
+	  EQ_DIR=$(ECO_DIR)/eqcheck RTL_FILES="$(ECO_RTL_FILES)"
 
 # SIGN-OFF
 # The project checks run on the routed netlist with its parasitics, and the
@@ -52,8 +99,23 @@ signoff/fld.sources.toml: $(LAYOUT_DIR)/6_final.def flow/bump_sources.py
 # SIGNOFF_FLAGS can add --record or --release.
 SIGNOFF_FLAGS ?=
 
+# The ECO's checks read its routed netlist, its chain list and the patched
+# RTL and bench, in a folder of their own.
+ECO_CHECKS_DIR := $(BUILD)/checks/eco
+
+eco-checks: $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.def $(ECO_DESIGN)
+	$(MAKE) own-checks CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_NETLIST=$(ECO_DIR)/6_final.v \
+	  CHECK_SPEF=$(ECO_DIR)/6_final.spef CHECK_DEF=$(ECO_DIR)/6_final.def CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt \
+	  CHECK_RESET_SOURCES="$(ECO_RTL_FILES)" CHECK_BENCH="$(ECO_SOURCES)/tb/fld_model.sv $(ECO_SOURCES)/tb/fld_tb.sv"
+	$(LAYOUT_CHECK) --pin-order flow/pin_order.txt --def $(ECO_DIR)/6_final.def \
+	  --chains $(ECO_DIR)/scan_chains.txt | tee $(ECO_CHECKS_DIR)/floorplan_final.txt
+
+# 1.0 is signed off on its own layout before the ECO starts from it, since
+# the ECO reads that run's extraction.
 signoff: gds final-checks signoff/fld.sources.toml
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) eco-gds eco-checks
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/fld $(BUILD)/ci

@@ -1,0 +1,627 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import gzip
+import pathlib
+import random
+import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "checks"))
+from netlist import read_netlist  # noqa: E402
+
+sys.setrecursionlimit(200000)
+
+# Random words of several densities of ones, so that wide decodes and
+# saturation terms, which uniform patterns almost never reach, are seen too.
+SEGMENT = 1024
+DENSITIES = [(1, 2), (1, 4), (3, 4), (1, 8), (7, 8), (1, 32), (31, 32), (1, 2)]
+WIDTH = SEGMENT * len(DENSITIES)
+MASK = (1 << WIDTH) - 1
+CLOCK_PINS = {"CLK", "clk"}
+SCAN_PINS = {"SE", "SI"}
+CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(SL|L|R)$")
+FLOP_NAME = re.compile(r"^DFFHQNx(\d+)_ASAP7_75t_(SL|L|R)$")
+ATTEMPTS = 5
+INVERTER_SIZES = [(3, 1), (6, 2), (10, 3), (1 << 30, 5)]
+CHECK_SEEDS = (101, 102)
+CONSTANTS = {"1'b0": 0, "1'b1": MASK, "1'h0": 0, "1'h1": MASK}
+
+
+class PatchError(Exception):
+    pass
+
+
+# LIBERTY
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.sequential = False
+        self.clock_gate = False
+
+
+def liberty_text(path):
+    if path.suffix == ".gz":
+        return gzip.open(path, "rt").read()
+    return path.read_text()
+
+
+def read_cells(paths):
+    cells = {}
+    cell_start = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)")
+    pin_start = re.compile(r"^\s*(?:pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)")
+    for path in paths:
+        cell = None
+        pin = None
+        for line in liberty_text(path).splitlines():
+            match = cell_start.match(line)
+            if match:
+                cell = cells.setdefault(match.group(1), Cell(match.group(1)))
+                pin = None
+                continue
+            if cell is None:
+                continue
+            match = pin_start.match(line)
+            if match:
+                pin = match.group(1)
+                continue
+            words = line.strip()
+            if re.match(r"^(ff|latch|statetable)\s*\(", words):
+                cell.sequential = True
+            elif words.startswith("clock_gating_integrated_cell"):
+                cell.clock_gate = True
+                cell.sequential = True
+            elif pin and words.startswith("direction"):
+                direction = words.split(":")[1].strip(" ;")
+                if direction == "input" and pin not in cell.inputs:
+                    cell.inputs.append(pin)
+                elif direction == "output":
+                    cell.outputs.setdefault(pin, None)
+            elif pin and re.match(r"^function\s*:", words):
+                cell.outputs[pin] = words.split(":", 1)[1].strip(' ;"')
+    for cell in cells.values():
+        if not cell.outputs and not cell.inputs:
+            continue
+        if any(function is None for function in cell.outputs.values()):
+            cell.sequential = True
+        if any(function and re.search(r"\bIQ", function) for function in cell.outputs.values()):
+            cell.sequential = True
+    return cells
+
+
+def is_output(cell, pin):
+    return pin in cell.outputs or pin.split("[")[0] in cell.outputs
+
+
+def compile_function(text, inputs):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    names = [name for name in inputs if re.search(rf"\b{name}\b", text)]
+    return names, eval(f"lambda {', '.join(names)}: ({expression}) & MASK", {"MASK": MASK})
+
+
+# NETLIST MODEL
+class Design:
+    def __init__(self, path, cells):
+        self.path = path
+        raw = read_netlist(path)
+        self.ports = raw.ports
+        self.instances = {}
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        for name, (cell_name, pins) in raw.instances.items():
+            if cell_name not in cells:
+                raise PatchError(f"{path}: {name} is a {cell_name}, which no library describes")
+            cell = cells[cell_name]
+            connections = {}
+            for pin, bits in pins.items():
+                if len(bits) == 1:
+                    connections[pin] = bits[0]
+                else:
+                    for index, bit in enumerate(bits):
+                        connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
+            self.instances[name] = (cell, connections)
+            for pin, net in connections.items():
+                if is_output(cell, pin):
+                    if net in self.drivers:
+                        raise PatchError(f"{path}: {net} has two drivers")
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        self.inputs = []
+        self.outputs = []
+        for name, (direction, bounds) in self.ports.items():
+            bits = [name] if bounds is None else [f"{name}[{bit}]" for bit in range(bounds[0], bounds[1] - 1, -1)]
+            (self.inputs if direction == "input" else self.outputs).extend(bits)
+
+    def sequential(self):
+        return {name: value for name, value in self.instances.items() if value[0].sequential}
+
+
+# SIGNATURES
+# Every register output, macro output and input port gets random bits, keyed
+# by name, so that equal logic in the two netlists gets equal signatures.
+class Signatures:
+    def __init__(self, design, seeds, held):
+        self.design = design
+        self.values = dict(CONSTANTS)
+        self.seeds = seeds
+        self.compiled = {}
+        for port in design.inputs:
+            self.values[port] = held.get(port.split("[")[0], None)
+            if self.values[port] is None:
+                self.values[port] = seeds.get(("port", port))
+        for name, (cell, connections) in design.instances.items():
+            if cell.sequential:
+                for pin, net in connections.items():
+                    if is_output(cell, pin):
+                        self.values[net] = seeds.get((name, pin))
+
+    def of(self, net):
+        value = self.values.get(net)
+        if value is not None:
+            return value
+        driver = self.design.drivers.get(net)
+        if driver is None:
+            self.values[net] = 0
+            return 0
+        name, pin = driver
+        cell, connections = self.design.instances[name]
+        key = (cell.name, pin)
+        if key not in self.compiled:
+            self.compiled[key] = compile_function(cell.outputs[pin], cell.inputs)
+        names, function = self.compiled[key]
+        value = function(*[self.of(connections[input_pin]) if input_pin in connections else 0
+                           for input_pin in names])
+        self.values[net] = value
+        return value
+
+
+class Seeds(dict):
+    def __init__(self, seed):
+        super().__init__()
+        self.random = random.Random(seed)
+
+    def get(self, key, default=None):
+        if key not in self:
+            value = 0
+            for index, (ones, total) in enumerate(DENSITIES):
+                value |= self.word(ones, total) << (index * SEGMENT)
+            self[key] = value
+        return self[key]
+
+    def word(self, ones, total):
+        bits = total.bit_length() - 1
+        word = (1 << SEGMENT) - 1
+        for _ in range(bits):
+            word &= self.random.getrandbits(SEGMENT)
+        if ones * 2 > total:
+            word = ((1 << SEGMENT) - 1) ^ word if ones == total - 1 else word
+        return word
+
+
+# PATCH
+class Patch:
+    def __init__(self, old, new, held, seed, library, unmatched=()):
+        self.library = library
+        self.unmatched = set(unmatched)
+        self.old = old
+        self.new = new
+        seeds = Seeds(seed)
+        self.old_values = Signatures(old, seeds, held)
+        self.new_values = Signatures(new, seeds, held)
+        self.views = [(self.new_values, self.old_values)]
+        for check_seed in CHECK_SEEDS:
+            more = Seeds(seed + check_seed)
+            self.views.append((Signatures(new, more, held), Signatures(old, more, held)))
+        self.lines = []
+        self.mapped = {}
+        self.copied = {}
+        self.inverters = {}
+        self.added_cells = []
+        self.added_flops = []
+        self.changed_pins = []
+        self.matched_nets = 0
+        self.index = {}
+        for net in list(old.drivers) + old.inputs:
+            if self.clock_net(old, net):
+                continue
+            value = self.old_values.of(net)
+            if value in (0, MASK):
+                continue
+            if value not in self.index or self.buffered(self.index[value]) and not self.buffered(net):
+                self.index[value] = net
+
+    # A net behind a buffer that repair added; the net ahead of it is preferred.
+    def buffered(self, net):
+        driver = self.old.drivers.get(net)
+        return driver is not None and self.old.instances[driver[0]][0].name.startswith(("BUF", "HB"))
+
+    @staticmethod
+    def clock_net(design, net):
+        return any(pin in CLOCK_PINS or design.instances[name][0].clock_gate and pin == "CLK"
+                   for name, pin in design.loads.get(net, []))
+
+    def emit(self, line):
+        self.lines.append(line)
+
+    def new_name(self, name):
+        return f"eco_{name}"
+
+    # The old net for a net of the new netlist, copying logic where none exists.
+    def net_for(self, net):
+        if net in self.mapped:
+            return self.mapped[net]
+        if net in CONSTANTS:
+            raise PatchError(f"the new netlist uses the constant {net}")
+        driver = self.new.drivers.get(net)
+        if driver is None:
+            if net in self.new.inputs:
+                self.mapped[net] = net
+                return net
+            raise PatchError(f"{net} of the new netlist has no driver")
+        name, pin = driver
+        cell, connections = self.new.instances[name]
+        if cell.sequential:
+            if name in self.old.instances:
+                old_net = self.old.instances[name][1].get(pin)
+                if old_net is None:
+                    raise PatchError(f"{name}/{pin} is not connected in the old netlist")
+                self.mapped[net] = old_net
+                return old_net
+            target = self.new_name(net)
+            self.mapped[net] = target
+            return target
+        value = self.new_values.of(net)
+        if value not in (0, MASK) and not cell.name.startswith("TIE") and net not in self.unmatched:
+            if value in self.index:
+                self.matched_nets += 1
+                self.mapped[net] = self.index[value]
+                return self.index[value]
+            complement = MASK ^ value
+            if complement in self.index:
+                source = self.index[complement]
+                if source not in self.inverters:
+                    inverter = f"eco_inv_{len(self.inverters)}"
+                    output = f"{inverter}_y"
+                    self.emit(f"cell {inverter} INVx1_ASAP7_75t_L")
+                    self.emit(f"net {output}")
+                    self.emit(f"connect {inverter} A {source}")
+                    self.emit(f"connect {inverter} Y {output}")
+                    self.added_cells.append(inverter)
+                    self.inverters[source] = output
+                self.matched_nets += 1
+                self.mapped[net] = self.inverters[source]
+                return self.inverters[source]
+        target = self.new_name(net)
+        self.mapped[net] = target
+        copy = self.new_name(name)
+        if name not in self.copied:
+            self.copied[name] = copy
+            self.emit(f"cell {copy} {cell.name}")
+            self.added_cells.append(copy)
+            for input_pin in cell.inputs:
+                if input_pin in connections:
+                    source = self.net_for(connections[input_pin])
+                    self.emit(f"connect {copy} {input_pin} {source}")
+        self.emit(f"net {target}")
+        self.emit(f"connect {copy} {pin} {target}")
+        return target
+
+    def data_pins(self, cell, connections):
+        return [pin for pin in connections if not is_output(cell, pin) and pin not in CLOCK_PINS | SCAN_PINS]
+
+    def compare(self):
+        new_flops = []
+        for name, (cell, connections) in self.new.sequential().items():
+            if name not in self.old.instances:
+                new_flops.append(name)
+                continue
+            old_cell, old_connections = self.old.instances[name]
+            for pin in self.data_pins(cell, connections):
+                if pin not in old_connections:
+                    raise PatchError(f"{name}/{pin} is not connected in the old netlist")
+                if any(new_values.of(connections[pin]) != old_values.of(old_connections[pin])
+                       for new_values, old_values in self.views):
+                    self.changed_pins.append((name, pin))
+        removed = [name for name, (cell, _) in self.old.sequential().items()
+                   if name not in self.new.instances and not cell.clock_gate and not name.startswith("clkgate")]
+        if removed:
+            raise PatchError(f"registers removed by the change, which this patch does not handle: {removed[:5]}")
+        changed_ports = [port for port in self.new.outputs
+                         if not port.startswith("scan_") and port in self.old.outputs
+                         and self.new_values.of(port) != self.old_values.of(self.old_output_net(port))]
+        return new_flops, changed_ports
+
+    def old_output_net(self, port):
+        return port
+
+    def build(self, chains, flop_prefixes):
+        new_flops, changed_ports = self.compare()
+        if changed_ports:
+            raise PatchError(f"output ports change in function, which this patch does not handle: {changed_ports[:5]}")
+
+        # NEW REGISTERS
+        for name in sorted(new_flops):
+            cell, connections = self.new.instances[name]
+            match = FLOP_NAME.match(cell.name)
+            if not match:
+                raise PatchError(f"new register {name} is a {cell.name}, which has no scan twin")
+            self.emit(f"cell {name} SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+            self.added_flops.append(name)
+            self.net_for(connections["QN"])
+            self.emit(f"net {self.mapped[connections['QN']]}")
+            self.emit(f"connect {name} QN {self.mapped[connections['QN']]}")
+
+        # CHANGED INPUTS
+        for name, pin in self.changed_pins:
+            cell, connections = self.new.instances[name]
+            self.emit(f"connect {name} {pin} {self.net_for(connections[pin])}")
+        for name in sorted(new_flops):
+            cell, connections = self.new.instances[name]
+            self.emit(f"connect {name} D {self.net_for(connections['D'])}")
+            self.emit(f"clock {name} CLK {self.clock_gate(connections['CLK'])}")
+
+        # SCAN
+        self.stitch(chains, sorted(new_flops, key=self.scan_order), flop_prefixes)
+
+        # DEAD LOGIC
+        self.sweep()
+        self.size_inverters()
+
+    # An inverter that gives the complement of a reused net drives every new
+    # load of that net, so its size follows its fan-out.
+    def size_inverters(self):
+        outputs = {output: source for source, output in self.inverters.items()}
+        loads = collections.Counter(line.split()[3] for line in self.lines
+                                    if line.startswith("connect ") and line.split()[3] in outputs)
+        names = {f"{output[:-2]}": output for output in outputs}
+        for index, line in enumerate(self.lines):
+            words = line.split()
+            if words[0] == "cell" and words[1] in names:
+                count = loads[names[words[1]]] - 1
+                size = next(size for limit, size in INVERTER_SIZES if count <= limit)
+                self.lines[index] = f"cell {words[1]} INVx{size}_ASAP7_75t_L"
+
+    @staticmethod
+    def scan_order(name):
+        return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+    def clock_gate(self, net):
+        driver = self.new.drivers.get(net)
+        if driver is None:
+            raise PatchError(f"the new register clock {net} comes from no clock gate")
+        name = driver[0]
+        if not self.new.instances[name][0].clock_gate or name not in self.old.instances:
+            raise PatchError(f"the clock of a new register comes from {name}, which is no clock gate of the old netlist")
+        return name
+
+    def stitch(self, chains, flops, flop_prefixes):
+        if not flops:
+            return
+        core = [chain for chain in chains if chain["clock"] == "clk"]
+        chain = min(core, key=lambda entry: (len(entry["members"]), entry["name"]))
+        gate = f"scan_out_gate_{chain['name']}"
+        if gate not in self.old.instances:
+            raise PatchError(f"no scan-out gate {gate} in the old netlist")
+        tail = self.old.instances[gate][1]["A"]
+        # Each new flop takes the scan enable of another leaf of its own unit,
+        # the least loaded first, so that no leaf of the enable tree grows much.
+        leaves = {}
+        for prefix in flop_prefixes:
+            nets = collections.Counter(connections["SE"] for name, (cell, connections) in self.old.instances.items()
+                                       if name.startswith(prefix) and "SE" in connections)
+            leaves[prefix] = sorted(nets, key=lambda net: (len(self.old.loads[net]), net))
+        used = collections.Counter()
+        previous = tail
+        for flop in flops:
+            prefix = next((prefix for prefix in flop_prefixes if flop.startswith(prefix)), None)
+            if not leaves.get(prefix):
+                raise PatchError(f"no scan flop of the unit of {flop} to take the scan enable from")
+            enable = min(leaves[prefix], key=lambda net: (len(self.old.loads[net]) + used[net],
+                                                          leaves[prefix].index(net)))
+            used[enable] += 1
+            self.emit(f"connect {flop} SE {enable}")
+            self.emit(f"connect {flop} SI {previous}")
+            previous = self.mapped[self.new.instances[flop][1]["QN"]]
+        self.emit(f"connect {gate} A {previous}")
+        chain["members"].extend(flops)
+        self.stitched = (chain["name"], len(chain["members"]) - len(flops), len(chain["members"]))
+
+    # Old gates that drive nothing once the changed pins are moved. Loads that
+    # the patch adds to old nets count, so reused nets keep their drivers.
+    def sweep(self):
+        loads = {net: len(pins) for net, pins in self.old.loads.items()}
+        ports = set(self.old.outputs)
+        cells = {}
+        moved = []
+        for line in self.lines:
+            words = line.split()
+            if words[0] == "cell":
+                cells[words[1]] = words[2]
+            elif words[0] == "connect":
+                name, pin, net = words[1:]
+                if name in self.old.instances:
+                    cell, connections = self.old.instances[name]
+                    if is_output(cell, pin):
+                        continue
+                    if pin in connections:
+                        loads[connections[pin]] -= 1
+                        moved.append(connections[pin])
+                elif pin in self.library[cells[name]].outputs:
+                    continue
+                loads[net] = loads.get(net, 0) + 1
+        work = [net for net in moved if loads[net] == 0]
+        self.removed = []
+        while work:
+            net = work.pop()
+            if net in ports or loads.get(net, 0) > 0:
+                continue
+            driver = self.old.drivers.get(net)
+            if driver is None:
+                continue
+            name, _ = driver
+            cell, connections = self.old.instances[name]
+            if cell.sequential or name in self.removed:
+                continue
+            if any(loads.get(connections[pin], 0) > 0 or connections[pin] in ports
+                   for pin in cell.outputs if pin in connections):
+                continue
+            self.removed.append(name)
+            for pin in cell.inputs:
+                if pin in connections:
+                    source = connections[pin]
+                    loads[source] -= 1
+                    if loads[source] == 0:
+                        work.append(source)
+        for name in self.removed:
+            self.emit(f"remove {name}")
+
+    # Nets of the new netlist that were taken for old nets on the patterns of
+    # the build, but differ on the fresh patterns of another seed.
+    def false_matches(self, held, seed):
+        seeds = Seeds(seed)
+        new_values = Signatures(self.new, seeds, held)
+        old_values = Signatures(self.old, seeds, held)
+        found = []
+        for net, target in self.mapped.items():
+            if net in self.new.drivers and not self.new.instances[self.new.drivers[net][0]][0].sequential:
+                if target in self.old.drivers and target not in self.inverters.values():
+                    if new_values.of(net) != old_values.of(target):
+                        found.append(net)
+                elif target in self.inverters.values():
+                    source = next(old for old, output in self.inverters.items() if output == target)
+                    if new_values.of(net) != MASK ^ old_values.of(source):
+                        found.append(net)
+        return found
+
+    # The old netlist with the patch applied, for the signature check.
+    def check(self, held, seed):
+        instances = {name: (cell, dict(connections)) for name, (cell, connections) in self.old.instances.items()}
+        for line in self.lines:
+            words = line.split()
+            if words[0] == "cell":
+                instances[words[1]] = (self.library[words[2]], {})
+            elif words[0] == "connect":
+                instances[words[1]][1][words[2]] = words[3]
+            elif words[0] == "clock":
+                instances[words[1]][1][words[2]] = f"clock_of_{words[3]}"
+            elif words[0] == "remove":
+                del instances[words[1]]
+        patched = Design.__new__(Design)
+        patched.path = "patched"
+        patched.ports = self.old.ports
+        patched.inputs = self.old.inputs
+        patched.outputs = self.old.outputs
+        patched.instances = instances
+        patched.drivers = {}
+        patched.loads = collections.defaultdict(list)
+        for name, (cell, connections) in instances.items():
+            for pin, net in connections.items():
+                if is_output(cell, pin):
+                    if net in patched.drivers:
+                        raise PatchError(f"patched netlist: {net} has two drivers")
+                    patched.drivers[net] = (name, pin)
+                else:
+                    patched.loads[net].append((name, pin))
+        seeds = Seeds(seed)
+        new_values = Signatures(self.new, seeds, held)
+        patched_values = Signatures(patched, seeds, held)
+        for name, (cell, connections) in self.new.sequential().items():
+            patched_connections = instances[name][1]
+            for pin in self.data_pins(cell, connections):
+                if new_values.of(connections[pin]) != patched_values.of(patched_connections[pin]):
+                    raise PatchError(f"patched netlist: {name}/{pin} differs from the new netlist")
+        for port in self.new.outputs:
+            if not port.startswith("scan_") and new_values.of(port) != patched_values.of(port):
+                raise PatchError(f"patched netlist: output {port} differs from the new netlist")
+        floating = [net for net, pins in patched.loads.items() if pins and net not in patched.drivers
+                    and net not in patched.inputs and net not in CONSTANTS and not net.startswith("clock_of_")]
+        if floating:
+            raise PatchError(f"patched netlist: undriven nets {floating[:5]}")
+
+
+# CHAIN LIST
+def read_chains(path):
+    chains = []
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain":
+            chains.append({"name": words[1], "clock": words[2], "scan_in": words[3], "scan_out": words[4],
+                           "members": []})
+        else:
+            chains[-1]["members"].append(words[0])
+    return chains
+
+
+def write_chains(path, chains):
+    with open(path, "w") as out:
+        for chain in chains:
+            out.write(f"chain {chain['name']} {chain['clock']} {chain['scan_in']} {chain['scan_out']} "
+                      f"{len(chain['members'])}\n")
+            for member in chain["members"]:
+                out.write(member + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, type=pathlib.Path, help="the routed netlist")
+    parser.add_argument("--new", required=True, type=pathlib.Path, help="the synthesized netlist of the new RTL")
+    parser.add_argument("--libs", required=True, nargs="+", type=pathlib.Path)
+    parser.add_argument("--chains", required=True, type=pathlib.Path)
+    parser.add_argument("--scan-units", nargs="+", default=[], help="instance prefixes whose scan enable new flops share")
+    parser.add_argument("--edits", required=True, type=pathlib.Path)
+    parser.add_argument("--chains-out", required=True, type=pathlib.Path)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    held = {"scan_en": 0, "test_mode": 0}
+    try:
+        cells = read_cells(arguments.libs)
+        old = Design(arguments.old, cells)
+        new = Design(arguments.new, cells)
+        unmatched = set()
+        for attempt in range(ATTEMPTS):
+            patch = Patch(old, new, held, arguments.seed, cells, unmatched)
+            chains = read_chains(arguments.chains)
+            patch.build(chains, arguments.scan_units)
+            found = [net for check_seed in CHECK_SEEDS for net in patch.false_matches(held, arguments.seed + check_seed)]
+            found += patch.false_matches(held, arguments.seed + 200 + attempt)
+            if not found:
+                break
+            print(f"attempt {attempt + 1}: {len(set(found))} nets matched by chance, copied instead")
+            unmatched.update(found)
+        else:
+            raise PatchError(f"nets still matched by chance after {ATTEMPTS} attempts")
+        for check_seed in CHECK_SEEDS + (300, 301):
+            patch.check(held, arguments.seed + check_seed)
+    except PatchError as error:
+        print(f"ECO PATCH FAIL: {error}")
+        return 1
+
+    arguments.edits.parent.mkdir(parents=True, exist_ok=True)
+    arguments.edits.write_text("\n".join(patch.lines) + "\n")
+    write_chains(arguments.chains_out, chains)
+    changed = sorted({name for name, _ in patch.changed_pins})
+    print(f"registers with a changed input: {len(changed)}")
+    for name in changed:
+        print(f"  {name}")
+    print(f"new registers: {len(patch.added_flops)}")
+    for name in patch.added_flops:
+        print(f"  {name}")
+    if getattr(patch, "stitched", None):
+        print(f"scan chain {patch.stitched[0]}: {patch.stitched[1]} to {patch.stitched[2]} flops")
+    print(f"cells added: {len(patch.added_cells) + len(patch.added_flops)} "
+          f"({len(patch.added_flops)} flops, {len(patch.inverters)} inverters on reused nets)")
+    print(f"cells removed: {len(patch.removed)}")
+    print(f"nets of the new logic found in the old netlist: {patch.matched_nets}")
+    print("ECO PATCH PASS: the patched netlist matches the new one on fresh random signatures")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
