@@ -3,6 +3,7 @@
 
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE ?= $(LAYOUT_DIR)
+HANDOFF_CHAINS ?= $(HANDOFF_SOURCE)/scan_chains.txt
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/fld
 HANDOFF_BAD := $(HANDOFF_DIR)-bad
 HANDOFF_THREADS ?= 3
@@ -56,37 +57,50 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_SOURCE)/scan_chains.txt
+$(HANDOFF_DIR)/scan_chains.txt: $(HANDOFF_CHAINS)
 	mkdir -p $(@D)
 	cp $< $@
 
 # PINS AND CHAINS
 $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/pins.txt $(HANDOFF_DIR)/scan_summary.txt &: $(HANDOFF_SOURCE)/6_final.def \
-  flow/pin_order.txt $(HANDOFF_SOURCE)/scan_chains.txt flow/view_pins.py
+  flow/pin_order.txt $(HANDOFF_CHAINS) flow/view_pins.py
 	mkdir -p $(@D)
-	python3 -B flow/view_pins.py --def $< --pin-order flow/pin_order.txt --chains $(HANDOFF_SOURCE)/scan_chains.txt \
+	python3 -B flow/view_pins.py --def $< --pin-order flow/pin_order.txt --chains $(HANDOFF_CHAINS) \
 	  --pins-out $(HANDOFF_DIR)/pins.txt --order-out $(HANDOFF_DIR)/pin_order.txt \
 	  --chains-out $(HANDOFF_DIR)/scan_summary.txt
 
 # LIBERTY AND LEF
 # Written from constraints without the driving cell, which the writer would
-# count into every arc.
-# $(call view_run,CORNER,MORE_VARIABLES)
-view_run = mkdir -p $(HANDOFF_DIR)/logs && env -u FLD_SCAN_FREE FLD_VIEW=1 SDC_FILE=constraints/fld_func.sdc \
-  VIEW_DATABASE=$(HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(HANDOFF_SOURCE)/6_final.spef VIEW_CORNER=$(1) \
-  VIEW_LIB_FILES="$(VIEW_LIBS_$(1))" VIEW_LIBERTY=$(HANDOFF_DIR)/fld_top_$(1).lib $(2) \
-  laypnr -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null
+# count into every arc. The functional views keep the names of release 1.0,
+# and the shift views carry the mode in theirs.
+FUNC_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib)
+SHIFT_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_shift_%.lib)
+
+# $(call view_run,MODE,CORNER,LIBRARY,MORE_VARIABLES)
+view_run = mkdir -p $(HANDOFF_DIR)/logs && env -u FLD_SCAN_FREE FLD_VIEW=1 SDC_FILE=constraints/fld_$(1).sdc \
+  VIEW_DATABASE=$(HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(HANDOFF_SOURCE)/6_final.spef \
+  VIEW_LIB_FILES="$(VIEW_LIBS_$(2))" VIEW_LIBERTY=$(HANDOFF_DIR)/$(3).lib $(4) \
+  laypnr -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_DIR)/logs/views_$(1)_$(2).log flow/views.tcl > /dev/null
 
 VIEW_INPUTS := $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef $(VIEW_SDC) flow/views.tcl
 
 $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top.lef &: $(VIEW_INPUTS) $(VIEW_LIBS_SS)
-	$(call view_run,SS,VIEW_LEF=$(HANDOFF_DIR)/fld_top.lef)
+	$(call view_run,func,SS,fld_top_SS,VIEW_LEF=$(HANDOFF_DIR)/fld_top.lef)
 
 $(HANDOFF_DIR)/fld_top_TT.lib: $(VIEW_INPUTS) $(VIEW_LIBS_TT)
-	$(call view_run,TT)
+	$(call view_run,func,TT,fld_top_TT)
 
 $(HANDOFF_DIR)/fld_top_FF.lib: $(VIEW_INPUTS) $(VIEW_LIBS_FF)
-	$(call view_run,FF)
+	$(call view_run,func,FF,fld_top_FF)
+
+$(HANDOFF_DIR)/fld_top_shift_SS.lib: $(VIEW_INPUTS) $(VIEW_LIBS_SS)
+	$(call view_run,shift,SS,fld_top_shift_SS)
+
+$(HANDOFF_DIR)/fld_top_shift_TT.lib: $(VIEW_INPUTS) $(VIEW_LIBS_TT)
+	$(call view_run,shift,TT,fld_top_shift_TT)
+
+$(HANDOFF_DIR)/fld_top_shift_FF.lib: $(VIEW_INPUTS) $(VIEW_LIBS_FF)
+	$(call view_run,shift,FF,fld_top_shift_FF)
 
 # EXTRACTED TIMING
 # One mode at one corner per session (MODE_CORNER), from the handed-over
@@ -106,9 +120,9 @@ $(HANDOFF_DIR)/timing/%.tsv $(HANDOFF_DIR)/timing/%.rpt $(HANDOFF_DIR)/timing/%.
 	  openroad -no_init -no_splash -threads 1 -exit flow/view_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/timing_summary.txt: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) \
-  $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib) $(HANDOFF_SIGNOFF)/report.json flow/view_summary.py
-	python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(filter %.lib,$^) \
+$(HANDOFF_DIR)/timing_summary.txt: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) \
+  $(HANDOFF_SIGNOFF)/report.json flow/view_summary.py
+	python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(FUNC_VIEWS) --shift-liberty $(SHIFT_VIEWS) \
 	  --report $(HANDOFF_SIGNOFF)/report.json --out $@
 
 # STATIC IR DROP
@@ -130,16 +144,16 @@ $(HANDOFF_DIR)/ir/ir_summary.txt: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(I
 
 # READERS
 # Each view is opened by another program than the one that wrote it.
-$(HANDOFF_DIR)/views_read.txt: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.lef \
-  $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib) $(HANDOFF_DIR)/pins.txt flow/view_read.py flow/view_liberty.tcl
+$(HANDOFF_DIR)/views_read.txt: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.lef $(FUNC_VIEWS) $(SHIFT_VIEWS) \
+  $(HANDOFF_DIR)/pins.txt flow/view_read.py flow/view_liberty.tcl
 	python3 -B flow/view_read.py --pins $(HANDOFF_DIR)/pins.txt --gds $(HANDOFF_DIR)/fld_top.gds \
 	  --lef $(HANDOFF_DIR)/fld_top.lef | tee $@.part
 	PINS_FILE=$(HANDOFF_DIR)/pins.txt LIBERTY_FILES="$(filter %.lib,$^)" \
 	  sta -no_init -no_splash -exit flow/view_liberty.tcl | tee -a $@.part
 	mv $@.part $@
 
-.PHONY: handoff handoff-bad bad-view-gds bad-view-lef bad-view-liberty bad-view-corners bad-view-ir bad-view-feed \
-  bad-view-pins
+.PHONY: handoff handoff-bad bad-view-gds bad-view-lef bad-view-liberty bad-view-modes bad-view-corners \
+  bad-view-shift-corners bad-view-ir bad-view-feed bad-view-pins
 
 handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/timing_summary.txt \
   $(HANDOFF_DIR)/ir/ir_summary.txt $(HANDOFF_DIR)/views_read.txt handoff-bad
@@ -148,7 +162,8 @@ handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/timing_su
 # Each reader and check must fail on a broken copy, with the message named here.
 BAD_VIEW_LOG = $(HANDOFF_BAD)/$@.txt
 
-handoff-bad: bad-view-gds bad-view-lef bad-view-liberty bad-view-corners bad-view-ir bad-view-feed bad-view-pins
+handoff-bad: bad-view-gds bad-view-lef bad-view-liberty bad-view-modes bad-view-corners bad-view-shift-corners \
+  bad-view-ir bad-view-feed bad-view-pins
 
 bad-view-gds: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/pins.txt
 	mkdir -p $(HANDOFF_BAD)
@@ -171,15 +186,36 @@ bad-view-liberty: $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/pins.txt
 	  sta -no_init -no_splash -exit flow/view_liberty.tcl > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
 	grep -F 'fld_top_SS.lib line' $(BAD_VIEW_LOG)
 
+# Each mode's slow view handed in as the other mode's.
+bad-view-modes: $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top_shift_SS.lib $(HANDOFF_DIR)/pins.txt
+	mkdir -p $(HANDOFF_BAD)
+	sed '1,5 s/^library (fld_top_SS)/library (fld_top_shift_SS)/' $(HANDOFF_DIR)/fld_top_SS.lib \
+	  > $(HANDOFF_BAD)/fld_top_shift_SS.lib
+	sed '1,5 s/^library (fld_top_shift_SS)/library (fld_top_SS)/' $(HANDOFF_DIR)/fld_top_shift_SS.lib \
+	  > $(HANDOFF_BAD)/fld_top_SS.lib
+	! PINS_FILE=$(HANDOFF_DIR)/pins.txt LIBERTY_FILES="$(HANDOFF_BAD)/fld_top_SS.lib $(HANDOFF_BAD)/fld_top_shift_SS.lib" \
+	  sta -no_init -no_splash -exit flow/view_liberty.tcl > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'fld_top_SS.lib: scan_out[0] has a clock-to-output arc in a functional view' $(BAD_VIEW_LOG)
+	grep -F 'fld_top_shift_SS.lib: scan_out[0] has no clock-to-output arc in a shift view' $(BAD_VIEW_LOG)
+
 # The fast view handed in as the slow one, and the slow one as the fast.
-bad-view-corners: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib) \
-  $(HANDOFF_SIGNOFF)/report.json
+bad-view-corners: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF_SIGNOFF)/report.json
 	mkdir -p $(HANDOFF_BAD)
 	! python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(HANDOFF_DIR)/fld_top_FF.lib \
-	  $(HANDOFF_DIR)/fld_top_TT.lib $(HANDOFF_DIR)/fld_top_SS.lib --report $(HANDOFF_SIGNOFF)/report.json \
-	  --out $(HANDOFF_BAD)/timing_summary.txt \
+	  $(HANDOFF_DIR)/fld_top_TT.lib $(HANDOFF_DIR)/fld_top_SS.lib --shift-liberty $(SHIFT_VIEWS) \
+	  --report $(HANDOFF_SIGNOFF)/report.json --out $(HANDOFF_BAD)/timing_summary.txt \
 	  > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
 	grep -E 'e_home_valid: clock-to-output [0-9.]+ ps at TT, not below [0-9.]+ ps at SS' $(BAD_VIEW_LOG)
+
+# The same for the shift views.
+bad-view-shift-corners: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) \
+  $(HANDOFF_SIGNOFF)/report.json
+	mkdir -p $(HANDOFF_BAD)
+	! python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(FUNC_VIEWS) \
+	  --shift-liberty $(HANDOFF_DIR)/fld_top_shift_FF.lib $(HANDOFF_DIR)/fld_top_shift_TT.lib \
+	  $(HANDOFF_DIR)/fld_top_shift_SS.lib --report $(HANDOFF_SIGNOFF)/report.json \
+	  --out $(HANDOFF_BAD)/timing_summary.txt > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -E 'scan_out\[0\]: clock-to-output [0-9.]+ ps at TT, not below [0-9.]+ ps at SS' $(BAD_VIEW_LOG)
 
 # A layout that the sign-off run did not read.
 bad-view-ir: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(IR_SOURCES) $(HANDOFF_SOURCE)/6_final.def
@@ -200,7 +236,7 @@ bad-view-feed: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(IR_SOURCES) $(HANDOF
 	grep -F 'the points of VDD.tcl differ from' $(BAD_VIEW_LOG)
 
 # The floorplan check's case: an East port on the west edge.
-bad-view-pins: $(HANDOFF_SOURCE)/scan_chains.txt
+bad-view-pins: $(HANDOFF_CHAINS)
 	mkdir -p $(HANDOFF_BAD)
 	! python3 -B flow/view_pins.py --def tests/cases/pin_wrong_edge.def --pin-order tests/cases/pin_wrong_edge_order.txt \
 	  --chains $< --pins-out $(HANDOFF_BAD)/pins.txt --order-out $(HANDOFF_BAD)/pin_order.txt \
@@ -209,8 +245,11 @@ bad-view-pins: $(HANDOFF_SOURCE)/scan_chains.txt
 
 # README PICTURE
 # doc/layout.png is committed; this rule makes it from the routed layout.
+PICTURE_DEF ?= $(HANDOFF_SOURCE)/6_final.def
+PICTURE_FILE ?= doc/layout.png
 .PHONY: readme-picture
 
-readme-picture: $(LAYOUT_DIR)/6_final.def flow/image.tcl
-	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout.png IMAGE_WIDTH=1200 \
-	  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/image.tcl
+readme-picture: $(PICTURE_DEF) flow/picture.tcl
+	mkdir -p $(dir $(PICTURE_FILE))
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=$(PICTURE_FILE) IMAGE_WIDTH=1200 \
+	  openroad -gui -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/picture.tcl
