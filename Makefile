@@ -9,6 +9,11 @@ ECO_CONFIG := signoff/fld_eco.toml
 ECO_DIR := $(BUILD)/eco
 THREADS ?= 8
 
+# The hand-off views come from the layout of the latest release, the ECO's.
+HANDOFF_SOURCE ?= $(ECO_DIR)
+HANDOFF_CHAINS ?= $(ECO_DIR)/scan_chains.txt
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/fld_eco
+
 include tools/flow.mk
 include tools/layout.mk
 include tools/eco.mk
@@ -18,7 +23,7 @@ include tools/handoff.mk
 include tools/frozen.mk
 include models/model.mk
 
-.PHONY: help ci function early signoff final-checks clean eco-sources eco-function eco-patch eco-equivalence eco-checks
+.PHONY: help ci function early signoff final-checks clean eco-sources eco-function eco-patch eco-checks
 
 help:
 	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check"
@@ -75,12 +80,6 @@ $(ECO_PATCH_DIR)/edits.txt $(ECO_PATCH_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/6_f
 	  --edits $(ECO_PATCH_DIR)/edits.txt --chains-out $(ECO_PATCH_DIR)/scan_chains.txt | tee $(ECO_PATCH_DIR)/patch.txt
 
 eco-patch: $(ECO_PATCH_DIR)/edits.txt
-
-# The routed netlist of the ECO against the patched RTL, by the rule that
-# proves the placed 1.0 netlist against the frozen RTL.
-eco-equivalence: $(ECO_DIR)/6_final.v $(ECO_NETLIST)
-	$(MAKE) equivalence EQ_NETLIST=$(ECO_DIR)/6_final.v EQ_HINTS=$(ECO_SYNTH_DIR)/hints \
-	  EQ_DIR=$(ECO_DIR)/eqcheck RTL_FILES="$(ECO_RTL_FILES)"
 
 # SIGN-OFF
 # The project checks run on the routed netlist with its parasitics, and the

@@ -332,32 +332,63 @@ Run r09 shows both in a four-state simulation of the bench.
 Timing views
 ------------
 
-There is one Liberty cell ``fld_top`` for each corner (SS, TT and FF), each
-written in a session of its own from the routed layout and its extracted
-parasitics, in the functional mode. With several corners loaded, a fast
-view would carry the slow clock-to-output times and hide hold misses at
-the top. The views model:
+There is one Liberty cell ``fld_top`` for each mode and corner, written in
+a session of its own from the routed layout and its extracted parasitics.
+With several corners loaded, a fast view would carry the slow
+clock-to-output times and hide hold misses at the top. The functional
+views keep their release 1.0 names (``fld_top_SS.lib``), the shift views
+carry the mode in theirs (``fld_top_shift_SS.lib``), and each library is
+named after its file.
+
+.. list-table:: What each timing view covers
+   :header-rows: 1
+
+   * - Views
+     - Mode
+     - Timed
+     - Not timed
+   * - ``fld_top_SS.lib``, ``fld_top_TT.lib``, ``fld_top_FF.lib``
+     - functional: ``scan_en`` and ``test_mode`` low, ``clk`` at 1.0 GHz,
+       ``ring_clk`` at 200 MHz
+     - every functional port, and ``scan_in`` and ``scan_ring_in``
+       against their clocks
+     - ``scan_en`` and ``test_mode``, which are held low, ``scan_out``
+       and ``scan_ring_out``, which are low in operation, and the hold of
+       ``rst_n`` and ``ring_rst_n``
+   * - ``fld_top_shift_SS.lib``, ``fld_top_shift_TT.lib``,
+       ``fld_top_shift_FF.lib``
+     - shift: ``scan_en`` and ``test_mode`` high, both clocks at 100 MHz
+     - every port but ``scan_en`` and ``test_mode``, the scan outputs
+       included, and ``rst_n`` and ``ring_rst_n`` with setup and hold,
+       since the reset synchronizers are bypassed
+     - ``scan_en`` and ``test_mode``, which are held high
+   * - ``timing/MODE_CORNER.rpt``, ``timing_summary.txt``
+     - both, one session for each mode and corner
+     - every path in the block, with the driving cell, derate and
+       uncertainty of the constraints
+     - the top's own wires and clock arrival at the pins
+
+Every view is written at SS, TT and FF for the cells. The kit gives the
+SRAM macros a typical view only, so the SS and FF views, and every figure
+that rests on macro timing, are estimates. In both modes the views model:
 
 - clock-to-output arcs on ``clk`` and ``ring_clk``, early and late (the
   early ones are the groups with an ``sdf_cond``),
-- setup and hold of every timed input against its clock, and the release of
-  ``rst_n`` and ``ring_rst_n`` as a setup check with no hold,
+- setup and hold of every timed input against its clock,
 - the clock tree latency behind each clock pin (minimum and maximum clock
   tree path), and the minimum period and pulse width,
 - pin capacitance, and the transition and capacitance limits.
 
 They do not model:
 
-- a driving cell at the inputs, the constraints' on-chip variation derate or
-  the clock uncertainty, which the top applies itself,
-- the shift mode, so the scan ports carry no arcs. ``timing/shift_*.rpt``
-  times shift in the block,
-- the crossings between ``clk`` and ``ring_clk``, which stay inside the block,
-- the SRAM macros at their own corner. The kit gives them a typical view
-  only, so the SS and FF views, and every figure that rests on macro
-  timing, are estimates.
+- a driving cell at the inputs, which the writer would count into every arc,
+- the constraints' on-chip variation derate on the clock-to-output arcs
+  and the clock tree latency. The writer applies it to the setup and hold
+  arcs, the minimum period and the pulse width only,
+- the clock uncertainty, other than in the minimum period of each clock,
+- the crossings between ``clk`` and ``ring_clk``, which stay inside the block.
 
-.. list-table:: Views of the layout of run r07 at a 20 ps transition and a 4 fF load
+.. list-table:: Functional views of the layout of run r07 at a 20 ps transition and a 4 fF load
    :header-rows: 1
 
    * - Corner
@@ -412,10 +443,31 @@ own, with the parasitics of the hand-off.
 Hand-off views
 --------------
 
-``make handoff`` follows ``make signoff``. It reads the routed layout in
-``build/fld`` and the sign-off run in ``build/signoff/fld``, and writes into
-``build/handoff``. It times six sessions of two minutes each, so ``make -j 3
-handoff`` takes about five minutes.
+``make handoff`` follows ``make signoff``. It reads a routed layout and the
+sign-off run that read it, and writes into ``build/handoff``. The sources
+are make variables, so the same rules serve an ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Holds
+   * - ``HANDOFF_SOURCE``
+     - ``build/eco``, the layout of release 1.1
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
+   * - ``HANDOFF_CHAINS``
+     - ``build/eco/scan_chains.txt``
+     - the scan chains of that layout
+   * - ``HANDOFF_SIGNOFF``
+     - ``build/signoff/fld_eco``
+     - the sign-off run, with ``report.json`` and ``ir/``
+   * - ``IR_SOURCES``
+     - ``signoff/fld.sources.toml``
+     - the feed points that the sign-off run used
+
+The six Liberty views take seconds each, and the six timing sessions about
+two minutes each, so ``make -j 3 handoff`` takes about four minutes.
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +479,9 @@ handoff`` takes about five minutes.
    * - abstract
      - ``fld_top.lef``
    * - timing views
-     - ``fld_top_SS.lib``, ``fld_top_TT.lib``, ``fld_top_FF.lib``
+     - ``fld_top_SS.lib``, ``fld_top_TT.lib``, ``fld_top_FF.lib``, and
+       ``fld_top_shift_SS.lib``, ``fld_top_shift_TT.lib``,
+       ``fld_top_shift_FF.lib``
    * - scan-inserted netlist
      - ``fld_top.v``
    * - parasitics
@@ -460,8 +514,11 @@ ours (``timing_summary.txt`` quotes both).
 
 The rule fails when a view cannot be read by a program other than its
 writer (KLayout for the GDS and the abstract, OpenSTA for each Liberty
-view), when a pin leaves its edge or layer, when the fast view's
-clock-to-output is not below the typical one's and that below the slow
-one's, or when the sign-off run read another layout or fed its grid at
-other points than the feed-point file gives. ``make handoff-bad`` shows
-each of these checks failing on a broken copy.
+view), when a pin leaves its edge or layer, when a shift view lacks a
+clock-to-output arc at a scan output or a functional view has one, when
+in either mode the fast view's clock-to-output is not below the typical
+one's and that below the slow one's (``e_home_valid`` in the functional
+views, ``scan_out[0]`` in the shift views), or when the sign-off run read
+another layout or fed its grid at other points than the feed-point file
+gives. ``make handoff-bad`` shows each of these checks failing on a broken
+copy.

@@ -9,6 +9,10 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
+# The timer matches each cell fld_top against the first one read, and would
+# warn at every arc that the two modes do not share.
+suppress_msg 1111
+
 set failures 0
 foreach file $::env(LIBERTY_FILES) {
   set before [get_libs -quiet *]
@@ -71,7 +75,43 @@ foreach file $::env(LIBERTY_FILES) {
     incr failures
     continue
   }
-  puts "$name: cell fld_top with [dict size $found] ports, as in the layout"
+
+  # SCAN OUTPUTS
+  # The scan outputs are held low in operation, so only a shift view may
+  # carry a clock-to-output arc at them, and a shift view must at each one.
+  set shift [string match fld_top_shift_* $name]
+  set timed [dict create]
+  foreach arcs [$cell timing_arc_sets] {
+    if {[$arcs role] eq "Reg Clk to Q" && [$arcs to] ne "NULL"} {
+      dict set timed [get_name [$arcs to]] 1
+    }
+  }
+  set scan_outputs [lsort -dictionary [dict keys [dict filter $expected script {port direction} {
+    expr {[string match scan_* $port] && $direction eq "output"}
+  }]]]
+  if {$scan_outputs eq ""} {
+    puts "FAIL: $::env(PINS_FILE): no scan outputs"
+    incr wrong
+  }
+  foreach port $scan_outputs {
+    if {$shift && ![dict exists $timed $port]} {
+      puts "FAIL: $file: $port has no clock-to-output arc in a shift view"
+      incr wrong
+    } elseif {!$shift && [dict exists $timed $port]} {
+      puts "FAIL: $file: $port has a clock-to-output arc in a functional view"
+      incr wrong
+    }
+  }
+  if {$wrong} {
+    incr failures
+    continue
+  }
+  set count [llength $scan_outputs]
+  if {$shift} {
+    puts "$name: shift view, cell fld_top with [dict size $found] ports as in the layout, clock-to-output at all $count scan outputs"
+  } else {
+    puts "$name: functional view, cell fld_top with [dict size $found] ports as in the layout, no arc at the $count scan outputs"
+  }
 }
 if {$failures} {
   exit 1

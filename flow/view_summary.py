@@ -67,13 +67,44 @@ def arcs(text, tables, pin, timing_type, point):
     return found
 
 
+def liberty_rows(mode, paths, output_pin, input_pin, slew, load):
+    rows = []
+    failures = []
+    late_outputs = []
+    point = {"input_net_transition": slew, "related_pin_transition": slew,
+             "constrained_pin_transition": slew, "total_output_net_capacitance": load}
+    for corner, path in zip(CORNERS, paths):
+        try:
+            text = Path(path).read_text()
+            tables = templates(text)
+            output = arcs(text, tables, output_pin, "rising_edge", point)
+            setup = arcs(text, tables, input_pin, "setup_rising", point)
+            hold = arcs(text, tables, input_pin, "hold_rising", point)
+        except (OSError, ValueError) as error:
+            failures.append(f"{path}: {error}")
+            continue
+        early = min(output["early"] or output["late"])
+        late = max(output["late"])
+        late_outputs.append((corner, late))
+        rows.append(f"{mode:<6} {corner:<6}  {early:6.1f} to {late:6.1f}  {max(setup['early'] + setup['late']):7.1f}"
+                    f"  {max(hold['early'] + hold['late']):7.1f}")
+    for (faster, fast), (slower, slow) in zip(late_outputs[1:], late_outputs):
+        if fast >= slow:
+            failures.append(f"{output_pin}: clock-to-output {fast:.1f} ps at {faster}, "
+                            f"not below {slow:.1f} ps at {slower}")
+    return rows, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--liberty", nargs=3, required=True, metavar=("SS", "TT", "FF"))
+    parser.add_argument("--shift-liberty", nargs=3, required=True, metavar=("SS", "TT", "FF"))
     parser.add_argument("--output-pin", default="e_home_valid")
     parser.add_argument("--input-pin", default="w_valid")
+    parser.add_argument("--shift-output-pin", default="scan_out[0]")
+    parser.add_argument("--shift-input-pin", default="scan_in[0]")
     parser.add_argument("--slew", type=float, default=20.0)
     parser.add_argument("--load", type=float, default=4.0)
     parser.add_argument("--out", required=True)
@@ -136,33 +167,18 @@ def main():
 
     # LIBERTY VIEWS
     # A fast view with the slow corner's clock-to-output would hide hold
-    # misses at the top, so the views must order by corner.
+    # misses at the top, so the views of each mode must order by corner.
     lines += ["", "LIBERTY VIEWS",
-              f"{args.output_pin} clock-to-output (early to late) and {args.input_pin} setup and hold, in ps,",
+              f"Clock-to-output (early to late) and setup and hold, in ps, of {args.output_pin} and {args.input_pin}",
+              f"in the functional views and of {args.shift_output_pin} and {args.shift_input_pin} in the shift views,",
               f"at a clock and data transition of {args.slew:g} ps and a load of {args.load:g} fF.", "",
-              "corner  clock_to_output    setup     hold"]
-    late_outputs = []
-    for corner, path in zip(CORNERS, args.liberty):
-        try:
-            text = Path(path).read_text()
-            tables = templates(text)
-            point = {"input_net_transition": args.slew, "related_pin_transition": args.slew,
-                     "constrained_pin_transition": args.slew, "total_output_net_capacitance": args.load}
-            output = arcs(text, tables, args.output_pin, "rising_edge", point)
-            setup = arcs(text, tables, args.input_pin, "setup_rising", point)
-            hold = arcs(text, tables, args.input_pin, "hold_rising", point)
-        except (OSError, ValueError) as error:
-            failures.append(f"{path}: {error}")
-            continue
-        early = min(output["early"] or output["late"])
-        late = max(output["late"])
-        late_outputs.append((corner, late))
-        lines.append(f"{corner:<6}  {early:6.1f} to {late:6.1f}  {max(setup['early'] + setup['late']):7.1f}"
-                     f"  {max(hold['early'] + hold['late']):7.1f}")
-    for (faster, fast), (slower, slow) in zip(late_outputs[1:], late_outputs):
-        if fast >= slow:
-            failures.append(f"{args.output_pin}: clock-to-output {fast:.1f} ps at {faster}, "
-                            f"not below {slow:.1f} ps at {slower}")
+              "mode   corner  clock_to_output    setup     hold"]
+    for mode, paths, output_pin, input_pin in (
+            ("func", args.liberty, args.output_pin, args.input_pin),
+            ("shift", args.shift_liberty, args.shift_output_pin, args.shift_input_pin)):
+        rows, wrong = liberty_rows(mode, paths, output_pin, input_pin, args.slew, args.load)
+        lines += rows
+        failures += wrong
 
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -11,9 +11,9 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # TIMING VIEW
-set corner $::env(VIEW_CORNER)
+# The readers expect each library to be named after its file.
 set liberty $::env(VIEW_LIBERTY)
-write_timing_model -library_name fld_top_$corner $liberty.part
+write_timing_model -library_name [file rootname [file tail $liberty]] $liberty.part
 file rename -force $liberty.part $liberty
 
 # ABSTRACT
