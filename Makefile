@@ -77,9 +77,14 @@ $(ECO_PATCH_DIR)/edits.txt $(ECO_PATCH_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/6_f
 	mkdir -p $(ECO_PATCH_DIR)
 	python3 -B eco/patch.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_NETLIST) --libs $(LAYOUT_LIBS) \
 	  --chains $(LAYOUT_DIR)/scan_chains.txt --scan-units u_core_regs. u_err_report. \
-	  --edits $(ECO_PATCH_DIR)/edits.txt --chains-out $(ECO_PATCH_DIR)/scan_chains.txt | tee $(ECO_PATCH_DIR)/patch.txt
+	  --edits $(ECO_PATCH_DIR)/edits.txt --chains-out $(ECO_PATCH_DIR)/scan_chains.txt \
+	  --frozen-out $(ECO_PATCH_DIR)/frozen.toml | tee $(ECO_PATCH_DIR)/patch.txt
 
 eco-patch: $(ECO_PATCH_DIR)/edits.txt
+
+# The frozen check's except list follows the patch, and is committed.
+signoff/fld_eco.frozen.toml: $(ECO_PATCH_DIR)/edits.txt
+	cp $(ECO_PATCH_DIR)/frozen.toml $@
 
 # SIGN-OFF
 # The project checks run on the routed netlist with its parasitics, and the
@@ -113,7 +118,7 @@ eco-checks: $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.def 
 # the ECO reads that run's extraction.
 signoff: gds final-checks signoff/fld.sources.toml
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-gds eco-checks
+	$(MAKE) eco-gds eco-checks signoff/fld_eco.frozen.toml
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:

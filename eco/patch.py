@@ -567,6 +567,19 @@ def write_chains(path, chains):
                 out.write(member + "\n")
 
 
+# The sign-off frozen check counts a removed cell as moved and a new flop as a
+# change of the clock tree, so both are named in its except list.
+def write_frozen(path, removed, flops):
+    names = sorted(removed, key=Patch.scan_order) + sorted(flops, key=Patch.scan_order)
+    with open(path, "w") as out:
+        out.write("# Written by eco/patch.py (make signoff/fld_eco.frozen.toml): the cells that the\n")
+        out.write(f"# logic difference removes ({len(removed)}) and the flops that it adds ({len(flops)}).\n")
+        out.write("[frozen]\nexcept = [\n")
+        for name in names:
+            out.write(f'  "{name}",\n')
+        out.write("]\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, type=pathlib.Path, help="the routed netlist")
@@ -576,6 +589,7 @@ def main():
     parser.add_argument("--scan-units", nargs="+", default=[], help="instance prefixes whose scan enable new flops share")
     parser.add_argument("--edits", required=True, type=pathlib.Path)
     parser.add_argument("--chains-out", required=True, type=pathlib.Path)
+    parser.add_argument("--frozen-out", type=pathlib.Path, help="the except list of the frozen check, as TOML")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -606,6 +620,8 @@ def main():
     arguments.edits.parent.mkdir(parents=True, exist_ok=True)
     arguments.edits.write_text("\n".join(patch.lines) + "\n")
     write_chains(arguments.chains_out, chains)
+    if arguments.frozen_out:
+        write_frozen(arguments.frozen_out, patch.removed, patch.added_flops)
     changed = sorted({name for name, _ in patch.changed_pins})
     print(f"registers with a changed input: {len(changed)}")
     for name in changed:

@@ -1,4 +1,4 @@
-include = ["signoff/fld_eco.limits.toml", "signoff/fld.sources.toml"]
+include = ["signoff/fld_eco.limits.toml", "signoff/fld.sources.toml", "signoff/fld_eco.frozen.toml"]
 design = "build/eco/sources/design.json"
 
 [files]
@@ -13,8 +13,7 @@ gds = "build/eco/6_final.gds"
 [frozen]
 start = "build/fld/6_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "cells that the logic difference removes, fill around the new cells, and the new flops on their clock leaves"
+reason = "the cells that the logic difference removes, and the new flops on their clock leaves"
 
 # MODES
 
@@ -119,8 +118,22 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # ECO TARGETS
-# Estimated from the patch before the layout run.
+# From the patch, before the layout run: 995 cells of the logic difference
+# with 50 flops, 573 removed, and a few hundred buffers more for isolation
+# and repair. Nets rerouted count every net whose wires the router changed.
+
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "cells_removed"
+max = 600
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3500
