@@ -157,3 +157,55 @@ Second reading
      - The ring unit sends ``CHECK_EN`` again after either reset, during the
        clear for a core reset.
      - ``reset_core`` and ``reset_ring`` with non-default enables
+
+Release 1.1
+-----------
+
+The change of release 1.1 (``ERR_MASK``) and the findings of the review of
+release 1.0 had the same reading. Each row is covered on the patched RTL and
+bench, and on the ECO's routed layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A flood of one error code fills the 16-entry report queue, so the
+       reports of every other code are lost and counted in ``ERR_LOST``.
+       ``CHECK_EN`` can only turn off a whole group, which then stops the
+       logging and counting of that group too.
+     - serious
+     - ``ERR_MASK`` (0x16): a masked code is counted in ``ERR_STATUS``,
+       ``ERR_FIRST`` and ``ERR_COUNT`` but takes no queue entry and is not
+       sent. Within a cycle the queued reports are counted before the
+       masked ones.
+     - ``ring`` (each code masked alone, floods of a masked code with
+       another code between, the mask set while reports wait),
+       ``reset_core`` and ``reset_ring`` (access during and after a core
+       reset, value kept through a ring reset)
+   * - E2
+     - In a cycle whose reports are all masked, the error unit's region
+       clock gate saw no queue activity and stopped, so the masked reports
+       were never counted.
+     - serious
+     - The masked count, codes and first event are registered beside the
+       packed slots, and the region gate's enable includes a non-zero
+       masked count.
+     - ``ring`` (masked flood with nothing queued), mutants on the
+       patched RTL
+   * - E3
+     - The bench's model of the single-port macro held its read data while
+       ``ce_in`` was low, where the kit's model drives X, and the message
+       queues rely on the two-port macro holding its read data, which no
+       view of the kit states.
+     - moderate
+     - The single-port model drives X after an edge without ``ce_in``. The
+       hold of the two-port read data is a stated requirement on the
+       memories (plan, Primitives; integration notes, Memories).
+     - ``make four-state-bench`` (12 of 12), ``make read-hold-bench`` (the
+       home, snoop and data queues fail without the hold), run r09

@@ -233,11 +233,16 @@ would mark that number for the older owner and retire it early.
 ``fld_err_report`` queues the events of the decoder and the merge (16
 entries, up to six writes a cycle, decoder lanes first), drives
 ``n_err_report`` and holds ``ERR_STATUS``, ``ERR_FIRST``, ``ERR_COUNT`` and
-``ERR_LOST``.
+``ERR_LOST``. From release 1.1 a lane whose code is set in ``ERR_MASK``
+leaves the packing stage, and a side register beside the packed slots keeps
+the number of masked lanes, their codes and the first masked event. The
+queue stage counts them after the queued reports of the same cycle, so the
+packing, the queue write and the report stamps keep their 1.0 form.
 
 ``fld_core_regs`` is the core side of the register handshake: it holds the
-core copy of ``CHECK_EN``, ``FLIT_COUNT`` and ``RSP_COUNT``, answers reads,
-and drives ``core_active``, low during reset and the clear.
+core copy of ``CHECK_EN``, ``ERR_MASK`` (from release 1.1), ``FLIT_COUNT``
+and ``RSP_COUNT``, answers reads, and drives ``core_active``, low during
+reset and the clear.
 
 ``fld_ring`` is the ring unit on ``ring_clk``: the ring pins, the frame
 handling, ``ID``, ``CHECK_EN`` and ``SCRATCH``, and the requesting side of
