@@ -77,6 +77,7 @@ $(ECO_PATCH_DIR)/edits.txt $(ECO_PATCH_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/6_f
 	mkdir -p $(ECO_PATCH_DIR)
 	python3 -B eco/patch.py --old $(LAYOUT_DIR)/6_final.v --new $(ECO_NETLIST) --libs $(LAYOUT_LIBS) \
 	  --chains $(LAYOUT_DIR)/scan_chains.txt --scan-units u_core_regs. u_err_report. \
+	  --proof-units u_core_regs. u_err_report. u_ring. \
 	  --edits $(ECO_PATCH_DIR)/edits.txt --chains-out $(ECO_PATCH_DIR)/scan_chains.txt \
 	  --frozen-out $(ECO_PATCH_DIR)/frozen.toml | tee $(ECO_PATCH_DIR)/patch.txt
 

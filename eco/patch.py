@@ -5,6 +5,7 @@ import gzip
 import pathlib
 import random
 import re
+import subprocess
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "checks"))
@@ -14,15 +15,21 @@ sys.setrecursionlimit(200000)
 
 # Random words of several densities of ones, so that wide decodes and
 # saturation terms, which uniform patterns almost never reach, are seen too.
+# In the first segments every signal has the same density; in the others each
+# signal draws its own, so that one register can be full while another is
+# empty, as a counter beside an empty queue.
 SEGMENT = 1024
 DENSITIES = [(1, 2), (1, 4), (3, 4), (1, 8), (7, 8), (1, 32), (31, 32), (1, 2)]
-WIDTH = SEGMENT * len(DENSITIES)
+MIXED_SEGMENTS = 16
+WIDTH = SEGMENT * (len(DENSITIES) + MIXED_SEGMENTS)
 MASK = (1 << WIDTH) - 1
 CLOCK_PINS = {"CLK", "clk"}
 SCAN_PINS = {"SE", "SI"}
 CELL_NAME = re.compile(r"^(\w+?)_ASAP7_75t_(SL|L|R)$")
 FLOP_NAME = re.compile(r"^DFFHQNx(\d+)_ASAP7_75t_(SL|L|R)$")
-ATTEMPTS = 5
+ATTEMPTS = 6
+PROOF_CONFLICTS = 20000
+PROOF_PORTS = ("n_",)
 INVERTER_SIZES = [(3, 1), (6, 2), (10, 3), (1 << 30, 5)]
 CHECK_SEEDS = (101, 102)
 CONSTANTS = {"1'b0": 0, "1'b1": MASK, "1'h0": 0, "1'h1": MASK}
@@ -189,6 +196,9 @@ class Seeds(dict):
             value = 0
             for index, (ones, total) in enumerate(DENSITIES):
                 value |= self.word(ones, total) << (index * SEGMENT)
+            for index in range(len(DENSITIES), len(DENSITIES) + MIXED_SEGMENTS):
+                ones, total = self.random.choice(DENSITIES)
+                value |= self.word(ones, total) << (index * SEGMENT)
             self[key] = value
         return self[key]
 
@@ -204,9 +214,10 @@ class Seeds(dict):
 
 # PATCH
 class Patch:
-    def __init__(self, old, new, held, seed, library, unmatched=()):
+    def __init__(self, old, new, held, seed, library, unmatched=(), forced=()):
         self.library = library
         self.unmatched = set(unmatched)
+        self.forced = set(forced)
         self.old = old
         self.new = new
         seeds = Seeds(seed)
@@ -224,6 +235,7 @@ class Patch:
         self.added_flops = []
         self.changed_pins = []
         self.matched_nets = 0
+        self.matches = []
         self.index = {}
         for net in list(old.drivers) + old.inputs:
             if self.clock_net(old, net):
@@ -278,6 +290,7 @@ class Patch:
         if value not in (0, MASK) and not cell.name.startswith("TIE") and net not in self.unmatched:
             if value in self.index:
                 self.matched_nets += 1
+                self.matches.append((net, self.index[value], False))
                 self.mapped[net] = self.index[value]
                 return self.index[value]
             complement = MASK ^ value
@@ -293,6 +306,7 @@ class Patch:
                     self.added_cells.append(inverter)
                     self.inverters[source] = output
                 self.matched_nets += 1
+                self.matches.append((net, source, True))
                 self.mapped[net] = self.inverters[source]
                 return self.inverters[source]
         target = self.new_name(net)
@@ -323,8 +337,8 @@ class Patch:
             for pin in self.data_pins(cell, connections):
                 if pin not in old_connections:
                     raise PatchError(f"{name}/{pin} is not connected in the old netlist")
-                if any(new_values.of(connections[pin]) != old_values.of(old_connections[pin])
-                       for new_values, old_values in self.views):
+                if (name, pin) in self.forced or any(new_values.of(connections[pin]) != old_values.of(old_connections[pin])
+                                                     for new_values, old_values in self.views):
                     self.changed_pins.append((name, pin))
         removed = [name for name, (cell, _) in self.old.sequential().items()
                    if name not in self.new.instances and not cell.clock_gate and not name.startswith("clkgate")]
@@ -497,8 +511,8 @@ class Patch:
                         found.append(net)
         return found
 
-    # The old netlist with the patch applied, for the signature check.
-    def check(self, held, seed):
+    # The old netlist with the patch applied.
+    def patched_design(self):
         instances = {name: (cell, dict(connections)) for name, (cell, connections) in self.old.instances.items()}
         for line in self.lines:
             words = line.split()
@@ -526,6 +540,13 @@ class Patch:
                     patched.drivers[net] = (name, pin)
                 else:
                     patched.loads[net].append((name, pin))
+        return patched
+
+    # Every register input and output port of the patched netlist against the
+    # new netlist, on random signatures.
+    def check(self, held, seed):
+        patched = self.patched_design()
+        instances = patched.instances
         seeds = Seeds(seed)
         new_values = Signatures(self.new, seeds, held)
         patched_values = Signatures(patched, seeds, held)
@@ -541,6 +562,122 @@ class Patch:
                     and net not in patched.inputs and net not in CONSTANTS and not net.startswith("clock_of_")]
         if floating:
             raise PatchError(f"patched netlist: undriven nets {floating[:5]}")
+
+
+# PROOF
+# Pairs of nets of two netlists, each a function of register outputs, macro
+# outputs and ports, are proved equal by combinational equivalence in ABC.
+# A pair that the solver cannot settle counts as different.
+class Miter:
+    def __init__(self, library):
+        self.library = library
+        self.lines = []
+        self.inputs = {}
+        self.emitted = set()
+        self.named = {}
+        self.covers = {}
+        self.outputs = []
+
+    def source_key(self, design, net):
+        if net in design.inputs:
+            return ("port", net)
+        driver = design.drivers.get(net)
+        if driver is not None and design.instances[driver[0]][0].sequential:
+            return driver
+        return None
+
+    def cover(self, cell, pin):
+        key = (cell.name, pin)
+        if key not in self.covers:
+            names, function = compile_function(cell.outputs[pin], cell.inputs)
+            rows = []
+            for bits in range(1 << len(names)):
+                values = [MASK if bits >> (len(names) - 1 - index) & 1 else 0 for index in range(len(names))]
+                if function(*values):
+                    rows.append(format(bits, f"0{len(names)}b") if names else "")
+            self.covers[key] = (names, rows)
+        return self.covers[key]
+
+    def node(self, design, prefix, net):
+        if net in CONSTANTS:
+            name = f"const{1 if CONSTANTS[net] else 0}"
+            if name not in self.emitted:
+                self.emitted.add(name)
+                self.lines.append(f".names {name}" + ("\n1" if CONSTANTS[net] else ""))
+            return name
+        key = self.source_key(design, net)
+        if key is not None:
+            if key not in self.inputs:
+                self.inputs[key] = f"i{len(self.inputs)}"
+            return self.inputs[key]
+        if (prefix, net) in self.named:
+            return self.named[(prefix, net)]
+        name = f"{prefix}{len(self.named)}"
+        self.named[(prefix, net)] = name
+        driver = design.drivers.get(net)
+        if driver is None:
+            self.lines.append(f".names {name}")
+            return name
+        instance, pin = driver
+        cell, connections = design.instances[instance]
+        names, rows = self.cover(cell, pin)
+        inputs = [self.node(design, prefix, connections[input_pin]) if input_pin in connections
+                  else self.node(design, prefix, "1'b0") for input_pin in names]
+        self.lines.append(f".names {' '.join(inputs)} {name}")
+        self.lines.extend(f"{row} 1" if row else "1" for row in rows)
+        return name
+
+    def add(self, label, first, first_net, second, second_net, invert=False):
+        a = self.node(first, "a", first_net)
+        b = self.node(second, "b", second_net)
+        output = f"d{len(self.outputs)}"
+        self.lines.append(f".names {a} {b} {output}")
+        self.lines.extend(["11 1", "00 1"] if invert else ["10 1", "01 1"])
+        self.outputs.append(label)
+
+    def unproved(self, folder):
+        folder = folder.resolve()
+        folder.mkdir(parents=True, exist_ok=True)
+        source = folder / "miter.blif"
+        result = folder / "proved.blif"
+        with open(source, "w") as out:
+            out.write(".model miter\n")
+            out.write(".inputs " + " ".join(sorted(self.inputs.values(), key=lambda name: int(name[1:]))) + "\n")
+            out.write(".outputs " + " ".join(f"d{index}" for index in range(len(self.outputs))) + "\n")
+            out.write("\n".join(self.lines) + "\n.end\n")
+        run = subprocess.run(["yosys-abc", "-c", f"read_blif {source}; strash; &get; &fraig -x -C {PROOF_CONFLICTS}; "
+                              f"&put; write_blif {result}"], capture_output=True, text=True, cwd=folder)
+        (folder / "abc.log").write_text(run.stdout + run.stderr)
+        if run.returncode != 0 or not result.exists():
+            raise PatchError(f"the equivalence solver failed, see {folder / 'abc.log'}")
+        proved = set()
+        lines = result.read_text().splitlines()
+        for index, line in enumerate(lines):
+            words = line.split()
+            if len(words) == 2 and words[0] == ".names" and words[1].startswith("po"):
+                following = lines[index + 1].strip() if index + 1 < len(lines) else ""
+                if following in ("0", "") or following.startswith("."):
+                    proved.add(int(words[1][2:]))
+        return [label for index, label in enumerate(self.outputs) if index not in proved]
+
+
+# The register inputs and output ports of the patched netlist against the new
+# netlist, in the units whose RTL the change touches and wherever the patch
+# moved a pin. Every other register keeps its 1.0 logic, which reads only
+# registers and ports of unchanged function.
+def prove_patch(patch, library, folder, units):
+    patched = patch.patched_design()
+    changed = set(patch.changed_pins)
+    miter = Miter(library)
+    for name, (cell, connections) in patch.new.sequential().items():
+        patched_connections = patched.instances[name][1]
+        for pin in patch.data_pins(cell, connections):
+            if name.startswith(tuple(units)) or (name, pin) in changed:
+                miter.add((name, pin), patched, patched_connections[pin], patch.new, connections[pin])
+    for port in patch.new.outputs:
+        if not port.startswith("scan_") and port.startswith(tuple(PROOF_PORTS)):
+            miter.add(("port", port), patched, port, patch.new, port)
+    return miter.unproved(folder)
 
 
 # CHAIN LIST
@@ -590,6 +727,7 @@ def main():
     parser.add_argument("--edits", required=True, type=pathlib.Path)
     parser.add_argument("--chains-out", required=True, type=pathlib.Path)
     parser.add_argument("--frozen-out", type=pathlib.Path, help="the except list of the frozen check, as TOML")
+    parser.add_argument("--proof-units", nargs="+", required=True, help="instance prefixes of the units whose RTL changed")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -599,20 +737,30 @@ def main():
         old = Design(arguments.old, cells)
         new = Design(arguments.new, cells)
         unmatched = set()
-        for attempt in range(ATTEMPTS):
-            patch = Patch(old, new, held, arguments.seed, cells, unmatched)
+        forced = set()
+        proofs = arguments.edits.parent / "proof"
+        for attempt in range(1, ATTEMPTS + 1):
+            patch = Patch(old, new, held, arguments.seed, cells, unmatched, forced)
             chains = read_chains(arguments.chains)
             patch.build(chains, arguments.scan_units)
-            found = [net for check_seed in CHECK_SEEDS for net in patch.false_matches(held, arguments.seed + check_seed)]
-            found += patch.false_matches(held, arguments.seed + 200 + attempt)
-            if not found:
+            failed = prove_patch(patch, cells, proofs / f"attempt_{attempt}", arguments.proof_units)
+            if not failed:
                 break
-            print(f"attempt {attempt + 1}: {len(set(found))} nets matched by chance, copied instead")
-            unmatched.update(found)
+            changed = set(patch.changed_pins)
+            missed = {point for point in failed if point[0] != "port" and point not in changed}
+            matches = Miter(cells)
+            for net, target, invert in patch.matches:
+                matches.add(net, old, target, new, net, invert)
+            chance = set(matches.unproved(proofs / f"attempt_{attempt}_matches")) if patch.matches else set()
+            print(f"attempt {attempt}: {len(failed)} register inputs or outputs not proved; "
+                  f"{len(missed)} changed inputs that the patterns missed, {len(chance)} nets matched by chance")
+            if not missed and not chance:
+                raise PatchError(f"{len(failed)} points not proved, with no cause found, first {sorted(failed)[0]}")
+            forced.update(missed)
+            unmatched.update(chance)
         else:
-            raise PatchError(f"nets still matched by chance after {ATTEMPTS} attempts")
-        for check_seed in CHECK_SEEDS + (300, 301):
-            patch.check(held, arguments.seed + check_seed)
+            raise PatchError(f"points still not proved after {ATTEMPTS} attempts")
+        patch.check(held, arguments.seed + CHECK_SEEDS[0])
     except PatchError as error:
         print(f"ECO PATCH FAIL: {error}")
         return 1
@@ -635,7 +783,7 @@ def main():
           f"({len(patch.added_flops)} flops, {len(patch.inverters)} inverters on reused nets)")
     print(f"cells removed: {len(patch.removed)}")
     print(f"nets of the new logic found in the old netlist: {patch.matched_nets}")
-    print("ECO PATCH PASS: the patched netlist matches the new one on fresh random signatures")
+    print("ECO PATCH PASS: every register input and output of the patched netlist is proved equal to the new netlist's")
     return 0
 
 

@@ -1,5 +1,5 @@
 # Written by eco/patch.py (make signoff/fld_eco.frozen.toml): the cells that the
-# logic difference removes (573) and the flops that it adds (50).
+# logic difference removes (625) and the flops that it adds (50).
 [frozen]
 except = [
   "_44472_",
@@ -114,10 +114,16 @@ except = [
   "_46902_",
   "_46903_",
   "_46904_",
+  "_46910_",
   "_46911_",
   "_46914_",
+  "_46926_",
+  "_46932_",
   "_46933_",
+  "_46940_",
   "_46942_",
+  "_46943_",
+  "_46944_",
   "_46948_",
   "_46950_",
   "_46951_",
@@ -128,6 +134,8 @@ except = [
   "_46963_",
   "_46964_",
   "_46966_",
+  "_46970_",
+  "_46971_",
   "_46972_",
   "_46973_",
   "_46974_",
@@ -135,6 +143,8 @@ except = [
   "_46976_",
   "_46978_",
   "_46979_",
+  "_46981_",
+  "_46982_",
   "_46984_",
   "_46985_",
   "_46986_",
@@ -195,7 +205,15 @@ except = [
   "_47073_",
   "_47074_",
   "_47075_",
+  "_47076_",
+  "_47077_",
+  "_47078_",
+  "_47079_",
+  "_47080_",
+  "_47081_",
+  "_47082_",
   "_47649_",
+  "_47659_",
   "_47665_",
   "_47666_",
   "_47667_",
@@ -268,6 +286,7 @@ except = [
   "_47753_",
   "_47754_",
   "_47755_",
+  "_47789_",
   "_47791_",
   "_47793_",
   "_47794_",
@@ -285,12 +304,25 @@ except = [
   "_47807_",
   "_51004_",
   "_51007_",
+  "_56859_",
+  "_56860_",
   "_56861_",
+  "_56863_",
   "_56865_",
+  "_56867_",
   "_56869_",
   "_56871_",
+  "_56873_",
+  "_56875_",
+  "_56877_",
   "_56879_",
   "_56881_",
+  "_56883_",
+  "_56885_",
+  "_56887_",
+  "_56889_",
+  "_56890_",
+  "_56891_",
   "_56892_",
   "_56893_",
   "_56894_",
@@ -550,6 +582,7 @@ except = [
   "rebuffer1647",
   "rebuffer1648",
   "rebuffer1700",
+  "rebuffer1709",
   "rebuffer1729",
   "rebuffer2459",
   "rebuffer2460",
@@ -564,15 +597,34 @@ except = [
   "rebuffer3199",
   "rebuffer3200",
   "rebuffer3761",
+  "rebuffer5858",
   "rebuffer5872",
   "rebuffer6000",
+  "remap6379",
+  "remap6380",
+  "remap6381",
   "remap6477",
   "remap6478",
   "remap6479",
+  "remap6563",
+  "remap6564",
+  "remap6565",
+  "remap6566",
+  "remap6626",
+  "remap6627",
+  "remap6673",
+  "remap6674",
+  "remap6790",
+  "remap6791",
+  "remap6867",
+  "remap6868",
+  "remap6869",
   "remap6917",
   "remap6918",
   "remap6919",
   "remap6920",
+  "remap6921",
+  "remap6922",
   "remap6937",
   "remap6938",
   "u_core_regs.err_mask[1]$_DFFE_PP_",

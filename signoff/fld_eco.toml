@@ -118,17 +118,18 @@ from_ns = "load_start_ns"
 to_ns = "load_end_ns"
 
 # ECO TARGETS
-# From the patch, before the layout run: 995 cells of the logic difference
-# with 50 flops, 573 removed, and a few hundred buffers more for isolation
-# and repair. Nets rerouted count every net whose wires the router changed.
+# From the patch, before the layout run: 1,022 cells of the logic difference
+# with 50 flops, 625 removed, and up to 800 buffers and sized cells more for
+# isolation and repair. Nets rerouted count every net whose wires the router
+# changed.
 
 [[goal]]
 figure = "cells_added"
-max = 1500
+max = 1800
 
 [[goal]]
 figure = "cells_removed"
-max = 600
+max = 650
 
 [[goal]]
 figure = "cells_moved"
