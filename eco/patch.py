@@ -215,6 +215,7 @@ class Seeds(dict):
 # PATCH
 class Patch:
     def __init__(self, old, new, held, seed, library, unmatched=(), forced=()):
+        self.held = held
         self.library = library
         self.unmatched = set(unmatched)
         self.forced = set(forced)
@@ -271,8 +272,8 @@ class Patch:
         driver = self.new.drivers.get(net)
         if driver is None:
             if net in self.new.inputs:
-                self.mapped[net] = net
-                return net
+                self.mapped[net] = self.behind_input_buffer(net)
+                return self.mapped[net]
             raise PatchError(f"{net} of the new netlist has no driver")
         name, pin = driver
         cell, connections = self.new.instances[name]
@@ -323,6 +324,17 @@ class Patch:
         self.emit(f"net {target}")
         self.emit(f"connect {copy} {pin} {target}")
         return target
+
+    # An input port of the layout drives only its input buffer, and logic
+    # reads the buffer's output.
+    def behind_input_buffer(self, port):
+        loads = self.old.loads.get(port, [])
+        if len(loads) == 1:
+            name, pin = loads[0]
+            cell, connections = self.old.instances[name]
+            if cell.name.startswith("BUF"):
+                return next(net for output, net in connections.items() if is_output(cell, output))
+        return port
 
     def data_pins(self, cell, connections):
         return [pin for pin in connections if not is_output(cell, pin) and pin not in CLOCK_PINS | SCAN_PINS]
@@ -569,8 +581,9 @@ class Patch:
 # outputs and ports, are proved equal by combinational equivalence in ABC.
 # A pair that the solver cannot settle counts as different.
 class Miter:
-    def __init__(self, library):
+    def __init__(self, library, held):
         self.library = library
+        self.held = held
         self.lines = []
         self.inputs = {}
         self.emitted = set()
@@ -580,6 +593,8 @@ class Miter:
 
     def source_key(self, design, net):
         if net in design.inputs:
+            if net.split("[")[0] in self.held:
+                return ("held", self.held[net.split("[")[0]])
             return ("port", net)
         driver = design.drivers.get(net)
         if driver is not None and design.instances[driver[0]][0].sequential:
@@ -606,6 +621,8 @@ class Miter:
                 self.lines.append(f".names {name}" + ("\n1" if CONSTANTS[net] else ""))
             return name
         key = self.source_key(design, net)
+        if key is not None and key[0] == "held":
+            return self.node(design, prefix, "1'b1" if key[1] else "1'b0")
         if key is not None:
             if key not in self.inputs:
                 self.inputs[key] = f"i{len(self.inputs)}"
@@ -668,7 +685,7 @@ class Miter:
 def prove_patch(patch, library, folder, units):
     patched = patch.patched_design()
     changed = set(patch.changed_pins)
-    miter = Miter(library)
+    miter = Miter(library, patch.held)
     for name, (cell, connections) in patch.new.sequential().items():
         patched_connections = patched.instances[name][1]
         for pin in patch.data_pins(cell, connections):
@@ -748,7 +765,7 @@ def main():
                 break
             changed = set(patch.changed_pins)
             missed = {point for point in failed if point[0] != "port" and point not in changed}
-            matches = Miter(cells)
+            matches = Miter(cells, held)
             for net, target, invert in patch.matches:
                 matches.add(net, old, target, new, net, invert)
             chance = set(matches.unproved(proofs / f"attempt_{attempt}_matches")) if patch.matches else set()
