@@ -23,7 +23,7 @@ include tools/handoff.mk
 include tools/frozen.mk
 include models/model.mk
 
-.PHONY: help ci function early signoff final-checks clean eco-sources eco-function eco-patch eco-checks
+.PHONY: help ci function early signoff final-checks clean eco-sources eco-function eco-patch eco-gates eco-checks
 
 help:
 	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check"
@@ -83,6 +83,21 @@ $(ECO_PATCH_DIR)/edits.txt $(ECO_PATCH_DIR)/scan_chains.txt &: $(LAYOUT_DIR)/6_f
 
 eco-patch: $(ECO_PATCH_DIR)/edits.txt
 
+# The gate-level netlist of 1.1 that sign-off compares the ECO with: the 1.0
+# synthesized netlist with the same logic difference, proved in the same way.
+# A fresh synthesis of the whole patched RTL restructures unchanged units too,
+# and their bank forwarding logic then cannot be proved against the layout.
+ECO_GATE_DIR := $(ECO_DIR)/gates
+ECO_GATE_NETLIST := $(ECO_GATE_DIR)/fld_synth.v
+
+$(ECO_GATE_NETLIST): $(SYNTH_NETLIST) $(ECO_NETLIST) $(LAYOUT_LIBS) eco/patch.py checks/netlist.py
+	mkdir -p $(ECO_GATE_DIR)
+	python3 -B eco/patch.py --old $(SYNTH_NETLIST) --new $(ECO_NETLIST) --libs $(LAYOUT_LIBS) \
+	  --proof-units u_core_regs. u_err_report. u_ring. --edits $(ECO_GATE_DIR)/edits.txt \
+	  --netlist-out $@ | tee $(ECO_GATE_DIR)/patch.txt
+
+eco-gates: $(ECO_GATE_NETLIST)
+
 # The frozen check's except list follows the patch, and is committed.
 signoff/fld_eco.frozen.toml: $(ECO_PATCH_DIR)/edits.txt
 	cp $(ECO_PATCH_DIR)/frozen.toml $@
@@ -119,7 +134,7 @@ eco-checks: $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.def 
 # the ECO reads that run's extraction.
 signoff: gds final-checks signoff/fld.sources.toml
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-gds eco-checks signoff/fld_eco.frozen.toml
+	$(MAKE) eco-gds eco-gates eco-checks signoff/fld_eco.frozen.toml
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:

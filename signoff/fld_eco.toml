@@ -1,8 +1,10 @@
 include = ["signoff/fld_eco.limits.toml", "signoff/fld.sources.toml", "signoff/fld_eco.frozen.toml"]
 design = "build/eco/sources/design.json"
 
+# The 1.1 netlist is the 1.0 synthesized netlist with the ECO's logic
+# difference, proved against the fresh synthesis of the patched RTL.
 [files]
-synth = "build/eco/synth/fld_synth.v"
+synth = "build/eco/gates/fld_synth.v"
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final.gds"
 
