@@ -10,14 +10,21 @@ ECO_REPORTS := $(ECO_DIR)/reports
 ECO_LOGS := $(ECO_DIR)/logs
 
 # The ECO times both modes as the routing stages do, from the released
-# database and its extraction.
-ECO_RUN = mkdir -p $(ECO_REPORTS) $(ECO_LOGS) && $(filter-out FLD_SCAN_FREE=1,$(LAYOUT_ENV)) \
-  RESULTS_DIR="$(ECO_DIR)" REPORTS_DIR="$(ECO_REPORTS)" SCAN_CHAIN_FILE="$(ECO_CHAINS)" \
+# database and its extraction. The edits are placed and routed into
+# $(ECO_DIR)/route, and the timing stage then swaps thresholds in place on
+# that routed layout and writes the ECO's final database.
+ECO_ROUTE_DIR := $(ECO_DIR)/route
+eco_run = mkdir -p $(ECO_REPORTS) $(ECO_LOGS) $(1) && $(filter-out FLD_SCAN_FREE=1,$(LAYOUT_ENV)) \
+  RESULTS_DIR="$(1)" REPORTS_DIR="$(ECO_REPORTS)" SCAN_CHAIN_FILE="$(ECO_CHAINS)" \
   ECO_START_DB="$(ECO_START).odb" ECO_START_SPEF="$(ECO_START_SPEF)" ECO_EDITS="$(ECO_EDITS)" \
+  ECO_ROUTED_DB="$(ECO_ROUTE_DIR)/6_final.odb" ECO_ROUTED_SPEF="$(ECO_ROUTE_DIR)/6_final.spef" \
   laypnr -threads $(LAYOUT_THREADS) -exit
 
-$(ECO_DIR)/6_final.odb: $(ECO_START).odb $(ECO_START_SPEF) $(ECO_EDITS) $(ECO_CHAINS) eco/eco.tcl $(ROUTE_INPUTS)
-	$(ECO_RUN) -log $(ECO_LOGS)/6_final.log eco/eco.tcl
+$(ECO_ROUTE_DIR)/6_final.odb: $(ECO_START).odb $(ECO_START_SPEF) $(ECO_EDITS) $(ECO_CHAINS) eco/eco.tcl $(ROUTE_INPUTS)
+	$(call eco_run,$(ECO_ROUTE_DIR)) -log $(ECO_LOGS)/6_route.log eco/eco.tcl
+
+$(ECO_DIR)/6_final.odb: $(ECO_ROUTE_DIR)/6_final.odb eco/eco_timing.tcl
+	$(call eco_run,$(ECO_DIR)) -log $(ECO_LOGS)/6_final.log eco/eco_timing.tcl
 	cp $(ECO_CHAINS) $(ECO_DIR)/scan_chains.txt
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/6_final.odb
