@@ -364,7 +364,7 @@ class Patch:
     def old_output_net(self, port):
         return port
 
-    def build(self, chains, flop_prefixes):
+    def build(self, chains, flop_prefixes, layout=True):
         new_flops, changed_ports = self.compare()
         if changed_ports:
             raise PatchError(f"output ports change in function, which this patch does not handle: {changed_ports[:5]}")
@@ -375,7 +375,8 @@ class Patch:
             match = FLOP_NAME.match(cell.name)
             if not match:
                 raise PatchError(f"new register {name} is a {cell.name}, which has no scan twin")
-            self.emit(f"cell {name} SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}")
+            flop = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}" if layout else cell.name
+            self.emit(f"cell {name} {flop}")
             self.added_flops.append(name)
             self.net_for(connections["QN"])
             self.emit(f"net {self.mapped[connections['QN']]}")
@@ -388,10 +389,15 @@ class Patch:
         for name in sorted(new_flops):
             cell, connections = self.new.instances[name]
             self.emit(f"connect {name} D {self.net_for(connections['D'])}")
-            self.emit(f"clock {name} CLK {self.clock_gate(connections['CLK'])}")
+            gate = self.clock_gate(connections["CLK"])
+            if layout:
+                self.emit(f"clock {name} CLK {gate}")
+            else:
+                self.emit(f"connect {name} CLK {self.old.instances[gate][1]['GCLK']}")
 
         # SCAN
-        self.stitch(chains, sorted(new_flops, key=self.scan_order), flop_prefixes)
+        if layout:
+            self.stitch(chains, sorted(new_flops, key=self.scan_order), flop_prefixes)
 
         # DEAD LOGIC
         self.sweep()
@@ -697,6 +703,46 @@ def prove_patch(patch, library, folder, units):
     return miter.unproved(folder)
 
 
+# NETLIST
+def verilog_name(name, ports):
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+    if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) or (match and match.group(1) in ports):
+        return name
+    return f"\\{name} "
+
+
+def write_verilog(design, top, path):
+    ports = design.ports
+    nets = set()
+    for cell, connections in design.instances.values():
+        nets.update(connections.values())
+    port_bits = set(design.inputs) | set(design.outputs)
+    with open(path, "w") as out:
+        out.write(f"module {top}({', '.join(ports)});\n")
+        for name, (direction, bounds) in ports.items():
+            width = f" [{bounds[0]}:{bounds[1]}]" if bounds else ""
+            out.write(f"  {direction}{width} {name};\n")
+        for net in sorted(nets - port_bits - set(CONSTANTS)):
+            out.write(f"  wire {verilog_name(net, ports)};\n")
+        for name, (cell, connections) in design.instances.items():
+            pins = collections.defaultdict(dict)
+            for pin, net in connections.items():
+                match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+                if match:
+                    pins[match.group(1)][int(match.group(2))] = net
+                else:
+                    pins[pin] = net
+            text = []
+            for pin, net in pins.items():
+                if isinstance(net, dict):
+                    bits = ", ".join(verilog_name(net[index], ports) for index in sorted(net, reverse=True))
+                    text.append(f".{pin}({{{bits}}})")
+                else:
+                    text.append(f".{pin}({verilog_name(net, ports)})")
+            out.write(f"  {cell.name} {verilog_name(name, {})} ({', '.join(text)});\n")
+        out.write("endmodule\n")
+
+
 # CHAIN LIST
 def read_chains(path):
     chains = []
@@ -734,15 +780,21 @@ def write_frozen(path, removed, flops):
         out.write("]\n")
 
 
+def old_top(path):
+    return re.search(r"^\s*module\s+(\w+)", path.read_text(), re.M).group(1)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, type=pathlib.Path, help="the routed netlist")
     parser.add_argument("--new", required=True, type=pathlib.Path, help="the synthesized netlist of the new RTL")
     parser.add_argument("--libs", required=True, nargs="+", type=pathlib.Path)
-    parser.add_argument("--chains", required=True, type=pathlib.Path)
+    parser.add_argument("--chains", type=pathlib.Path, help="the scan chains of the routed layout")
     parser.add_argument("--scan-units", nargs="+", default=[], help="instance prefixes whose scan enable new flops share")
     parser.add_argument("--edits", required=True, type=pathlib.Path)
-    parser.add_argument("--chains-out", required=True, type=pathlib.Path)
+    parser.add_argument("--chains-out", type=pathlib.Path)
+    parser.add_argument("--netlist-out", type=pathlib.Path,
+                        help="the patched netlist; with it the old netlist is a synthesized one, without scan")
     parser.add_argument("--frozen-out", type=pathlib.Path, help="the except list of the frozen check, as TOML")
     parser.add_argument("--proof-units", nargs="+", required=True, help="instance prefixes of the units whose RTL changed")
     parser.add_argument("--seed", type=int, default=1)
@@ -758,8 +810,9 @@ def main():
         proofs = arguments.edits.parent / "proof"
         for attempt in range(1, ATTEMPTS + 1):
             patch = Patch(old, new, held, arguments.seed, cells, unmatched, forced)
-            chains = read_chains(arguments.chains)
-            patch.build(chains, arguments.scan_units)
+            layout = arguments.netlist_out is None
+            chains = read_chains(arguments.chains) if layout else []
+            patch.build(chains, arguments.scan_units, layout)
             failed = prove_patch(patch, cells, proofs / f"attempt_{attempt}", arguments.proof_units)
             if not failed:
                 break
@@ -784,7 +837,10 @@ def main():
 
     arguments.edits.parent.mkdir(parents=True, exist_ok=True)
     arguments.edits.write_text("\n".join(patch.lines) + "\n")
-    write_chains(arguments.chains_out, chains)
+    if arguments.netlist_out:
+        write_verilog(patch.patched_design(), old_top(arguments.old), arguments.netlist_out)
+    if arguments.chains_out:
+        write_chains(arguments.chains_out, chains)
     if arguments.frozen_out:
         write_frozen(arguments.frozen_out, patch.removed, patch.added_flops)
     changed = sorted({name for name, _ in patch.changed_pins})
