@@ -418,6 +418,78 @@ foreach edit $clock_edits {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# SCAN ENABLE LEAVES
+# The patch gives each new flop the enable of a flop of its own unit, but the
+# flop may stand far from that leaf. Each new scan pin moves to the nearest
+# leaf of the enable tree that has the same polarity and room for one more
+# load, so that the leaf's slew stays as it was.
+proc scan_enable_leaves {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach entry $nets {
+      lassign $entry net inverted
+      set scan_pins 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
+          lappend next [list [[[$iterm getInst] findITerm Y] getNet] $inverted]
+        } elseif {[regexp {^(INV|CKINV)} [$master getName]]} {
+          lappend next [list [[[$iterm getInst] findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+          incr scan_pins
+        }
+      }
+      if {$scan_pins > 0} {
+        lappend leaves [list $net $inverted]
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+set leaf_polarity [dict create]
+set leaf_loads [dict create]
+foreach entry [scan_enable_leaves] {
+  lassign $entry net inverted
+  dict set leaf_polarity [$net getName] $inverted
+  dict set leaf_loads [$net getName] [llength [$net getITerms]]
+}
+set enable_lines {}
+foreach inst [new_cells] {
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set current [[$iterm getNet] getName]
+  if {![dict exists $leaf_polarity $current]} {
+    error "the scan enable of [$inst getName] is on $current, which is no leaf of the enable tree"
+  }
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  dict for {name inverted} $leaf_polarity {
+    if {$inverted != [dict get $leaf_polarity $current]} continue
+    if {$name ne $current && [dict get $leaf_loads $name] >= $scan_enable_fanout} continue
+    set net [$block findNet $name]
+    lassign [[driver_pin $net] getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  if {$best ne $current} {
+    $iterm disconnect
+    $iterm connect [$block findNet $best]
+    dict incr leaf_loads $best
+    dict incr leaf_loads $current -1
+  }
+  lappend enable_lines [format "%s/SE on %s, %.1f um from its driver" [$inst getName] $best \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
 # LOAD ISOLATION
 # A net of the start layout that now also feeds new cells far from its driver
 # would carry their wire on its own late paths. A buffer beside the driver
@@ -743,7 +815,7 @@ foreach scene $scenes {
 }
 foreach {title lines} [list "cells added" $added "cells removed" $removed "clock pins" $clock_lines \
     "timing repair" $repair_lines "nets deleted" $deleted_nets "nets routed anew" $rerouted \
-    "start nets isolated" $isolation_lines "start cells moved" $moved "start cells resized" $resized "start cells swapped in threshold" $swapped] {
+    "scan enable pins" $enable_lines "start nets isolated" $isolation_lines "start cells moved" $moved "start cells resized" $resized "start cells swapped in threshold" $swapped] {
   if {[llength $lines] > 0} {
     puts $report "\n$title:"
     foreach line $lines {

@@ -35,7 +35,7 @@ proc swappable {inst} {
 
 proc worst_setup {} {
   global setup_scenes
-  set worst 1.0
+  set worst 1e30
   foreach scene $setup_scenes {
     set worst [expr {min($worst, [worst_slack -max -scene $scene])}]
   }
@@ -44,7 +44,7 @@ proc worst_setup {} {
 
 proc worst_hold {} {
   global scenes
-  set worst 1.0
+  set worst 1e30
   foreach scene $scenes {
     set worst [expr {min($worst, [worst_slack -min -scene $scene])}]
   }
