@@ -29,8 +29,9 @@ help:
 	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check"
 	@echo "make function  signoff lock, design, bench, coverage and mutants"
 	@echo "make place     synthesis, floorplan, scan swap, placement"
-	@echo "make signoff   every stage to GDS, then the whole sign-off run and the project checks"
-	@echo "make handoff   views, extracted timing, IR summary and reader checks into build/handoff (use -j 3)"
+	@echo "make signoff   1.0 to GDS and its sign-off, then the 1.1 ECO on that layout and its sign-off, with the project checks"
+	@echo "make eco-gds   the 1.1 ECO on the routed 1.0 database, to GDS"
+	@echo "make handoff   views of the 1.1 layout, extracted timing, IR summary and reader checks into build/handoff (use -j 3)"
 	@echo "make model     the protocol models"
 
 # FUNCTION
