@@ -28,7 +28,7 @@ BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
 FOUR_STATE_DIR ?= $(BENCH_DIR)/four_state
 
-.PHONY: four-state-bench read-hold-bench
+.PHONY: four-state-bench read-hold-bench four-state-bench-bad
 
 four-state-bench: $(BENCH_CELL_MODELS) $(BENCH_MODELS) $(RTL_FILES) tb/fld_model.sv tb/fld_tb.sv
 	test -n "$(BENCH_RUNS)"
@@ -64,3 +64,8 @@ $(READ_HOLD_MODEL): tb/macros/fakeregfile_128x64.sv
 read-hold-bench: $(READ_HOLD_MODEL)
 	$(MAKE) four-state-bench BENCH_MODELS="tb/macros/fakeram_256x64.sv $(READ_HOLD_MODEL)" \
 	  FOUR_STATE_DIR=$(READ_HOLD_DIR)
+
+# The four-state bench must fail on the two-port model without the read hold.
+four-state-bench-bad: $(READ_HOLD_MODEL)
+	! $(MAKE) read-hold-bench > $(READ_HOLD_DIR)/bad.log 2>&1 || { cat $(READ_HOLD_DIR)/bad.log; exit 1; }
+	grep -E '^FAIL (legal|credit|reset_core|reset_ring|datanum|stall): ' $(READ_HOLD_DIR)/summary.txt
