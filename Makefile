@@ -42,7 +42,7 @@ function:
 early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
-ci: function eco-function depth-bench place equivalence early check-floorplan own-checks own-checks-bad
+ci: function eco-function depth-bench four-state-bench four-state-bench-bad place equivalence early check-floorplan own-checks own-checks-bad
 
 # ECO SOURCES
 # Release 1.1 is the frozen RTL and testbench with the patches of eco/ applied
