@@ -7,8 +7,10 @@ are in Maceio-FLD interface. The plan gives the floorplan and the clocks.
 
 The block is one flat macro of 185.868 x 154.440 um with its pins on all four
 edges and its supplies on M9. Figures below name the run that made them.
-Pin positions, chain lengths, drop and timing are those of run r07, the
-layout that signed off.
+Chain lengths, drop and timing are those of run r11, the layout of release
+1.1, an ECO on the routed layout of release 1.0 (run r07). The ECO kept the
+outline, the pins, the grid and every cell of 1.0 in place, so pin
+positions and supply straps are those of r07.
 
 Neighbours
 ----------
@@ -208,7 +210,7 @@ The static drop is judged at 0.7 V with ideal sources at the bump feed
 points below, and the 3% limit covers the block and the socket's grid
 together. The block's own share is the drop from those points to its cells.
 
-.. list-table:: Static drop of the block (run r07)
+.. list-table:: Static drop of the block (run r11)
    :header-rows: 1
 
    * - Rail
@@ -218,14 +220,14 @@ together. The block's own share is the drop from those points to its cells.
    * - VDD
      - 0.76% (5.3 mV)
      - bank macro ``gen_bank[7]``, (139.7, 34.9) um
-     - 1.45 mV
+     - 1.46 mV
    * - VSS
      - 2.54% (17.8 mV)
      - bottom data-queue macro, (179.5, 20.9) um
-     - 3.92 mV
+     - 3.93 mV
 
-The drop comes from 138.0 mW of workload power at TT (run r07), of which the
-17 macros draw 123.1 mW, their Liberty power plus a fixed 5 mW for each bank
+The drop comes from 138.3 mW of workload power at TT (run r11), of which the
+17 macros draw 123.2 mW, their Liberty power plus a fixed 5 mW for each bank
 macro and 4 mW for each queue macro. The feed points are 16 um pads at a
 50 um pitch per rail in a checkerboard, VDD from (25, 25) um and VSS from
 (50, 50) um, and each pad feeds the straps of its rail under it at points
@@ -286,7 +288,7 @@ clock gate. Every stage drives its inverted output, so a chain of odd
 length inverts its data. ``scan_out`` and ``scan_ring_out`` are low in
 operation. The four reset synchronizer flops are in no chain.
 
-.. list-table:: Scan chains (layout of run r07)
+.. list-table:: Scan chains (layout of run r11)
    :header-rows: 1
 
    * - Chains
@@ -302,7 +304,7 @@ operation. The four reset synchronizer flops are in no chain.
    * - ``core_2``
      - ``clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 482
+     - 532, the 482 of 1.0 and the 50 flops of the ECO at its end
      - no
    * - ``ring``
      - ``ring_clk``
@@ -388,31 +390,47 @@ They do not model:
 - the clock uncertainty, other than in the minimum period of each clock,
 - the crossings between ``clk`` and ``ring_clk``, which stay inside the block.
 
-.. list-table:: Functional views of the layout of run r07 at a 20 ps transition and a 4 fF load
+.. list-table:: Views of the layout of run r11 at a 20 ps transition and a 4 fF load
    :header-rows: 1
 
-   * - Corner
-     - ``e_home_valid`` clock-to-output (ps)
-     - ``w_valid`` setup (ps)
-     - ``w_valid`` hold (ps)
-   * - SS
-     - 474.1 to 516.0
-     - 176.4
-     - 157.4
-   * - TT
-     - 345.4 to 373.7
-     - 109.2
-     - 127.8
-   * - FF
-     - 269.3 to 291.1
-     - 72.4
-     - 109.2
+   * - Mode, corner
+     - Clock-to-output (ps)
+     - Setup (ps)
+     - Hold (ps)
+   * - functional, SS
+     - 474.8 to 516.7
+     - 176.8
+     - 160.3
+   * - functional, TT
+     - 346.0 to 374.2
+     - 109.4
+     - 130.0
+   * - functional, FF
+     - 269.8 to 291.6
+     - 72.5
+     - 111.0
+   * - shift, SS
+     - 579.5 to 619.8
+     - -50.4
+     - 159.0
+   * - shift, TT
+     - 411.6 to 437.2
+     - -56.1
+     - 128.8
+   * - shift, FF
+     - 314.7 to 333.9
+     - -59.3
+     - 114.8
+
+The functional rows are of ``e_home_valid`` (clock-to-output) and
+``w_valid`` (setup and hold), and the shift rows of ``scan_out[0]`` and
+``scan_in[0]``.
 
 The port budgets, counted from the mean arrival of the clock at the
 registers, are the specification's. The slack in the table is the block's
 own, with the parasitics of the hand-off.
 
-.. list-table:: Port budgets and worst port slack (layout of run r07)
+.. list-table:: Port budgets and worst port slack (layout of run r11)
    :header-rows: 1
 
    * - Ports
@@ -421,24 +439,24 @@ own, with the parasitics of the hand-off.
      - Hold at FF, in / out (ps)
    * - West
      - 400
-     - 83.8 / 205.0
-     - 18.1 / 129.2
+     - 74.9 / 195.8
+     - 18.1 / 132.7
    * - East
      - 500
-     - 75.4 / 159.7
-     - 29.8 / 43.6
+     - 67.4 / 167.8
+     - 27.8 / 44.5
    * - South
      - 450
-     - 240.9 / 251.8
-     - 26.1 / 112.5
+     - 232.7 / 259.9
+     - 25.3 / 113.3
    * - North error report
      - 550
-     - \- / 242.6
-     - \- / 45.6
+     - \- / 249.7
+     - \- / 47.2
    * - Ring, on ``ring_clk``
      - 2,000
-     - 2,715.3 / 2,718.3
-     - 11.7 / 43.3
+     - 2,715.1 / 2,718.5
+     - 11.9 / 43.2
 
 Hand-off views
 --------------
@@ -509,8 +527,9 @@ name that register and source nothing.
 
 The kit has one set of extraction rules, so ``fld_top.spef`` serves every
 corner. The sign-off run extracts the layout again under each corner's name
-with the same rules, and its setup slack at SS reads up to 14 ps more than
-ours (``timing_summary.txt`` quotes both).
+with the same rules, and its setup slack at SS reads more than ours: 40.4
+against 16.2 ps on the layout of run r11, where the ECO's cells dominate the
+worst path (``timing_summary.txt`` quotes both).
 
 The rule fails when a view cannot be read by a program other than its
 writer (KLayout for the GDS and the abstract, OpenSTA for each Liberty

@@ -3,6 +3,7 @@ import argparse
 import csv
 import hashlib
 import json
+import os
 import re
 import sys
 import tomllib
@@ -54,10 +55,17 @@ def main():
 
     # SAME LAYOUT
     # The drop belongs to the layout that the sign-off run read, so its DEF must be this one.
+    # An ECO's run also names the layout that it started from.
     layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
-    if len(layouts) != 1:
-        fail(f"{args.report} names {len(layouts)} DEF inputs, expected one")
-    (layout, digest), = layouts.items()
+    if not layouts:
+        fail(f"{args.report} names no DEF input")
+    if os.path.normpath(args.def_file) in layouts:
+        layout = os.path.normpath(args.def_file)
+        digest = layouts[layout]
+    elif len(layouts) == 1:
+        (layout, digest), = layouts.items()
+    else:
+        fail(f"the sign-off run read another layout than {args.def_file}: {', '.join(sorted(layouts))}")
     if sha256(args.def_file) != digest:
         fail(f"the sign-off run read another {layout} than {args.def_file}")
 

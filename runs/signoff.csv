@@ -15,8 +15,29 @@ fld,exceptions,12
 fld,hold_slack_ns,0.006504
 fld,max_delays_ns,1
 fld,period_ns,1
-fld,power_mw,137.958
+fld,power_mw,138.112
 fld,setup_slack_ns,0.051277
 fld,synth_cells,38903
 fld,timed_endpoints,43655
 fld,wire_length_um,392181
+fld_eco,bench_cycles,9238
+fld_eco,bench_flit_rate_pct,100
+fld_eco,bench_idle_end_ns,8590.5
+fld_eco,bench_idle_start_ns,6590.5
+fld_eco,bench_latency_cycles,9
+fld_eco,bench_load_end_ns,5648.5
+fld_eco,bench_load_start_ns,1646.5
+fld_eco,bench_rsp_flit_rate_pct,100
+fld_eco,cell_area_um2,7583.35
+fld_eco,core_area_um2,27254
+fld_eco,die_area_um2,28705.5
+fld_eco,excepted_endpoints,404
+fld_eco,exceptions,12
+fld_eco,hold_slack_ns,0.006069
+fld_eco,max_delays_ns,1
+fld_eco,period_ns,1
+fld_eco,power_mw,138.335
+fld_eco,setup_slack_ns,0.040425
+fld_eco,synth_cells,39336
+fld_eco,timed_endpoints,43855
+fld_eco,wire_length_um,415636
