@@ -45,6 +45,20 @@ message. By default the checks read the placed netlist
 them at another stage. ``make final-checks``, which ``make signoff`` runs,
 points them at the routed ``6_final.v`` with its SPEF and DEF, and runs the
 floorplan check on ``6_final.def`` into ``build/checks/floorplan_final.txt``.
+``make eco-checks`` runs the same five and the floorplan check on the ECO's
+routed netlist, with its chain list, the patched RTL and the patched bench,
+into ``build/checks/eco``.
+
+Two more checks stand beside these. ``make four-state-bench`` runs every run
+of the sign-off bench in the four-state simulator, where an unknown read
+word of a macro reaches the outputs, and ``make four-state-bench-bad`` sees
+it fail with a two-port model that drops its read data (run r09). The ECO
+patch (``eco/patch.py``) proves every register input of the units that the
+change touches, and the North outputs, equal between the patched netlist and
+the fresh synthesis of the patched RTL, in ABC with ``scan_en`` and
+``test_mode`` held low; a point that the solver does not settle counts as
+different. Its first attempt on the 1.1 change left 34 points unproved
+(run r10, e8).
 
 The kit has simulation models for its RVT cells only. The scripts write a
 wrapper around the RVT model for each LVT and SLVT cell, and empty modules for

@@ -111,6 +111,28 @@ um2).
      -
      -
      - ``r09_macro_read_hold.rst``
+   * - r10
+     - 0f9d7f6 to 3e67375
+     - ECO of release 1.1 on the layout of r07, runs e1 to e9 (flow's own
+       timing)
+     - -179.4 to +25.5
+     -
+     - +6.4 to +6.7
+     - 0
+     - 0 (router)
+     - see record
+     - ``r10_eco_closure.rst``
+   * - r11
+     - 10cca75
+     - 1.0 and the ECO of 1.1 from a clean checkout, whole sign-off of
+       ``fld`` and ``fld_eco`` (recorded)
+     - +40.4 (1.1), +51.3 (1.0)
+     - 0
+     - +6.1 (1.1), +6.5 (1.0)
+     - 0
+     - 0
+     - 7,583 (1.1), 7,499 (1.0)
+     - ``r11_eco_signoff.rst``
 
 RTL freeze
 ----------
