@@ -119,12 +119,15 @@ core chains of 483 to 532 flops.
 What was not checked
 --------------------
 
-- The ECO's own equivalence job (``make eco-equivalence``) ends
-  NOT-EQUIVALENT on the ECO's netlist, at ``n_err_report`` after about a
-  thousand cycles, with over 400 registers left without a partner. Sign-off's
-  ``equiv`` and ``rtl`` prove the same netlist, and the patch's own proofs
-  in ABC prove every register input of the changed units. The cause was not
-  found, so the job is not part of ``make signoff`` and is listed open.
+- The ECO's own equivalence job (``make eco-equivalence``, run on this
+  build afterwards) ends NOT-EQUIVALENT on the ECO's netlist, at
+  ``n_err_report[0]`` in frame 894, with 4,011 registers left without a
+  partner (3,971 when the synthesis hints are left out). It ends the same
+  on the 1.0 netlist patched in the same way, and proves the fresh
+  synthesis of the patched RTL. Sign-off's ``equiv`` and ``rtl`` prove the
+  ECO's netlist, and the patch's own proofs in ABC settle every register
+  input of the changed units. The cause was not found, so the job is not
+  part of ``make signoff`` and stands in ``signoff/pending``.
 - The sign-off compares the ECO with the 1.0 synthesized netlist patched in
   the same way, not with the fresh synthesis of the patched RTL, against
   which the bank's forwarding points stayed undecided (r10, e7).
