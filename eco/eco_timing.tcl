@@ -33,22 +33,23 @@ proc swappable {inst} {
   [ord::get_db] findMaster ${base}_ASAP7_75t_SL
 }
 
+# Worst slack over some scenes, in the constraints' time unit.
+proc worst {check scene_list} {
+  set slack 1e30
+  foreach scene $scene_list {
+    set slack [expr {min($slack, [worst_slack $check -scene $scene])}]
+  }
+  return $slack
+}
+
 proc worst_setup {} {
   global setup_scenes
-  set worst 1e30
-  foreach scene $setup_scenes {
-    set worst [expr {min($worst, [worst_slack -max -scene $scene])}]
-  }
-  return $worst
+  worst -max $setup_scenes
 }
 
 proc worst_hold {} {
   global scenes
-  set worst 1e30
-  foreach scene $scenes {
-    set worst [expr {min($worst, [worst_slack -min -scene $scene])}]
-  }
-  return $worst
+  worst -min $scenes
 }
 
 set swapped {}

@@ -116,8 +116,6 @@ class Design:
         raw = read_netlist(path)
         self.ports = raw.ports
         self.instances = {}
-        self.drivers = {}
-        self.loads = collections.defaultdict(list)
         for name, (cell_name, pins) in raw.instances.items():
             if cell_name not in cells:
                 raise PatchError(f"{path}: {name} is a {cell_name}, which no library describes")
@@ -130,18 +128,25 @@ class Design:
                     for index, bit in enumerate(bits):
                         connections[f"{pin}[{len(bits) - 1 - index}]"] = bit
             self.instances[name] = (cell, connections)
-            for pin, net in connections.items():
-                if is_output(cell, pin):
-                    if net in self.drivers:
-                        raise PatchError(f"{path}: {net} has two drivers")
-                    self.drivers[net] = (name, pin)
-                else:
-                    self.loads[net].append((name, pin))
+        self.connect()
         self.inputs = []
         self.outputs = []
         for name, (direction, bounds) in self.ports.items():
             bits = [name] if bounds is None else [f"{name}[{bit}]" for bit in range(bounds[0], bounds[1] - 1, -1)]
             (self.inputs if direction == "input" else self.outputs).extend(bits)
+
+    # Drivers and loads of every net, from the instances.
+    def connect(self):
+        self.drivers = {}
+        self.loads = collections.defaultdict(list)
+        for name, (cell, connections) in self.instances.items():
+            for pin, net in connections.items():
+                if is_output(cell, pin):
+                    if net in self.drivers:
+                        raise PatchError(f"{self.path}: {net} has two drivers")
+                    self.drivers[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
 
     def sequential(self):
         return {name: value for name, value in self.instances.items() if value[0].sequential}
@@ -543,21 +548,12 @@ class Patch:
             elif words[0] == "remove":
                 del instances[words[1]]
         patched = Design.__new__(Design)
-        patched.path = "patched"
+        patched.path = "patched netlist"
         patched.ports = self.old.ports
         patched.inputs = self.old.inputs
         patched.outputs = self.old.outputs
         patched.instances = instances
-        patched.drivers = {}
-        patched.loads = collections.defaultdict(list)
-        for name, (cell, connections) in instances.items():
-            for pin, net in connections.items():
-                if is_output(cell, pin):
-                    if net in patched.drivers:
-                        raise PatchError(f"patched netlist: {net} has two drivers")
-                    patched.drivers[net] = (name, pin)
-                else:
-                    patched.loads[net].append((name, pin))
+        patched.connect()
         return patched
 
     # Every register input and output port of the patched netlist against the
