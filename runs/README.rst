@@ -133,6 +133,16 @@ um2).
      - 0
      - 7,583 (1.1), 7,499 (1.0)
      - ``r11_eco_signoff.rst``
+   * - r12
+     - b58b521
+     - release run of ``fld_eco`` on the build of r11, SIGNOFF PASS
+     - +40.4
+     - 0
+     - +6.1
+     -
+     - 0
+     - 7,583
+     - ``r12_release_1_1.rst``
 
 RTL freeze
 ----------
