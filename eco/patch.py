@@ -796,7 +796,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
-    held = {"scan_en": 0, "test_mode": 0}
+    held = {"scan_en": 0}
     try:
         cells = read_cells(arguments.libs)
         old = Design(arguments.old, cells)
