@@ -55,10 +55,10 @@ word of a macro reaches the outputs, and ``make four-state-bench-bad`` sees
 it fail with a two-port model that drops its read data (run r09). The ECO
 patch (``eco/patch.py``) proves every register input of the units that the
 change touches, and the North outputs, equal between the patched netlist and
-the fresh synthesis of the patched RTL, in ABC with ``scan_en`` and
-``test_mode`` held low; a point that the solver does not settle counts as
-different. Its first attempt on the 1.1 change left 34 points unproved
-(run r10, e8).
+the fresh synthesis of the patched RTL, in ABC with ``scan_en`` held low
+and ``test_mode`` free, so that the patched logic also equals the RTL in
+test mode; a point that the solver does not settle counts as different. Its
+first attempt on the 1.1 change left 84 points unproved (run r10, e10).
 
 The kit has simulation models for its RVT cells only. The scripts write a
 wrapper around the RVT model for each LVT and SLVT cell, and empty modules for

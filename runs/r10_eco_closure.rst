@@ -90,7 +90,14 @@ Runs
      - threshold swaps in place on the routed ECO, on its own extraction
      - +25.5
      - +6.7
-     - 46 cells to SLVT (23 start cells, 23 new), no wire touched
+     - 46 cells to SLVT (23 start cells, 23 new), no wire touched; the
+       layout of r11
+   * - e10
+     - proofs with ``test_mode`` free, ``scan_en`` still low
+     - +22.6
+     - +6.7
+     - ``make eco-equivalence`` proves the ECO's routed netlist against the
+       patched RTL; 52 cells to SLVT; the layout of r13
 
 Diagnosis and fixes
 -------------------
@@ -120,9 +127,17 @@ last change after e9 gives each new flop the nearest scan-enable leaf of
 its polarity, after sign-off found 17 enable pins at 0.3249 ns against a
 0.32 ns limit.
 
+Our own equivalence job (``make eco-equivalence``) did not prove the
+layouts of e4 to e9, while sign-off's ``equiv`` and ``rtl`` proved e9. Both
+sign-off checks compare with ``test_mode`` held low, and so did the patch's
+proofs; the job holds only ``scan_en``. The patch had reused nets that equal
+the new logic only while ``test_mode`` is low, such as the reset behind its
+synchronizer, which ``test_mode`` bypasses. With ``test_mode`` free in the
+proofs (e10) the first attempt left 84 points unproved, the fourth none,
+and the job proves the routed netlist.
+
 Not checked
 -----------
 
-- Runs e1 to e9 were judged on the flow's timing; only e4, e6, e7 and e9
-  had sign-off runs, of some checks each.
-- ``make eco-equivalence`` did not prove any of these layouts (r11).
+- Runs e1 to e10 were judged on the flow's timing; only e4, e6, e7, e9 and
+  e10 had sign-off runs, of some checks each or whole (r11, r13).

@@ -126,8 +126,10 @@ What was not checked
   on the 1.0 netlist patched in the same way, and proves the fresh
   synthesis of the patched RTL. Sign-off's ``equiv`` and ``rtl`` prove the
   ECO's netlist, and the patch's own proofs in ABC settle every register
-  input of the changed units. The cause was not found, so the job is not
-  part of ``make signoff`` and stands in ``signoff/pending``.
+  input of the changed units. The cause was not found here, so the job was
+  not part of ``make signoff`` and stood in ``signoff/pending``. It was the
+  patch's proofs holding ``test_mode`` low (r10, e10), and r13 replaces
+  this layout.
 - The sign-off compares the ECO with the 1.0 synthesized netlist patched in
   the same way, not with the fresh synthesis of the patched RTL, against
   which the bank's forwarding points stayed undecided (r10, e7).
