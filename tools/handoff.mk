@@ -187,13 +187,16 @@ bad-view-liberty: $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/pins.txt
 	grep -F 'fld_top_SS.lib line' $(BAD_VIEW_LOG)
 
 # Each mode's slow view handed in as the other mode's.
+# The copies have a folder of their own, since bad-view-liberty may write its
+# broken slow view at the same time.
 bad-view-modes: $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top_shift_SS.lib $(HANDOFF_DIR)/pins.txt
-	mkdir -p $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)/modes
 	sed '1,5 s/^library (fld_top_SS)/library (fld_top_shift_SS)/' $(HANDOFF_DIR)/fld_top_SS.lib \
-	  > $(HANDOFF_BAD)/fld_top_shift_SS.lib
+	  > $(HANDOFF_BAD)/modes/fld_top_shift_SS.lib
 	sed '1,5 s/^library (fld_top_shift_SS)/library (fld_top_SS)/' $(HANDOFF_DIR)/fld_top_shift_SS.lib \
-	  > $(HANDOFF_BAD)/fld_top_SS.lib
-	! PINS_FILE=$(HANDOFF_DIR)/pins.txt LIBERTY_FILES="$(HANDOFF_BAD)/fld_top_SS.lib $(HANDOFF_BAD)/fld_top_shift_SS.lib" \
+	  > $(HANDOFF_BAD)/modes/fld_top_SS.lib
+	! PINS_FILE=$(HANDOFF_DIR)/pins.txt \
+	  LIBERTY_FILES="$(HANDOFF_BAD)/modes/fld_top_SS.lib $(HANDOFF_BAD)/modes/fld_top_shift_SS.lib" \
 	  sta -no_init -no_splash -exit flow/view_liberty.tcl > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
 	grep -F 'fld_top_SS.lib: scan_out[0] has a clock-to-output arc in a functional view' $(BAD_VIEW_LOG)
 	grep -F 'fld_top_shift_SS.lib: scan_out[0] has no clock-to-output arc in a shift view' $(BAD_VIEW_LOG)
