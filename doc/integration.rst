@@ -7,7 +7,7 @@ are in Maceio-FLD interface. The plan gives the floorplan and the clocks.
 
 The block is one flat macro of 185.868 x 154.440 um with its pins on all four
 edges and its supplies on M9. Figures below name the run that made them.
-Chain lengths, drop and timing are those of run r11, the layout of release
+Chain lengths, drop and timing are those of run r13, the layout of release
 1.1, an ECO on the routed layout of release 1.0 (run r07). The ECO kept the
 outline, the pins, the grid and every cell of 1.0 in place, so pin
 positions and supply straps are those of r07.
@@ -210,7 +210,7 @@ The static drop is judged at 0.7 V with ideal sources at the bump feed
 points below, and the 3% limit covers the block and the socket's grid
 together. The block's own share is the drop from those points to its cells.
 
-.. list-table:: Static drop of the block (run r11)
+.. list-table:: Static drop of the block (run r13)
    :header-rows: 1
 
    * - Rail
@@ -226,7 +226,7 @@ together. The block's own share is the drop from those points to its cells.
      - bottom data-queue macro, (179.5, 20.9) um
      - 3.93 mV
 
-The drop comes from 138.3 mW of workload power at TT (run r11), of which the
+The drop comes from 138.3 mW of workload power at TT (run r13), of which the
 17 macros draw 123.2 mW, their Liberty power plus a fixed 5 mW for each bank
 macro and 4 mW for each queue macro. The feed points are 16 um pads at a
 50 um pitch per rail in a checkerboard, VDD from (25, 25) um and VSS from
@@ -288,7 +288,7 @@ clock gate. Every stage drives its inverted output, so a chain of odd
 length inverts its data. ``scan_out`` and ``scan_ring_out`` are low in
 operation. The four reset synchronizer flops are in no chain.
 
-.. list-table:: Scan chains (layout of run r11)
+.. list-table:: Scan chains (layout of run r13)
    :header-rows: 1
 
    * - Chains
@@ -390,7 +390,7 @@ They do not model:
 - the clock uncertainty, other than in the minimum period of each clock,
 - the crossings between ``clk`` and ``ring_clk``, which stay inside the block.
 
-.. list-table:: Views of the layout of run r11 at a 20 ps transition and a 4 fF load
+.. list-table:: Views of the layout of run r13 at a 20 ps transition and a 4 fF load
    :header-rows: 1
 
    * - Mode, corner
@@ -398,27 +398,27 @@ They do not model:
      - Setup (ps)
      - Hold (ps)
    * - functional, SS
-     - 474.8 to 516.7
+     - 475.0 to 516.9
      - 176.8
-     - 160.3
+     - 161.3
    * - functional, TT
-     - 346.0 to 374.2
-     - 109.4
-     - 130.0
+     - 346.2 to 374.5
+     - 109.3
+     - 130.8
    * - functional, FF
-     - 269.8 to 291.6
+     - 270.0 to 291.8
      - 72.5
-     - 111.0
+     - 111.7
    * - shift, SS
-     - 579.5 to 619.8
-     - -50.4
-     - 159.0
+     - 580.0 to 620.3
+     - -50.2
+     - 158.9
    * - shift, TT
-     - 411.6 to 437.2
+     - 412.0 to 437.6
      - -56.1
-     - 128.8
+     - 128.7
    * - shift, FF
-     - 314.7 to 333.9
+     - 315.0 to 334.3
      - -59.3
      - 114.8
 
@@ -430,7 +430,7 @@ The port budgets, counted from the mean arrival of the clock at the
 registers, are the specification's. The slack in the table is the block's
 own, with the parasitics of the hand-off.
 
-.. list-table:: Port budgets and worst port slack (layout of run r11)
+.. list-table:: Port budgets and worst port slack (layout of run r13)
    :header-rows: 1
 
    * - Ports
@@ -439,24 +439,24 @@ own, with the parasitics of the hand-off.
      - Hold at FF, in / out (ps)
    * - West
      - 400
-     - 74.9 / 195.8
-     - 18.1 / 132.7
+     - 74.2 / 196.3
+     - 18.6 / 130.7
    * - East
      - 500
-     - 67.4 / 167.8
-     - 27.8 / 44.5
+     - 66.5 / 168.4
+     - 28.4 / 43.6
    * - South
      - 450
-     - 232.7 / 259.9
-     - 25.3 / 113.3
+     - 232.0 / 260.6
+     - 26.4 / 112.2
    * - North error report
      - 550
-     - \- / 249.7
-     - \- / 47.2
+     - \- / 250.9
+     - \- / 45.6
    * - Ring, on ``ring_clk``
      - 2,000
-     - 2,715.1 / 2,718.5
-     - 11.9 / 43.2
+     - 2,714.9 / 2,718.4
+     - 11.8 / 43.3
 
 Hand-off views
 --------------
@@ -527,9 +527,9 @@ name that register and source nothing.
 
 The kit has one set of extraction rules, so ``fld_top.spef`` serves every
 corner. The sign-off run extracts the layout again under each corner's name
-with the same rules, and its setup slack at SS reads more than ours: 40.4
-against 16.2 ps on the layout of run r11, where the ECO's cells dominate the
-worst path (``timing_summary.txt`` quotes both).
+with the same rules, and its setup slack at SS reads more than ours: 44.3
+against 22.9 ps on the layout of run r13 (``timing_summary.txt`` quotes
+both).
 
 The rule fails when a view cannot be read by a program other than its
 writer (KLayout for the GDS and the abstract, OpenSTA for each Liberty

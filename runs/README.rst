@@ -143,6 +143,18 @@ um2).
      - 0
      - 7,583
      - ``r12_release_1_1.rst``
+   * - r13
+     - 616bbeb
+     - 1.0 and the ECO of 1.1 from a clean checkout, whole sign-off of
+       ``fld`` and ``fld_eco`` (recorded), own equivalence, hand-off and
+       release run; replaces r11 and r12
+     - +44.3 (1.1), +51.3 (1.0)
+     - 0
+     - +6.5 (1.1), +6.5 (1.0)
+     - 0
+     - 0
+     - 7,583 (1.1), 7,499 (1.0)
+     - ``r13_eco_signoff.rst``
 
 RTL freeze
 ----------

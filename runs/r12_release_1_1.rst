@@ -24,3 +24,6 @@ Every figure equals r11's: setup +40.4 ps, hold +6.1 ps, 138.3 mW, cells
 added 1,345, removed 625, moved 0, nets rerouted 2,977. The project's own
 row in ``signoff/pending`` (``eco_equivalence``) is not one of sign-off's
 checks, and stays open. The release run of 1.0 is r08.
+
+Run r13 replaces this run and r11: the patch was proved again with
+``test_mode`` free (r10, e10), and the release run repeated on that build.

@@ -28,16 +28,16 @@ fld_eco,bench_latency_cycles,9
 fld_eco,bench_load_end_ns,5648.5
 fld_eco,bench_load_start_ns,1646.5
 fld_eco,bench_rsp_flit_rate_pct,100
-fld_eco,cell_area_um2,7583.35
+fld_eco,cell_area_um2,7582.84
 fld_eco,core_area_um2,27254
 fld_eco,die_area_um2,28705.5
 fld_eco,excepted_endpoints,404
 fld_eco,exceptions,12
-fld_eco,hold_slack_ns,0.006069
+fld_eco,hold_slack_ns,0.006502
 fld_eco,max_delays_ns,1
 fld_eco,period_ns,1
-fld_eco,power_mw,138.335
-fld_eco,setup_slack_ns,0.040425
+fld_eco,power_mw,138.333
+fld_eco,setup_slack_ns,0.044307
 fld_eco,synth_cells,39336
 fld_eco,timed_endpoints,43855
-fld_eco,wire_length_um,415636
+fld_eco,wire_length_um,415515
