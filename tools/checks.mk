@@ -9,8 +9,9 @@ CHECK_SPEF ?=
 CHECK_RESET_SOURCES ?= $(RTL_FILES)
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS := tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
-CHECK_BENCH := tb/fld_model.sv tb/fld_tb.sv
-CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"))')
+CHECK_BENCH ?= tb/fld_model.sv tb/fld_tb.sv
+CHECK_SDC ?= constraints/fld_func.sdc
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_FILE)"))["clocks"] if c["port"] == "clk"))')
 
 # The scripts fill in the file list, the top and the plusargs. The kit's cell
 # models carry only zero delays and limits, so their specify blocks are left out.
@@ -59,7 +60,7 @@ vt-mix: $(CHECK_NETLIST)
 idle-power: $(CHECK_NETLIST) $(if $(CHECK_SPEF),$(CHECK_SPEF),$(CHECK_DEF))
 	mkdir -p $(CHECKS_DIR)
 	env -u FLD_SCAN_FREE python3 -B checks/idle_power.py run --netlist $(CHECK_NETLIST) $(POWER_DESIGN) \
-	  --libs $(POWER_LIBS) --sdc constraints/fld_func.sdc --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	  --libs $(POWER_LIBS) --sdc $(CHECK_SDC) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
 	  --bench $(CHECK_BENCH) --period-ns $(CLK_PERIOD_NS) --simulate '$(POWER_SIMULATE)' \
 	  --power '$(CHECK_OPENROAD)' --work $(CHECKS_DIR)/idle_power | tee $(CHECKS_DIR)/idle_power.txt
 

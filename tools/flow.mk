@@ -3,7 +3,10 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SKID_DEPTH ?= 6
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade gives its own design description and synthesis settings.
+DESIGN_FILE ?= design.json
+SYNTH_GRADE ?=
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 
 # LIBRARIES
 # The slow corner in the three Vt flavours, unpacked once for every tool that reads them.
@@ -20,13 +23,13 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	mv $@.part $@
 
 # SYNTHESIS
-SYNTH_DIR := $(BUILD)/fld/synth
+SYNTH_DIR ?= $(BUILD)/fld/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/fld_synth.v
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(PLAIN_LIBS)
+$(SYNTH_NETLIST): $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(SYNTH_GRADE) $(wildcard constraints/*.sdc) $(PLAIN_LIBS)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	gatesyn tools/synth.tcl design.json $(SKID_DEPTH) $(LIB_DIR) $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	gatesyn tools/synth.tcl $(DESIGN_FILE) $(SKID_DEPTH) $(LIB_DIR) $(SYNTH_DIR) $(SYNTH_GRADE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_kinds.txt
 
 .PHONY: synth equivalence
@@ -40,7 +43,7 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_HINTS ?= $(SYNTH_DIR)/hints
 EQ_SCAN_PORTS ?=
 EQ_WALL ?= 3600
-EQ_DIR := $(BUILD)/fld/eqcheck
+EQ_DIR ?= $(BUILD)/fld/eqcheck
 EQ_LIBS := $(PLAIN_LIBS) $(SEQ_LIBS) $(MACRO_LIBS)
 
 # An x, undriven net or unguarded case in the RTL must let any value pass there,

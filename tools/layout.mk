@@ -3,6 +3,9 @@
 LAYOUT_DIR ?= $(BUILD)/fld
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= constraints/fld_func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/fld_shift.sdc
+# A speed grade's settings by stage, read after the released ones.
+LAYOUT_SETTINGS ?=
 LAYOUT_THREADS := 8
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports
 LAYOUT_LOGS := $(LAYOUT_DIR)/logs
@@ -17,7 +20,8 @@ FAST_SEQ_LIBS := $(foreach vt,$(VT_NAMES),$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_F
 FAST_LIBS := $(FAST_PLAIN_LIBS) $(FAST_SEQ_LIBS) $(MACRO_LIBS)
 ROUTE_SCRIPTS := flow/open_stage.tcl flow/route_settings.tcl flow/cts.tcl flow/clock_report.tcl \
   flow/route.tcl flow/final.tcl
-LAYOUT_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) flow/image.tcl flow/views.tcl,$(wildcard flow/*.tcl)) flow/pin_order.txt
+LAYOUT_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) flow/image.tcl flow/views.tcl,$(wildcard flow/*.tcl)) flow/pin_order.txt \
+  $(if $(LAYOUT_SETTINGS),$(wildcard $(LAYOUT_SETTINGS)/*.tcl))
 
 # The scripts read OpenROAD flow variables from the environment. FLD_SCAN_FREE
 # leaves scan_en and test_mode free in the functional constraints, so that the
@@ -30,7 +34,8 @@ LAYOUT_ENV = DESIGN_NAME=fld_top \
   LIB_FILES="$(LAYOUT_LIBS)" \
   SYNTH_NETLIST_FILES="$(LAYOUT_NETLIST)" \
   SDC_FILE="$(LAYOUT_SDC)" \
-  SHIFT_SDC_FILE=constraints/fld_shift.sdc \
+  SHIFT_SDC_FILE=$(LAYOUT_SHIFT_SDC) \
+  $(if $(LAYOUT_SETTINGS),FLD_SETTINGS=$(LAYOUT_SETTINGS)) \
   RESULTS_DIR="$(LAYOUT_DIR)" \
   REPORTS_DIR="$(LAYOUT_REPORTS)" \
   SCAN_CHAIN_FILE="$(LAYOUT_DIR)/scan_chains.txt" \

@@ -1,5 +1,18 @@
-lassign $argv design_file skid_depth lib_dir out_dir
+lassign $argv design_file skid_depth lib_dir out_dir grade_file
 set platform $env(FLOW_HOME)/platforms/asap7
+
+# SETTINGS OF THE LEVEL
+# The released levels take these. A speed grade's file, read next, changes
+# what it names: its constraints, the threshold flavours read, those of them
+# that only cells instantiated in the RTL may use, and what keeps the reset
+# synchronizers' bypass apart.
+set sdc_file constraints/fld_func.sdc
+set vt_list {L R SL}
+set vt_unused {}
+set reset_keep nets
+if {$grade_file ne ""} {
+  source $grade_file
+}
 
 # SOURCES
 set channel [open $design_file]
@@ -13,7 +26,6 @@ set sources [regexp -all -inline {[^"\s,]+\.s?v} $file_list]
 # LIBRARIES
 # The first library sets the units, so the macros come last. LVT gives every flop
 # and clock gate (the other flavours' are barred below); RVT and SLVT serve sizing.
-set vt_list {L R SL}
 foreach vt $vt_list {
   foreach group {INVBUF_%sVT_SS_nldm_220122 SIMPLE_%sVT_SS_nldm_211120 AO_%sVT_SS_nldm_211120 OA_%sVT_SS_nldm_211120} {
     read_liberty $lib_dir/asap7sc7p5t_[format $group $vt].lib
@@ -30,6 +42,9 @@ read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
 set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFFASRHQNx1_ASAP7_75t_R DFFASRHQNx1_ASAP7_75t_SL}
 foreach vt [lrange $vt_list 1 end] {
   lappend barred DFFHQN*_ASAP7_75t_$vt
+}
+foreach vt $vt_unused {
+  lappend barred *_ASAP7_75t_$vt
 }
 set_dont_use $barred
 unset_dont_use {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
@@ -53,8 +68,15 @@ read_rtl -top $top -parameter SKID_DEPTH=$skid_depth {*}$sources
 
 # Keep each reset synchronizer's test_mode bypass on a net of its own, so that the
 # raw reset meets the logic behind it only through that gate.
-set_dont_touch [get_nets *.rst_n]
-read_sdc -read_dir /opt/signoff constraints/fld_func.sdc
+if {$reset_keep eq "nets"} {
+  set_dont_touch [get_nets *.rst_n]
+} else {
+  set_dont_touch [get_cells {*.u_bypass *.u_test_mode_n}]
+}
+read_sdc -read_dir /opt/signoff $sdc_file
+if {[info commands grade_constraints] ne ""} {
+  grade_constraints
+}
 
 # SYNTHESIS
 synthesize -tradeoff 3 -stages $out_dir/hints
