@@ -68,6 +68,74 @@ eco-function: $(ECO_DESIGN)
 
 include tools/eco_synth.mk
 
+# 1.1 GHZ GRADE
+# fld_fast is the 1.1 function implemented anew at a 0.909 ns core clock, a
+# drop-in for the 1.1 layout. It runs the same rules as 1.0 under its own
+# design description, constraints, settings by stage and build folder:
+# make fast-place, fast-gds, fast-equivalence, fast-check-floorplan and so on.
+GRADE_CONFIG := signoff/fld_fast.toml
+GRADE_DIR := $(BUILD)/fld_fast
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_PERIOD_NS := 0.909
+GRADE_SDC := constraints/fld_fast/fld_fast_func.sdc
+GRADE_SHIFT_SDC := constraints/fld_fast/fld_fast_shift.sdc
+GRADE_VARS = DESIGN_FILE=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_GRADE=tools/synth_fast.tcl \
+  LAYOUT_DIR=$(GRADE_DIR) LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SHIFT_SDC=$(GRADE_SHIFT_SDC) LAYOUT_SETTINGS=flow/fast \
+  EQ_DIR=$(GRADE_DIR)/eqcheck CHECKS_DIR=$(BUILD)/checks/fld_fast CHECK_SDC=$(GRADE_SDC) \
+  CHECK_RESET_SOURCES="$(ECO_RTL_FILES)" CHECK_BENCH="$(ECO_SOURCES)/tb/fld_model.sv $(ECO_SOURCES)/tb/fld_tb.sv"
+
+$(GRADE_DESIGN): $(ECO_DESIGN) flow/fast/design.py $(GRADE_SDC)
+	python3 flow/fast/design.py $< $@ $(GRADE_PERIOD_NS) $(GRADE_SDC)
+
+.PHONY: fast-design fast-function fast-early
+
+fast-design: $(GRADE_DESIGN)
+
+fast-%: $(GRADE_DESIGN)
+	$(MAKE) $(GRADE_VARS) $*
+
+fast-function: $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/ci/fast_function
+
+# CLOCK ARRIVAL AT THE PORT REGISTERS
+# A chip tree balanced to 1.1 must still fit the grade: its mean clock
+# arrival at the port registers at SS stays within 20 ps of the 1.1 layout's,
+# after the clock tree (the 1.1 layout keeps the 1.0 tree), on the routed
+# layouts, and in sign-off's reports.
+CLOCK_ARRIVAL = python3 -B checks/clock_arrival.py --window-ps 20
+GRADE_CHECKS_DIR := $(BUILD)/checks/fld_fast
+
+.PHONY: fast-clock-arrival fast-clock-arrival-final fast-clock-arrival-signoff clock-arrival-bad
+
+fast-clock-arrival: $(LAYOUT_DIR)/4_cts.odb clock-arrival-bad
+	$(MAKE) $(GRADE_VARS) $(GRADE_DIR)/4_cts.odb
+	mkdir -p $(GRADE_CHECKS_DIR)
+	$(CLOCK_ARRIVAL) --reference $(LAYOUT_REPORTS)/4_cts_port_clocks.rpt \
+	  --candidate $(GRADE_DIR)/reports/4_cts_port_clocks.rpt | tee $(GRADE_CHECKS_DIR)/clock_arrival_cts.txt
+
+fast-clock-arrival-final: $(ECO_DIR)/6_final.odb
+	$(MAKE) $(GRADE_VARS) $(GRADE_DIR)/6_final.odb
+	mkdir -p $(GRADE_CHECKS_DIR)
+	$(CLOCK_ARRIVAL) --reference $(ECO_DIR)/reports/6_final_port_clocks.rpt \
+	  --candidate $(GRADE_DIR)/reports/6_final_port_clocks.rpt | tee $(GRADE_CHECKS_DIR)/clock_arrival_final.txt
+
+fast-clock-arrival-signoff:
+	mkdir -p $(GRADE_CHECKS_DIR)
+	$(CLOCK_ARRIVAL) --reference $(BUILD)/signoff/fld_eco/report.json \
+	  --candidate $(BUILD)/signoff/fld_fast/report.json | tee $(GRADE_CHECKS_DIR)/clock_arrival_signoff.txt
+
+# The check must reject a tree 42 ps shorter than the reference.
+clock-arrival-bad:
+	mkdir -p $(CHECKS_DIR)
+	! $(CLOCK_ARRIVAL) --reference tests/cases/port_clocks_reference.rpt \
+	  --candidate tests/cases/port_clocks_short_tree.rpt > $(CHECKS_DIR)/clock_arrival_bad.txt 2>&1 || \
+	  { cat $(CHECKS_DIR)/clock_arrival_bad.txt; exit 1; }
+	grep -F 'the mean arrival of clk moved -41.6 ps, outside the 20 ps window' $(CHECKS_DIR)/clock_arrival_bad.txt
+
+fast-early: $(GRADE_DESIGN)
+	$(MAKE) $(GRADE_VARS) place
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/3_place.def --out $(BUILD)/ci/fast_early
+
 # ECO PATCH
 # The routed 1.0 netlist against the synthesized 1.1 netlist: the edits that the
 # ECO stage applies to the routed database, and the new scan chain list.

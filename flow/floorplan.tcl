@@ -1,5 +1,9 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/floorplan_settings.tcl
+# A speed grade's own settings follow and change what they name.
+if {[info exists ::env(FLD_SETTINGS)]} {
+  source $::env(FLD_SETTINGS)/floorplan_settings.tcl
+}
 set_thread_count $::env(NUM_CORES)
 
 # LIBRARIES AND NETLIST

@@ -1,6 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/floorplan_settings.tcl
 source $flow_dir/route_settings.tcl
+set scan_enable_split 0
+# A speed grade's own settings follow and change what they name.
+if {[info exists ::env(FLD_SETTINGS)]} {
+  source $::env(FLD_SETTINGS)/floorplan_settings.tcl
+  source $::env(FLD_SETTINGS)/route_settings.tcl
+}
 set_thread_count $::env(NUM_CORES)
 
 # Every stage after placement times both sign-off modes, each at the slow
@@ -64,11 +70,69 @@ proc read_constraints {} {
   set_mode func
 }
 
+# A speed grade may split every net of the scan_en tree that drives more than
+# scan_enable_fanout loads after repair, which can merge the stitched tree.
+# The loads go in groups by place, each behind a buffer of its own at the
+# middle of its group; detailed placement legalizes them after the stage.
+
+proc split_scan_enable_nets {} {
+  global scan_enable_fanout scan_enable_split_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $scan_enable_split_buffer]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set split 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+      if {[llength $loads] <= $scan_enable_fanout} continue
+      set groups [expr {([llength $loads] + $scan_enable_fanout - 1) / $scan_enable_fanout}]
+      set size [expr {([llength $loads] + $groups - 1) / $groups}]
+      puts "scan_en tree: [$net getName] drives [llength $loads] loads, split in $groups"
+      set sorted [lsort -integer -index 1 [lmap iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        list $iterm [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}]
+      }]]
+      for {set start 0} {$start < [llength $sorted]} {incr start $size} {
+        set group [lrange $sorted $start [expr {$start + $size - 1}]]
+        set buffer [odb::dbInst_create $block $master "scan_en_split_$split"]
+        set out [odb::dbNet_create $block "scan_en_split_net_$split"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $out
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $out
+          incr sum_x [lindex $load 1]
+          incr sum_y [lindex $load 2]
+        }
+        $buffer setLocation [expr {$sum_x / (2 * [llength $group])}] [expr {$sum_y / (2 * [llength $group])}]
+        $buffer setPlacementStatus PLACED
+        incr split
+      }
+    }
+    set nets $next
+  }
+  if {$split > 0} {
+    global_connect
+    puts "scan_en tree: $split buffers added to split wide nets"
+  }
+}
+
 # Setup first, then hold with the delay cells allowed. A delay cell can be
 # left driving a long wire to a macro pin beyond its slew limit, so slew is
 # repaired once more and the hold that this costs is mended with buffers.
 proc repair_stage {} {
-  global setup_margin hold_margin hold_delay_cells dont_use
+  global setup_margin hold_margin hold_delay_cells dont_use scan_enable_split
   repair_design
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use $hold_delay_cells
@@ -76,6 +140,9 @@ proc repair_stage {} {
   set_dont_use $dont_use
   repair_design
   repair_timing -hold -hold_margin $hold_margin
+  if {$scan_enable_split} {
+    split_scan_enable_nets
+  }
 }
 
 # Repair regroups the stitched scan_en tree, so it is traced again from the

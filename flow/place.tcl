@@ -1,5 +1,12 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/floorplan_settings.tcl
+set place_density 0.60
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# A speed grade's own settings follow and change what they name.
+if {[info exists ::env(FLD_SETTINGS)]} {
+  source $::env(FLD_SETTINGS)/floorplan_settings.tcl
+  source $::env(FLD_SETTINGS)/place_settings.tcl
+}
 set_thread_count $::env(NUM_CORES)
 
 foreach lib $::env(LIB_FILES) {
@@ -48,10 +55,10 @@ if {[llength $unmatched] > 0} {
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+set_dont_use $place_dont_use
 
 # FIRST GLOBAL PLACEMENT
-set density 0.60
+set density $place_density
 global_placement -timing_driven -density $density
 
 source $flow_dir/scan_stitch.tcl
