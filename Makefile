@@ -26,10 +26,11 @@ include models/model.mk
 .PHONY: help ci function early signoff final-checks clean eco-sources eco-function eco-patch eco-gates eco-checks
 
 help:
-	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check"
+	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check, for 1.0 and the 1.1 GHz grade"
 	@echo "make function  signoff lock, design, bench, coverage and mutants"
 	@echo "make place     synthesis, floorplan, scan swap, placement"
-	@echo "make signoff   1.0 to GDS and its sign-off, then the 1.1 ECO on that layout and its sign-off, with the project checks"
+	@echo "make signoff   1.0 to GDS and its sign-off, the 1.1 ECO on that layout and its sign-off, then the 1.1 GHz grade and its sign-off, with the project checks"
+	@echo "make fast-gds  the 1.1 GHz grade (fld_fast) to GDS; fast-<target> runs any layout target on the grade"
 	@echo "make eco-gds   the 1.1 ECO on the routed 1.0 database, to GDS"
 	@echo "make handoff   views of the 1.1 layout, extracted timing, IR summary and reader checks into build/handoff (use -j 3)"
 	@echo "make model     the protocol models"
@@ -42,7 +43,8 @@ function:
 early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
-ci: function eco-function depth-bench four-state-bench four-state-bench-bad place equivalence early check-floorplan own-checks own-checks-bad
+ci: function eco-function depth-bench four-state-bench four-state-bench-bad place equivalence early check-floorplan own-checks own-checks-bad \
+  fast-function fast-place fast-check-floorplan fast-equivalence fast-early fast-clock-arrival
 
 # ECO SOURCES
 # Release 1.1 is the frozen RTL and testbench with the patches of eco/ applied
@@ -87,7 +89,7 @@ GRADE_VARS = DESIGN_FILE=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_GRAD
 $(GRADE_DESIGN): $(ECO_DESIGN) flow/fast/design.py $(GRADE_SDC)
 	python3 flow/fast/design.py $< $@ $(GRADE_PERIOD_NS) $(GRADE_SDC)
 
-.PHONY: fast-design fast-function fast-early
+.PHONY: fast-design fast-function fast-early fast-final-checks fast-final-equivalence
 
 fast-design: $(GRADE_DESIGN)
 
@@ -96,6 +98,15 @@ fast-%: $(GRADE_DESIGN)
 
 fast-function: $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD)/ci/fast_function
+
+# The project checks on the routed netlist with its parasitics, with the 1.1
+# bench and RTL, and the floorplan and scan check on the routed layout.
+fast-final-checks: $(GRADE_DESIGN)
+	$(MAKE) $(GRADE_VARS) final-checks
+
+# The routed netlist against the 1.1 RTL.
+fast-final-equivalence: $(GRADE_DESIGN)
+	$(MAKE) $(GRADE_VARS) EQ_NETLIST=$(GRADE_DIR)/6_final.v equivalence
 
 # CLOCK ARRIVAL AT THE PORT REGISTERS
 # A chip tree balanced to 1.1 must still fit the grade: its mean clock
@@ -200,11 +211,15 @@ eco-checks: $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.def 
 	  --chains $(ECO_DIR)/scan_chains.txt | tee $(ECO_CHECKS_DIR)/floorplan_final.txt
 
 # 1.0 is signed off on its own layout before the ECO starts from it, since
-# the ECO reads that run's extraction.
+# the ECO reads that run's extraction. The 1.1 GHz grade comes last: its
+# frozen table and clock-arrival checks compare it with the routed ECO.
 signoff: gds final-checks signoff/fld.sources.toml
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) eco-gds eco-gates eco-checks signoff/fld_eco.frozen.toml
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) fast-gds fast-final-checks fast-clock-arrival fast-clock-arrival-final fast-final-equivalence
+	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
+	$(MAKE) fast-clock-arrival-signoff
 
 clean:
 	rm -rf $(BUILD)/fld $(BUILD)/ci
