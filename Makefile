@@ -89,7 +89,7 @@ GRADE_VARS = DESIGN_FILE=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_GRAD
 $(GRADE_DESIGN): $(ECO_DESIGN) flow/fast/design.py $(GRADE_SDC)
 	python3 flow/fast/design.py $< $@ $(GRADE_PERIOD_NS) $(GRADE_SDC)
 
-.PHONY: fast-design fast-function fast-early fast-final-checks fast-final-equivalence
+.PHONY: fast-design fast-function fast-early fast-final-checks fast-final-equivalence fast-picture
 
 fast-design: $(GRADE_DESIGN)
 
@@ -142,6 +142,12 @@ clock-arrival-bad:
 	  --candidate tests/cases/port_clocks_short_tree.rpt > $(CHECKS_DIR)/clock_arrival_bad.txt 2>&1 || \
 	  { cat $(CHECKS_DIR)/clock_arrival_bad.txt; exit 1; }
 	grep -F 'the mean arrival of clk moved -41.6 ps, outside the 20 ps window' $(CHECKS_DIR)/clock_arrival_bad.txt
+
+# README PICTURE
+# Cells, macros and channels of the routed grade, without the straps.
+fast-picture: $(GRADE_DIR)/6_final.def flow/picture.tcl
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout_fast.png IMAGE_WIDTH=1200 PICTURE_STRAPS=0 \
+	  openroad -gui -no_init -no_splash -threads 4 -exit flow/picture.tcl
 
 fast-early: $(GRADE_DESIGN)
 	$(MAKE) $(GRADE_VARS) place

@@ -26,8 +26,14 @@ set pixel [expr {max(1, round(([lindex $area 2] - [lindex $area 0]) * $micron / 
 # own: VDD on M9 and VSS on M8, so that each rail takes the colour of its
 # layer. The frame nets are typed analog to stay visible while every supply
 # wire, the M8 mesh included, is hidden. Nothing is written back.
+# PICTURE_STRAPS=0 leaves the straps out, for a picture of cells, macros and
+# channels alone.
+set rails {VDD M9 #ff3030 VSS M8 #30a0ff}
+if {[info exists ::env(PICTURE_STRAPS)] && !$::env(PICTURE_STRAPS)} {
+  set rails {}
+}
 set tech [ord::get_db_tech]
-foreach {rail layer_name color} {VDD M9 #ff3030 VSS M8 #30a0ff} {
+foreach {rail layer_name color} $rails {
   set straps {}
   foreach wire [[$block findNet $rail] getSWires] {
     foreach box [$wire getWires] {
@@ -63,6 +69,12 @@ foreach type {Signal Clock Power Ground} {
 gui::set_display_controls "Misc/Instances/Names" visible false
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   gui::set_display_controls "Layers/$layer" visible false
+}
+
+# Without the straps, filler cells are hidden too, so that the logic and the
+# channels between the macros stand out.
+if {$rails eq ""} {
+  gui::set_display_controls "Instances/Physical/*" visible false
 }
 
 # In a -gui session save_image writes nothing unless it is given the area.
