@@ -143,6 +143,18 @@ clock-arrival-bad:
 	  { cat $(CHECKS_DIR)/clock_arrival_bad.txt; exit 1; }
 	grep -F 'the mean arrival of clk moved -41.6 ps, outside the 20 ps window' $(CHECKS_DIR)/clock_arrival_bad.txt
 
+# WORST PATHS BY CLASS
+# The placed grade in the functional mode at SS with scan held, ideal clocks
+# and estimated wires; read before each new run. runs/excerpt.py --classes
+# gives the same from a sign-off run.
+.PHONY: fast-path-classes
+
+fast-path-classes: $(GRADE_DIR)/3_place.def runs/path_classes.tcl
+	$(LAYOUT_ENV) env -u FLD_SCAN_FREE DEF_FILE=$< SDC_FILE=$(GRADE_SDC) \
+	  REPORT_FILE=$(GRADE_DIR)/reports/3_place_classes.rpt \
+	  openroad -no_init -no_splash -threads 4 -exit runs/path_classes.tcl > /dev/null
+	head -16 $(GRADE_DIR)/reports/3_place_classes.rpt
+
 # README PICTURE
 # Cells, macros and channels of the routed grade, without the straps.
 fast-picture: $(GRADE_DIR)/6_final.def flow/picture.tcl

@@ -155,6 +155,17 @@ um2).
      - 0
      - 7,583 (1.1), 7,499 (1.0)
      - ``r13_eco_signoff.rst``
+   * - r14
+     - 568d8b5
+     - 1.1 GHz grade: synthesis trials, a layout stopped at its clock tree
+       checks (f01), GDS and whole sign-off but the record (f02)
+     - +27.9 at 0.909 ns
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 7,543
+     - ``r14_fast_first.rst``
 
 RTL freeze
 ----------

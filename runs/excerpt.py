@@ -1,11 +1,58 @@
 #!/usr/bin/env python3
-"""Prints the worst paths and the static drop of a sign-off run for its record."""
+"""Prints the worst paths and the static drop of a sign-off run for its record.
+
+With --classes it prints instead the worst setup slack of each endpoint class
+(a register with its bits and entries joined, a clock gate's enable, a macro
+or an output port) in the functional mode at SS, and the worst port slack of
+each interface.
+"""
 import json
 import re
 import sys
 from pathlib import Path
 
-run = Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff/fld")
+arguments = [argument for argument in sys.argv[1:] if argument != "--classes"]
+run = Path(arguments[0] if arguments else "build/signoff/fld")
+INTERFACES = (
+    ("w_* in", r"w_(valid|type|flit)", "start"), ("w_crd_* out", r"w_crd_", "end"),
+    ("s_* in", r"s_alloc_(valid|index|entry)", "start"), ("s_alloc_ready out", r"s_alloc_ready$", "end"),
+    ("e_*_ready in", r"e_\w+_ready$", "start"), ("e_* out", r"e_\w+_(valid|msg)", "end"),
+    ("n_err_* out", r"n_err_", "end"), ("n_ring_* in", r"n_ring_in", "start"), ("n_ring_* out", r"n_ring_out", "end"),
+)
+
+
+def classes(table):
+    worst = {}
+    ports = {}
+    rows = 0
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[:2] != ["slack", "max"] or fields[2] not in ("setup", "output setup"):
+            continue
+        rows += 1
+        slack, end, start = float(fields[4]), fields[5], fields[6]
+        name = re.sub(r"\$.*$", "", end.split("/")[0]) if "/" in end else end
+        name = re.sub(r"\[\d+\]", "[*]", name)
+        if name not in worst or slack < worst[name][0]:
+            worst[name] = (slack, start)
+        for interface, pattern, side in INTERFACES:
+            pin = start if side == "start" else end
+            if "/" not in pin and re.match(pattern, pin) and (interface not in ports or slack < ports[interface][0]):
+                ports[interface] = (slack, start, end)
+    if rows == 0:
+        sys.exit(f"no setup slack in {table}")
+    for name, (slack, start) in sorted(worst.items(), key=lambda item: item[1][0])[:14]:
+        print(f"class {slack * 1000:+7.1f} ps  {name}  from {start.split('/')[0]}")
+    for interface, _, _ in INTERFACES:
+        if interface not in ports:
+            sys.exit(f"no path of {interface} in {table}")
+        slack, start, end = ports[interface]
+        print(f"port  {slack * 1000:+7.1f} ps  {interface}  {start} -> {end}")
+
+
+if "--classes" in sys.argv:
+    classes(run / "timing" / "func" / "SS" / "sta.tsv")
+    sys.exit(0)
 
 
 def paths(report):
