@@ -1,6 +1,23 @@
 # HAND-OFF VIEWS
 # Everything here comes from the routed layout and the sign-off run that read it.
 
+# LEVEL
+# HANDOFF_LEVEL picks the layout: fld_eco, that of release 1.1, or fld_fast,
+# the 1.1 GHz grade, whose views go to a folder of their own. The grade is a
+# drop-in for the 1.1 layout, so its abstract is compared with the 1.1 one.
+HANDOFF_LEVEL ?= fld_eco
+ifeq ($(HANDOFF_LEVEL),fld_fast)
+HANDOFF_SOURCE := $(BUILD)/fld_fast
+HANDOFF_CHAINS := $(HANDOFF_SOURCE)/scan_chains.txt
+HANDOFF_SIGNOFF := $(BUILD)/signoff/fld_fast
+HANDOFF_DIR ?= $(BUILD)/handoff_fast
+VIEW_SDC_DIR := constraints/fld_fast
+VIEW_SDC_STEM := fld_fast
+OUTLINE_REFERENCE ?= $(BUILD)/handoff/fld_top.lef
+else ifneq ($(HANDOFF_LEVEL),fld_eco)
+$(error HANDOFF_LEVEL is fld_eco or fld_fast, not $(HANDOFF_LEVEL))
+endif
+
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SOURCE ?= $(LAYOUT_DIR)
 HANDOFF_CHAINS ?= $(HANDOFF_SOURCE)/scan_chains.txt
@@ -9,7 +26,9 @@ HANDOFF_BAD := $(HANDOFF_DIR)-bad
 HANDOFF_THREADS ?= 3
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-VIEW_SDC := $(wildcard constraints/*.sdc)
+VIEW_SDC_DIR ?= constraints
+VIEW_SDC_STEM ?= fld
+VIEW_SDC := $(wildcard $(VIEW_SDC_DIR)/*.sdc)
 
 # LIBRARIES OF EACH CORNER
 VIEW_LIB_DIR ?= $(LIB_DIR)
@@ -37,8 +56,10 @@ $(VIEW_LIB_DIR)/clock_gates/%.lib: $(KIT_LIB_DIR)/%.lib
 	mv $@.part $@
 
 # COPIES
-HANDOFF_COPIES := $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.v $(HANDOFF_DIR)/fld_top.spef \
-  $(HANDOFF_DIR)/fld_func.sdc $(HANDOFF_DIR)/fld_shift.sdc $(HANDOFF_DIR)/fld_common.sdc \
+# The constraints keep their names, since each mode's file sources the common
+# one from its own folder.
+HANDOFF_SDC := $(foreach part,$(VIEW_MODES) common,$(HANDOFF_DIR)/$(VIEW_SDC_STEM)_$(part).sdc)
+HANDOFF_COPIES := $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.v $(HANDOFF_DIR)/fld_top.spef $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/scan_chains.txt
 
 $(HANDOFF_DIR)/fld_top.gds: $(HANDOFF_SOURCE)/6_final.gds
@@ -53,7 +74,7 @@ $(HANDOFF_DIR)/fld_top.spef: $(HANDOFF_SOURCE)/6_final.spef
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+$(HANDOFF_DIR)/%.sdc: $(VIEW_SDC_DIR)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -77,7 +98,7 @@ FUNC_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib)
 SHIFT_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_shift_%.lib)
 
 # $(call view_run,MODE,CORNER,LIBRARY,MORE_VARIABLES)
-view_run = mkdir -p $(HANDOFF_DIR)/logs && env -u FLD_SCAN_FREE FLD_VIEW=1 SDC_FILE=constraints/fld_$(1).sdc \
+view_run = mkdir -p $(HANDOFF_DIR)/logs && env -u FLD_SCAN_FREE FLD_VIEW=1 SDC_FILE=$(VIEW_SDC_DIR)/$(VIEW_SDC_STEM)_$(1).sdc \
   VIEW_DATABASE=$(HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(HANDOFF_SOURCE)/6_final.spef \
   VIEW_LIB_FILES="$(VIEW_LIBS_$(2))" VIEW_LIBERTY=$(HANDOFF_DIR)/$(3).lib $(4) \
   laypnr -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_DIR)/logs/views_$(1)_$(2).log flow/views.tcl > /dev/null
@@ -104,26 +125,29 @@ $(HANDOFF_DIR)/fld_top_shift_FF.lib: $(VIEW_INPUTS) $(VIEW_LIBS_FF)
 
 # EXTRACTED TIMING
 # One mode at one corner per session (MODE_CORNER), from the handed-over
-# netlist, parasitics and constraints. Run make with -j 3 to take three at once.
+# netlist and constraints. Run make with -j 3 to take three at once.
+# The sessions read the parasitics that sign-off timed at the same corner,
+# so that their slack can be set against sign-off's.
 TIMING_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+TIMING_SPEFS := $(VIEW_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef)
 timing_mode = $(firstword $(subst _, ,$(1)))
 timing_corner = $(lastword $(subst _, ,$(1)))
 
 $(HANDOFF_DIR)/timing/%.tsv $(HANDOFF_DIR)/timing/%.rpt $(HANDOFF_DIR)/timing/%.sdc: $(HANDOFF_DIR)/fld_top.v \
-  $(HANDOFF_DIR)/fld_top.spef $(HANDOFF_DIR)/fld_func.sdc $(HANDOFF_DIR)/fld_shift.sdc $(HANDOFF_DIR)/fld_common.sdc \
-  $(VIEW_LIBS) flow/view_timing.tcl
+  $(TIMING_SPEFS) $(HANDOFF_SDC) $(VIEW_LIBS) flow/view_timing.tcl
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	env -u FLD_SCAN_FREE -u FLD_VIEW TIMING_MODE=$(call timing_mode,$*) TIMING_CORNER=$(call timing_corner,$*) \
 	  TIMING_DIR=$(@D) TECH_LEF=$(LAYOUT_TECH_LEF) SC_LEF="$(LAYOUT_CELL_LEFS)" ADDITIONAL_LEFS="$(LAYOUT_MACRO_LEFS)" \
 	  LIB_FILES="$(VIEW_LIBS_$(call timing_corner,$*))" NETLIST_FILE=$(HANDOFF_DIR)/fld_top.v \
-	  SPEF_FILE=$(HANDOFF_DIR)/fld_top.spef SDC_FILE=$(HANDOFF_DIR)/fld_$(call timing_mode,$*).sdc \
+	  SPEF_FILE=$(HANDOFF_SIGNOFF)/parasitics/$(call timing_corner,$*).spef \
+	  SDC_FILE=$(HANDOFF_DIR)/$(VIEW_SDC_STEM)_$(call timing_mode,$*).sdc \
 	  openroad -no_init -no_splash -threads 1 -exit flow/view_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
 
 $(HANDOFF_DIR)/timing_summary.txt: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) \
-  $(HANDOFF_SIGNOFF)/report.json flow/view_summary.py
+  $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SOURCE)/6_final.def flow/view_summary.py
 	python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(FUNC_VIEWS) --shift-liberty $(SHIFT_VIEWS) \
-	  --report $(HANDOFF_SIGNOFF)/report.json --out $@
+	  --report $(HANDOFF_SIGNOFF)/report.json --def $(HANDOFF_SOURCE)/6_final.def --out $@
 
 # STATIC IR DROP
 # Quoted from the sign-off run, which must have read this layout and fed the
@@ -142,6 +166,21 @@ $(HANDOFF_DIR)/ir/ir_summary.txt: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(I
 	cp $(IR_SOURCES) $(@D)/feed_points.toml
 	mv $@.part $@
 
+# OUTLINE
+# A drop-in must keep the outline and the pin shapes of the layout it
+# replaces. The comparison is written as a diff, empty when the two agree.
+ifdef OUTLINE_REFERENCE
+HANDOFF_OUTLINE := $(HANDOFF_DIR)/outline.diff
+
+$(HANDOFF_OUTLINE): $(HANDOFF_DIR)/fld_top.lef $(OUTLINE_REFERENCE) flow/view_outline.py
+	python3 -B flow/view_outline.py --reference $(OUTLINE_REFERENCE) --lef $< --out $@.part
+	mv $@.part $@
+
+$(OUTLINE_REFERENCE):
+	@echo "FAIL: no abstract $@ to compare with; make handoff writes that of the 1.1 layout"
+	@exit 1
+endif
+
 # READERS
 # Each view is opened by another program than the one that wrote it.
 $(HANDOFF_DIR)/views_read.txt: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.lef $(FUNC_VIEWS) $(SHIFT_VIEWS) \
@@ -152,18 +191,22 @@ $(HANDOFF_DIR)/views_read.txt: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top
 	  sta -no_init -no_splash -exit flow/view_liberty.tcl | tee -a $@.part
 	mv $@.part $@
 
-.PHONY: handoff handoff-bad bad-view-gds bad-view-lef bad-view-liberty bad-view-modes bad-view-corners \
-  bad-view-shift-corners bad-view-ir bad-view-feed bad-view-pins
+.PHONY: handoff fast-handoff handoff-bad bad-view-gds bad-view-lef bad-view-liberty bad-view-modes \
+  bad-view-corners bad-view-shift-corners bad-view-ir bad-view-feed bad-view-pins bad-view-outline \
+  bad-view-timing-layout
 
 handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/timing_summary.txt \
-  $(HANDOFF_DIR)/ir/ir_summary.txt $(HANDOFF_DIR)/views_read.txt handoff-bad
+  $(HANDOFF_DIR)/ir/ir_summary.txt $(HANDOFF_DIR)/views_read.txt $(HANDOFF_OUTLINE) handoff-bad
+
+fast-handoff:
+	$(MAKE) HANDOFF_LEVEL=fld_fast handoff
 
 # BAD CASES
 # Each reader and check must fail on a broken copy, with the message named here.
 BAD_VIEW_LOG = $(HANDOFF_BAD)/$@.txt
 
 handoff-bad: bad-view-gds bad-view-lef bad-view-liberty bad-view-modes bad-view-corners bad-view-shift-corners \
-  bad-view-ir bad-view-feed bad-view-pins
+  bad-view-ir bad-view-feed bad-view-pins bad-view-outline bad-view-timing-layout
 
 bad-view-gds: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/pins.txt
 	mkdir -p $(HANDOFF_BAD)
@@ -202,23 +245,36 @@ bad-view-modes: $(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top_shift_SS.li
 	grep -F 'fld_top_shift_SS.lib: scan_out[0] has no clock-to-output arc in a shift view' $(BAD_VIEW_LOG)
 
 # The fast view handed in as the slow one, and the slow one as the fast.
-bad-view-corners: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF_SIGNOFF)/report.json
+bad-view-corners: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) $(HANDOFF_SIGNOFF)/report.json \
+  $(HANDOFF_SOURCE)/6_final.def
 	mkdir -p $(HANDOFF_BAD)
 	! python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(HANDOFF_DIR)/fld_top_FF.lib \
 	  $(HANDOFF_DIR)/fld_top_TT.lib $(HANDOFF_DIR)/fld_top_SS.lib --shift-liberty $(SHIFT_VIEWS) \
-	  --report $(HANDOFF_SIGNOFF)/report.json --out $(HANDOFF_BAD)/timing_summary.txt \
+	  --report $(HANDOFF_SIGNOFF)/report.json --def $(HANDOFF_SOURCE)/6_final.def \
+	  --out $(HANDOFF_BAD)/timing_summary.txt \
 	  > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
 	grep -E 'e_home_valid: clock-to-output [0-9.]+ ps at TT, not below [0-9.]+ ps at SS' $(BAD_VIEW_LOG)
 
 # The same for the shift views.
 bad-view-shift-corners: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) \
-  $(HANDOFF_SIGNOFF)/report.json
+  $(HANDOFF_SIGNOFF)/report.json $(HANDOFF_SOURCE)/6_final.def
 	mkdir -p $(HANDOFF_BAD)
 	! python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(FUNC_VIEWS) \
 	  --shift-liberty $(HANDOFF_DIR)/fld_top_shift_FF.lib $(HANDOFF_DIR)/fld_top_shift_TT.lib \
 	  $(HANDOFF_DIR)/fld_top_shift_SS.lib --report $(HANDOFF_SIGNOFF)/report.json \
-	  --out $(HANDOFF_BAD)/timing_summary.txt > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	  --def $(HANDOFF_SOURCE)/6_final.def --out $(HANDOFF_BAD)/timing_summary.txt \
+	  > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
 	grep -E 'scan_out\[0\]: clock-to-output [0-9.]+ ps at TT, not below [0-9.]+ ps at SS' $(BAD_VIEW_LOG)
+
+# Timing with the parasitics of a sign-off run that read another layout.
+bad-view-timing-layout: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) \
+  $(HANDOFF_SIGNOFF)/report.json
+	mkdir -p $(HANDOFF_BAD)/timing
+	head -c 100000 $(HANDOFF_SOURCE)/6_final.def > $(HANDOFF_BAD)/timing/6_final.def
+	! python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(FUNC_VIEWS) --shift-liberty $(SHIFT_VIEWS) \
+	  --report $(HANDOFF_SIGNOFF)/report.json --def $(HANDOFF_BAD)/timing/6_final.def \
+	  --out $(HANDOFF_BAD)/timing/timing_summary.txt > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'the parasitics belong to another layout' $(BAD_VIEW_LOG)
 
 # A layout that the sign-off run did not read.
 bad-view-ir: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(IR_SOURCES) $(HANDOFF_SOURCE)/6_final.def
@@ -245,6 +301,16 @@ bad-view-pins: $(HANDOFF_CHAINS)
 	  --chains $< --pins-out $(HANDOFF_BAD)/pins.txt --order-out $(HANDOFF_BAD)/pin_order.txt \
 	  --chains-out $(HANDOFF_BAD)/scan_summary.txt > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
 	grep -F 'e_home_valid: on the west edge, expected east' $(BAD_VIEW_LOG)
+
+# One pin of the abstract moved by 1 um along its edge. Any abstract will do,
+# so the case also runs on a level without a reference.
+bad-view-outline: $(HANDOFF_DIR)/fld_top.lef
+	mkdir -p $(HANDOFF_BAD)/outline
+	awk '/^  PIN e_home_valid$$/ { pin = 1 } pin && $$1 == "RECT" && !moved { $$3 += 1; $$5 += 1; moved = 1 } \
+	  /^  END e_home_valid$$/ { pin = 0 } { print }' $< > $(HANDOFF_BAD)/outline/fld_top.lef
+	! python3 -B flow/view_outline.py --reference $< --lef $(HANDOFF_BAD)/outline/fld_top.lef \
+	  --out $(HANDOFF_BAD)/outline/outline.diff > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -F 'pin e_home_valid: other shapes than in' $(BAD_VIEW_LOG)
 
 # README PICTURE
 # doc/layout.png is committed; this rule makes it from the routed layout.
