@@ -428,7 +428,8 @@ The functional rows are of ``e_home_valid`` (clock-to-output) and
 
 The port budgets, counted from the mean arrival of the clock at the
 registers, are the specification's. The slack in the table is the block's
-own, with the parasitics of the hand-off.
+own, with the flow's parasitics (``fld_top.spef``), which the hand-off of
+run r13 read.
 
 .. list-table:: Port budgets and worst port slack (layout of run r13)
    :header-rows: 1
@@ -471,6 +472,10 @@ are make variables, so the same rules serve an ECO database:
    * - Variable
      - Default
      - Holds
+   * - ``HANDOFF_LEVEL``
+     - ``fld_eco``
+     - the level, which sets the defaults below: ``fld_eco`` for the
+       layout of release 1.1, ``fld_fast`` for the 1.1 GHz grade
    * - ``HANDOFF_SOURCE``
      - ``build/eco``, the layout of release 1.1
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
@@ -503,13 +508,13 @@ two minutes each, so ``make -j 3 handoff`` takes about four minutes.
    * - scan-inserted netlist
      - ``fld_top.v``
    * - parasitics
-     - ``fld_top.spef``
+     - ``fld_top.spef``, the flow's extraction
    * - constraints
      - ``fld_func.sdc``, ``fld_shift.sdc``, ``fld_common.sdc``, and
        ``timing/MODE_CORNER.sdc`` as the timer read them
    * - extracted timing
      - ``timing_summary.txt``, and ``timing/MODE_CORNER.rpt`` with the worst
-       paths at the ports of each interface
+       paths at the ports of each interface, both on sign-off's extraction
    * - static drop
      - ``ir/ir_summary.txt``, ``ir/VDD.log``, ``ir/VSS.log``, the drop at
        every cell (``ir/*.voltage.csv``) and ``ir/feed_points.toml``
@@ -525,11 +530,24 @@ The constraints source the port procedures of the sign-off command
 arrival as the reference of every port delay. ``timing/MODE_CORNER.sdc``
 name that register and source nothing.
 
-The kit has one set of extraction rules, so ``fld_top.spef`` serves every
-corner. The sign-off run extracts the layout again under each corner's name
-with the same rules, and its setup slack at SS reads more than ours: 44.3
-against 22.9 ps on the layout of run r13 (``timing_summary.txt`` quotes
-both).
+Two extractions of the routed layout are in use. The kit has one set of
+extraction rules, so each serves every corner.
+
+- The flow extracts the layout with the kit's technology file, which gives
+  the vias no resistance. Its result is handed over as ``fld_top.spef``, and
+  the Liberty views are written with it.
+- Sign-off extracts the layout again from its DEF, with a resistance set for
+  each via layer, and writes the result under each corner's name
+  (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of the sign-off run).
+  Each timing session reads the file of its corner, as sign-off's own timing
+  does, so ``timing/`` and ``timing_summary.txt`` show sign-off's slack.
+
+``timing_summary.txt`` sets the worst setup and hold slack of each mode and
+corner beside sign-off's, with the difference, and marks a session that read
+other parasitics than sign-off's. On the layout of run r13 the flow's
+extraction gave 22.9 ps of setup slack in the functional mode at SS, where
+sign-off reads 44.3 ps. With sign-off's parasitics the two agree to within
+the 0.1 ps rounding at every mode and corner.
 
 The rule fails when a view cannot be read by a program other than its
 writer (KLayout for the GDS and the abstract, OpenSTA for each Liberty
@@ -537,7 +555,103 @@ view), when a pin leaves its edge or layer, when a shift view lacks a
 clock-to-output arc at a scan output or a functional view has one, when
 in either mode the fast view's clock-to-output is not below the typical
 one's and that below the slow one's (``e_home_valid`` in the functional
-views, ``scan_out[0]`` in the shift views), or when the sign-off run read
-another layout or fed its grid at other points than the feed-point file
-gives. ``make handoff-bad`` shows each of these checks failing on a broken
-copy.
+views, ``scan_out[0]`` in the shift views), when the sign-off run read
+another layout (for the drop and for the parasitics of the timing) or fed
+its grid at other points than the feed-point file gives, or when the
+abstract of a drop-in differs from that of the layout it replaces.
+``make handoff-bad`` shows each of these checks failing on a broken copy.
+
+Views of the 1.1 GHz grade
+--------------------------
+
+The 1.1 GHz grade (level ``fld_fast``) is the 1.1 function implemented anew
+at a core clock of 909 ps. It takes the place of the 1.1 layout in the chip,
+so the die, the pins with their shapes, layers and order, and the M9 straps
+are those of 1.1, and the tables of the pins and the supply above hold for
+it unchanged. The bumps do not move either, so its static drop is judged at
+the same feed points (``signoff/fld.sources.toml``). Figures of the grade
+in this section are of its layout whose DEF has the sha256
+``99f1dbd39322``, and of the sign-off run that read it. Those of 1.1 are of
+run r13.
+
+``make fast-handoff``, which is ``make handoff HANDOFF_LEVEL=fld_fast``,
+writes its views into ``build/handoff_fast``. The level sets these defaults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default for ``fld_fast``
+   * - ``HANDOFF_SOURCE``
+     - ``build/fld_fast``
+   * - ``HANDOFF_CHAINS``
+     - ``build/fld_fast/scan_chains.txt``
+   * - ``HANDOFF_SIGNOFF``
+     - ``build/signoff/fld_fast``
+   * - ``HANDOFF_DIR``
+     - ``build/handoff_fast``
+   * - ``OUTLINE_REFERENCE``
+     - ``build/handoff/fld_top.lef``, the abstract of the 1.1 layout
+
+The 1.1 views must therefore be written first. The grade's hand-off holds
+the files of the table above under the same names, and ``outline.diff`` in
+addition. Its views cover the same as those of 1.1 (see Timing views), with
+the functional views at 1.1 GHz. The constraints alone are named after the
+level: ``fld_fast_func.sdc``, ``fld_fast_shift.sdc`` and
+``fld_fast_common.sdc``. Each mode's file sources the common one from its
+own folder, so the three are kept together.
+
+.. list-table:: Constraints of the grade that differ from 1.1
+   :header-rows: 1
+
+   * - Constraint
+     - 1.1 (ps)
+     - Grade (ps)
+   * - ``clk`` period in the functional mode
+     - 1,000
+     - 909
+   * - max delay from ``rst_n`` and ``ring_rst_n``
+     - 1,000
+     - 909
+   * - max delay between ``clk`` and ``ring_clk``, in both modes
+     - 1,000
+     - 909
+
+The ``ring_clk`` period of 5,000 ps, the port budgets, the uncertainty and
+derate, and the shift clocks of 10,000 ps are those of 1.1.
+
+The rule also compares the grade's abstract with the 1.1 abstract: the size,
+the origin, and each pin's name, direction, use, layers and shapes. The
+comparison is written to ``outline.diff``, whose header gives the number of
+lines that differ, and the rule fails on any difference. The grade's abstract
+equals that of 1.1 in all 958 pins. Its timing sessions read the grade's
+sign-off parasitics, like those of 1.1.
+
+The port budgets count from the mean clock arrival at the port registers, so
+a chip tree balanced to the 1.1 layout fits the grade only while that arrival
+stays close to 1.1's. The grade's clock-arrival check holds the ``clk``
+figure within 20 ps of 1.1's.
+
+.. list-table:: Mean clock arrival at the port registers, functional mode, SS
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - 1.1 (ps)
+     - Grade (ps)
+   * - ``clk``
+     - routed layout
+     - 294.9
+     - 300.1
+   * - ``clk``
+     - sign-off
+     - 300.1
+     - 304.4
+   * - ``ring_clk``
+     - routed layout
+     - 120.8
+     - 108.7
+   * - ``ring_clk``
+     - sign-off
+     - 121.3
+     - 112.3

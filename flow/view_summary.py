@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
+import os
 import re
 import sys
 from bisect import bisect_right
@@ -67,6 +69,31 @@ def arcs(text, tables, pin, timing_type, point):
     return found
 
 
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for part in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(part)
+    return digest.hexdigest()
+
+
+# SAME LAYOUT
+# The sessions time this layout's netlist with the sign-off run's parasitics,
+# so that run must have read this layout's DEF.
+def layout_failures(report, report_path, def_file):
+    layouts = {name: digest for name, digest in report.get("inputs", {}).items() if name.endswith(".def")}
+    if os.path.normpath(def_file) in layouts:
+        digest = layouts[os.path.normpath(def_file)]
+    elif len(layouts) == 1:
+        digest, = layouts.values()
+    else:
+        return [f"the parasitics belong to another layout: {report_path} names {', '.join(sorted(layouts)) or 'no DEF'}, "
+                f"not {def_file}"]
+    if sha256(def_file) != digest:
+        return [f"the parasitics belong to another layout: the sign-off run read another DEF than {def_file}"]
+    return []
+
+
 def liberty_rows(mode, paths, output_pin, input_pin, slew, load):
     rows = []
     failures = []
@@ -99,6 +126,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", nargs="+", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--liberty", nargs=3, required=True, metavar=("SS", "TT", "FF"))
     parser.add_argument("--shift-liberty", nargs=3, required=True, metavar=("SS", "TT", "FF"))
     parser.add_argument("--output-pin", default="e_home_valid")
@@ -127,9 +155,11 @@ def main():
             failures.append(f"{path}: {figures['unannotated']} loaded drivers without parasitics")
         runs.append(figures)
     # SIGN-OFF FIGURES
-    # Quoted beside ours, since sign-off extracts the layout again on its own.
+    # Quoted beside ours, with the difference, since sign-off times the
+    # netlist that it writes from the DEF.
     quoted = {}
     report = json.loads(Path(args.report).read_text())
+    failures += layout_failures(report, args.report, args.def_file)
     for item in report.get("checks", {}).get("slack", {}).get("items", []):
         found = re.match(r"(setup|output_setup|recovery|hold|output_hold|removal)/(\w+)/(\w+)$", item["name"])
         slack = re.match(r"(-?[\d.]+) ns", item["text"])
@@ -143,19 +173,47 @@ def main():
             if key not in quoted:
                 failures.append(f"{args.report}: no {side} slack for {figures['mode']} at {figures['corner']}")
             figures[f"signoff_{side}"] = f"{quoted.get(key, float('nan')):.1f}"
+            # Both columns are rounded to 0.1 ps, and so is their difference.
+            ours = figures["setup_wns" if side == "setup" else "hold_wns"]
+            difference = float("nan")
+            if key in quoted and ours != "none":
+                difference = round(float(ours) - round(quoted[key], 1), 1) + 0.0
+            figures[f"difference_{side}"] = f"{difference:+.1f}"
 
     order = {corner: at for at, corner in enumerate(CORNERS)}
     runs.sort(key=lambda figures: (figures["mode"], order.get(figures["corner"], 9)))
-    spefs = sorted({figures["spef"] for figures in runs})
+    # PARASITICS
+    # A session that read other parasitics than sign-off's own is marked, since
+    # its difference then includes that of the two extractions.
+    signoff_dir = Path(args.report).resolve().parent / "parasitics"
+    extraction = {}
+    for figures in runs:
+        spef = Path(figures["spef"])
+        extraction[figures["corner"]] = spef
+        if spef.resolve().parent != signoff_dir:
+            figures["note"] = "*"
 
     lines = ["TIMING OF THE ROUTED BLOCK",
-             f"Slack in ps, from fld_top.v with {', '.join(spefs)}, one mode and corner per session.",
-             f"The sign-off columns quote {args.report}, which times its own extraction of the layout it read.", "",
-             "mode   corner  setup_WNS  sign-off  setup_TNS  hold_WNS  sign-off  setup_violations  hold_violations"]
+             "Slack in ps, from fld_top.v, one mode and corner per session, with the parasitics",
+             *(f"  {corner}: {spef}" for corner, spef in sorted(extraction.items(), key=lambda item: CORNERS.index(item[0]))),
+             f"beside the slack of the sign-off run {args.report}.",
+             "The difference is ours less sign-off's.", "",
+             "mode   corner  setup_WNS  sign-off  difference  setup_TNS  hold_WNS  sign-off  difference"
+             "  setup_violations  hold_violations"]
     for figures in runs:
         lines.append(f"{figures['mode']:<6} {figures['corner']:<6}  {figures['setup_wns']:>9}  {figures['signoff_setup']:>8}"
-                     f"  {figures['setup_tns']:>9}  {figures['hold_wns']:>8}  {figures['signoff_hold']:>8}"
-                     f"  {figures['setup_violations']:>16}  {figures['hold_violations']:>15}")
+                     f"  {figures['difference_setup']:>10}  {figures['setup_tns']:>9}  {figures['hold_wns']:>8}"
+                     f"  {figures['signoff_hold']:>8}  {figures['difference_hold']:>10}"
+                     f"  {figures['setup_violations']:>16}  {figures['hold_violations']:>15}{figures.get('note', '')}")
+    if any("note" in figures for figures in runs):
+        lines.append(f"* Timed with other parasitics than sign-off's own in {signoff_dir}, so the difference includes "
+                     "that of the two extractions.")
+    apart = [f"{figures['mode']} {figures['corner']}" for figures in runs
+             if any(abs(float(figures[f"difference_{side}"])) > 0.1 for side in ("setup", "hold"))]
+    if apart:
+        lines.append(f"Apart from sign-off by more than the rounding of 0.1 ps: {', '.join(apart)}.")
+    else:
+        lines.append("Every difference is within the rounding of 0.1 ps.")
     lines += ["", "WORST SLACK AT THE PORTS",
               "Paths from the inputs and to the outputs of each interface; - has no such ports, none no timed path.", "",
               "mode   corner  interface  setup_in  setup_out  hold_in  hold_out"]

@@ -106,7 +106,7 @@ dict for {name patterns} $interfaces {
 set summary [open $stem.tsv w]
 puts $summary "mode\t$mode"
 puts $summary "corner\t$corner"
-puts $summary "spef\t[file tail $::env(SPEF_FILE)]"
+puts $summary "spef\t$::env(SPEF_FILE)"
 puts $summary "unannotated\t$unannotated"
 puts $summary "setup_wns\t[worst_slack -path_delay max]"
 puts $summary "setup_tns\t[format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
@@ -127,7 +127,7 @@ close $summary
 # PATHS AT THE PORTS
 set report $stem.rpt
 set channel [open $report w]
-puts $channel "Mode $mode, corner $corner, [file tail $::env(NETLIST_FILE)] with [file tail $::env(SPEF_FILE)]\n"
+puts $channel "Mode $mode, corner $corner, [file tail $::env(NETLIST_FILE)] with $::env(SPEF_FILE)\n"
 close $channel
 report_wns -digits 1 >> $report
 report_tns -digits 1 >> $report
