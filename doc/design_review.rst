@@ -209,3 +209,63 @@ bench, and on the ECO's routed layout.
        memories (plan, Primitives; integration notes, Memories).
      - ``make four-state-bench`` (12 of 12), ``make read-hold-bench`` (the
        home, snoop and data queues fail without the hold), run r09
+
+Speed grade at 1.1 GHz (release 1.2)
+------------------------------------
+
+The plan of the 1.1 GHz grade was read against its budgets, the locked
+limits and the released run records. Every fix is in the plan's speed-grade
+section, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Port budgets count from the block's own mean register arrival, so a
+       shorter tree passes sign-off but moves the port timing against a chip
+       tree balanced to 1.1. Cutting 100 ps of insertion leaves the West
+       inputs 379 of their 479 ps and makes the East and credit outputs
+       change about 60 ps before the receiving edge at FF.
+     - serious
+     - The mean port-register arrival at SS stays within 20 ps of the 1.1
+       layout's. OCV is won back by a deeper common trunk, not a shorter
+       tree. The integration notes state the insertion.
+     - ``make fast-clock-arrival`` (after the tree), ``-final`` (routed)
+       and ``-signoff``, with a bad case; runs r14 and r15
+   * - F2
+     - The plan aimed placement at paths that do not cross channels: the
+       1.0 worst path (``r_tag`` to ``res_entry``) lies in one bank's pair
+       channel and misses by 40 ps at 0.909 ns, and the 1.1 worst path (the
+       response queue head to ``skid_count``) ends in the central channel
+       and misses by 47 ps despite 52 SLVT swaps.
+     - minor
+     - Both paths are budgeted by threshold mix: LVT throughout, SLVT where
+       a path still needs it.
+     - worst paths by class at placement (``make fast-path-classes``) and
+       at sign-off (``runs/excerpt.py --classes``); runs r14 and r15
+   * - F3
+     - The port shares were counted before the setup uncertainty. The East
+       outputs keep 379 ps, not 409, the North error outputs 329 ps and the
+       unregistered East ready inputs about 335 ps.
+     - minor
+     - The table of port shares, with the North error registers at their
+       pins and duplicated input buffers on the ready inputs where the
+       port slack calls for them.
+     - port slack per interface at SS in the sign-off record (runs r14 and
+       r15)
+   * - F4
+     - Ten percent more current takes the VSS drop from 2.54% to about
+       2.8% of the 3% limit, while M8 and M9 are at their widths and the M9
+       straps and bumps stay.
+     - minor
+     - The drop is run with 5.5 and 4.4 mW per macro on the first routed
+       layout, with wider M5 to M7 straps and more vias over the east band
+       ready.
+     - ``signoff run --only power,ir`` of ``fld_fast`` on its first routed
+       layout (whole sign-off of run r14)

@@ -446,3 +446,129 @@ data numbers and their 256-entry retirement map (run r02) added about
 2,400 cells, and the frozen RTL synthesizes to 38,414 logic cells (9,842
 flops). Clock tree, hold and repair cells bring the routed design to about
 48,300 cells (run r04). No logic is added to reach the planned size.
+
+Speed grade at 1.1 GHz
+----------------------
+
+Release 1.2 adds a second speed grade of the 1.1 function for links that run
+the core clock at 1.1 GHz. It is a new implementation of the same RTL and
+bench at a ``clk`` period of 0.909 ns, as the level ``fld_fast``, and a
+drop-in for the 1.1 layout: the die, the pins with their shapes, layers and
+order, the M8 and M9 mesh with its feed points, the scan ports with one
+chain set per clock domain, and the clock arrival at the port registers are
+those of 1.1. ``ring_clk``, the shift mode, the latency and the flit rate in
+cycles do not change. The grade has its own design description, functional
+constraints (``constraints/fld_fast``), settings by stage (``flow/fast``) and
+build folder, and the 1.0 and 1.1 levels build as before.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port delays are the same absolute times as in 1.0, counted from the mean
+clock arrival at the port registers, so each port keeps the period less its
+delay and the 30 ps setup uncertainty.
+
+.. list-table:: Port shares at 0.909 ns
+   :header-rows: 1
+
+   * - Port
+     - Budget (ps)
+     - Share left (ps)
+     - Plan
+   * - ``w_*`` in
+     - 400
+     - 479
+     - registered at the west edge
+   * - ``s_*`` in
+     - 450
+     - 429
+     - registered at the south edge
+   * - ``e_*`` out
+     - 500
+     - 379
+     - output registers at the east edge
+   * - ``e_*_ready`` in
+     - 500
+     - about 335
+     - unregistered, into the East output buffers and the credit unit;
+       the share is left after setup and about 20 ps of port skew
+   * - ``n_err_*`` out
+     - 550
+     - 329
+     - the tightest share; the report registers sit near the north pins
+   * - ``n_ring_*``
+     - 2,000 on ``ring_clk``
+     - unchanged
+     -
+
+Where the ready inputs or the North outputs run short, their input buffers
+are duplicated and the registers are held at their pins in placement. The
+crossings and the reset ports keep a max delay of one core period, 909 ps.
+
+Internal paths
+~~~~~~~~~~~~~~
+
+At 0.909 ns the worst released paths would miss by 40 to 47 ps with their
+cells as they are:
+
+- the bank's tag compare into its result entry (``r_tag`` to ``res_entry``,
+  +51.3 ps at 1.0 ns in 1.1), which lies in one bank's pair channel and is
+  mostly RVT;
+- the response queue head into a bank's skid count (+44.3 ps in 1.1), which
+  ends in the central channel and already carries 52 SLVT swaps.
+
+Neither crosses a channel, so placement cannot shorten them. Both are
+budgeted by the threshold mix.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+On the kit's SS tables LVT is about 24% faster than RVT and SLVT about 37%.
+The grade's synthesis and repair use LVT for every flop, clock gate and
+logic cell, and SLVT where a path still needs it; RVT is left to the region
+clock gates that the RTL instantiates and to hold delay cells. LVT alone
+covers the 40 to 47 ps on paths of about 800 ps. We allow up to about 20%
+SLVT. An SLVT scan flop leaks about ten times an LVT one, and 10,000 SLVT
+cells would add about 0.15 mW to the 0.4 mW idle figure, well inside the 15%
+idle-power limit. The SLVT limit is 35% of the cells.
+
+Synthesis builds the whole netlist for the period its estimate reaches, so
+one slow path sets the sizing of every other one. Two such paths had to be
+mended before the grade's netlist was built for 909 ps (run r14): the core
+reset tree, held unbuffered behind the bypass gate, and the North error
+outputs, whose port buffer and wire the estimate overrates. The bypass
+cells are kept in place of their net, and the North outputs get 350 ps in
+synthesis only.
+
+Clock tree
+~~~~~~~~~~
+
+The total insertion stays that of 1.1 (about 300 ps at SS), because the
+port-register arrival is part of the interface. If OCV has to be won back,
+it comes from a deeper common trunk and shorter branches, so that less of
+each path's clock is uncommon, not from a shorter tree. The grade uses the
+released tree (LVT buffers, the root buffer and region gates at the centre
+of the sinks, M5 clock wires, the macros' clock pins on the register
+tree). The clock-arrival check holds the mean arrival within 20 ps of 1.1's
+after the tree, on the routed layout and in sign-off.
+
+Static drop
+~~~~~~~~~~~
+
+The macros' power for the drop scales with the clock, to 5.5 mW per
+single-port and 4.4 mW per two-port macro. The drop scales with current,
+so the VSS drop of 1.1 (2.54%, 17.8 mV) comes to about 2.8% of the 3% limit.
+M8 and M9 are at their widths, and the M9 straps and bumps stay, so the
+levers left are wider M5 to M7 straps and more vias over the east band,
+where the data queue macros draw the most current. The drop is judged on the
+first routed layout before either is used.
+
+Results
+~~~~~~~
+
+Run r14 met the period in its first routed layout with LVT and 3.0% SLVT:
++27.9 ps of setup and +6.5 ps of hold at sign-off, every port interface
+with at least 37.8 ps (the East ready inputs), the port-register arrival
+4.3 ps after 1.1's, and a VSS drop of 2.79%. The duplicated ready buffers,
+the registers held at their pins, a deeper trunk and the wider straps were
+therefore not built. Run r15 is the recorded sign-off of the grade.
