@@ -60,6 +60,33 @@ and ``test_mode`` free, so that the patched logic also equals the RTL in
 test mode; a point that the solver does not settle counts as different. Its
 first attempt on the 1.1 change left 84 points unproved (run r10, e10).
 
+The 1.1 GHz grade (``fld_fast``) runs the same five checks and the
+floorplan check on its routed netlist (``make fast-final-checks``, into
+``build/checks/fld_fast``), with the 1.1 RTL and bench, its own functional
+constraints and its period of 909 ps. Beside them stands the clock-arrival
+check (``checks/clock_arrival.py``). A drop-in must keep the clock arrival
+at its port registers, because the port budgets count from the block's own
+mean arrival and sign-off cannot see a whole tree that moved. The check
+reads the mean ``clk`` arrival at the port registers, functional mode, SS,
+of the grade and of the 1.1 layout, and fails when they differ by more than
+20 ps or when either cannot be read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Compares
+   * - ``fast-clock-arrival``
+     - the clock tree stage's port-clock reports (the 1.1 layout keeps the
+       1.0 tree)
+   * - ``fast-clock-arrival-final``
+     - the routed layouts' port-clock reports
+   * - ``fast-clock-arrival-signoff``
+     - sign-off's figure ``clock_arrival_clk_func_SS_ns`` of ``fld_eco``
+       and ``fld_fast``
+   * - ``clock-arrival-bad``
+     - a report of a tree 42 ps shorter (``tests/cases``), which must fail
+
 The kit has simulation models for its RVT cells only. The scripts write a
 wrapper around the RVT model for each LVT and SLVT cell, and empty modules for
 the tap, filler and decap cells, into their work folder. The cell models run
