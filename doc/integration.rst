@@ -570,9 +570,8 @@ so the die, the pins with their shapes, layers and order, and the M9 straps
 are those of 1.1, and the tables of the pins and the supply above hold for
 it unchanged. The bumps do not move either, so its static drop is judged at
 the same feed points (``signoff/fld.sources.toml``). Figures of the grade
-in this section are of its layout whose DEF has the sha256
-``99f1dbd39322``, and of the sign-off run that read it. Those of 1.1 are of
-run r13.
+in this section are of run r15 (its routed DEF has the sha256
+``99f1dbd39322``), and those of 1.1 of run r13.
 
 ``make fast-handoff``, which is ``make handoff HANDOFF_LEVEL=fld_fast``,
 writes its views into ``build/handoff_fast``. The level sets these defaults:
@@ -655,3 +654,12 @@ figure within 20 ps of 1.1's.
      - sign-off
      - 121.3
      - 112.3
+
+The insertion of ``clk``, from the port to the port registers, is therefore
+that of 1.1 within a few picoseconds at every corner: 304.4 ps at SS,
+226.5 ps at TT and 181.6 ps at FF in the grade's sign-off, against 300.1,
+222.0 and 177.8 ps for 1.1. ``ring_clk`` reaches its port
+registers 9 ps earlier than in 1.1 (112.3 against 121.3 ps in sign-off).
+The clock-arrival check holds ``clk`` only, so a chip whose ring tree was
+balanced to 1.1 sees the ring outputs change 9 ps earlier, against a ring
+budget of 2.0 ns in a 5.0 ns period.
