@@ -166,6 +166,18 @@ um2).
      - 0
      - 7,543
      - ``r14_fast_first.rst``
+   * - r15
+     - 568d8b5
+     - 1.0, the 1.1 ECO and the 1.1 GHz grade from a clean checkout, whole
+       sign-off of ``fld``, ``fld_eco`` and ``fld_fast`` (recorded),
+       release run of ``fld_fast`` and hand-off
+     - +27.9 (grade), +44.3 (1.1), +51.3 (1.0)
+     - 0
+     - +6.5 (each)
+     - 0
+     - 0
+     - 7,543 (grade), 7,583 (1.1), 7,499 (1.0)
+     - ``r15_fast_signoff.rst``
 
 RTL freeze
 ----------
