@@ -33,6 +33,7 @@ help:
 	@echo "make fast-gds  the 1.1 GHz grade (fld_fast) to GDS; fast-<target> runs any layout target on the grade"
 	@echo "make eco-gds   the 1.1 ECO on the routed 1.0 database, to GDS"
 	@echo "make handoff   views of the 1.1 layout, extracted timing, IR summary and reader checks into build/handoff (use -j 3)"
+	@echo "make fast-handoff  the same for the 1.1 GHz grade into build/handoff_fast, after make handoff (use -j 3)"
 	@echo "make model     the protocol models"
 
 # FUNCTION
