@@ -569,6 +569,6 @@ Results
 Run r14 met the period in its first routed layout with LVT and 3.0% SLVT:
 +27.9 ps of setup and +6.5 ps of hold at sign-off, every port interface
 with at least 37.8 ps (the East ready inputs), the port-register arrival
-4.3 ps after 1.1's, and a VSS drop of 2.79%. The duplicated ready buffers,
+4.4 ps after 1.1's, and a VSS drop of 2.79%. The duplicated ready buffers,
 the registers held at their pins, a deeper trunk and the wider straps were
 therefore not built. Run r15 is the recorded sign-off of the grade.

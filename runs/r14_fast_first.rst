@@ -109,10 +109,10 @@ from the project check against the 1.1 layout (whose tree is the 1.0 tree):
      - 294.9 ps
      - 300.1 ps
      - +5.2 ps
-   * - sign-off
+   * - sign-off (1.1 from r13)
      - 300.1 ps
      - 304.4 ps
-     - +4.3 ps
+     - +4.4 ps
 
 The grade uses the released tree settings (LVT buffers, root buffer and
 region gates at the sink centre, M5 clock wires), so the insertion stays
