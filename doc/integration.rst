@@ -7,10 +7,12 @@ are in Maceio-FLD interface. The plan gives the floorplan and the clocks.
 
 The block is one flat macro of 185.868 x 154.440 um with its pins on all four
 edges and its supplies on M9. Figures below name the run that made them.
-Chain lengths, drop and timing are those of run r13, the layout of release
-1.1, an ECO on the routed layout of release 1.0 (run r07). The ECO kept the
+Chain lengths and drop are those of run r13, the layout of release 1.1, an
+ECO on the routed layout of release 1.0 (run r07). The ECO kept the
 outline, the pins, the grid and every cell of 1.0 in place, so pin
-positions and supply straps are those of r07.
+positions and supply straps are those of r07. The timing views and the
+port slack are those of run r16, which wrote them again for the same
+layout from sign-off's parasitics.
 
 Neighbours
 ----------
@@ -335,7 +337,8 @@ Timing views
 ------------
 
 There is one Liberty cell ``fld_top`` for each mode and corner, written in
-a session of its own from the routed layout and its extracted parasitics.
+a session of its own from the routed layout and the parasitics that
+sign-off extracted for that corner.
 With several corners loaded, a fast view would carry the slow
 clock-to-output times and hide hold misses at the top. The functional
 views keep their release 1.0 names (``fld_top_SS.lib``), the shift views
@@ -390,7 +393,7 @@ They do not model:
 - the clock uncertainty, other than in the minimum period of each clock,
 - the crossings between ``clk`` and ``ring_clk``, which stay inside the block.
 
-.. list-table:: Views of the layout of run r13 at a 20 ps transition and a 4 fF load
+.. list-table:: Views of the 1.1 layout (run r16) at a 20 ps transition and a 4 fF load
    :header-rows: 1
 
    * - Mode, corner
@@ -398,29 +401,29 @@ They do not model:
      - Setup (ps)
      - Hold (ps)
    * - functional, SS
-     - 475.0 to 516.9
-     - 176.8
-     - 161.3
+     - 472.7 to 514.5
+     - 173.7
+     - 164.5
    * - functional, TT
-     - 346.2 to 374.5
-     - 109.3
-     - 130.8
+     - 345.3 to 374.1
+     - 107.2
+     - 133.4
    * - functional, FF
-     - 270.0 to 291.8
-     - 72.5
-     - 111.7
+     - 270.1 to 292.0
+     - 71.0
+     - 114.1
    * - shift, SS
-     - 580.0 to 620.3
-     - -50.2
-     - 158.9
+     - 565.8 to 607.1
+     - -59.4
+     - 166.2
    * - shift, TT
-     - 412.0 to 437.6
-     - -56.1
-     - 128.7
+     - 403.4 to 429.3
+     - -62.1
+     - 133.6
    * - shift, FF
-     - 315.0 to 334.3
-     - -59.3
-     - 114.8
+     - 309.7 to 329.1
+     - -63.2
+     - 118.2
 
 The functional rows are of ``e_home_valid`` (clock-to-output) and
 ``w_valid`` (setup and hold), and the shift rows of ``scan_out[0]`` and
@@ -428,10 +431,10 @@ The functional rows are of ``e_home_valid`` (clock-to-output) and
 
 The port budgets, counted from the mean arrival of the clock at the
 registers, are the specification's. The slack in the table is the block's
-own, with the flow's parasitics (``fld_top.spef``), which the hand-off of
-run r13 read.
+own, on sign-off's parasitics of each corner (``fld_top_SS.spef`` and the
+others), from which the views are written too.
 
-.. list-table:: Port budgets and worst port slack (layout of run r13)
+.. list-table:: Port budgets and worst port slack (1.1 layout, run r16)
    :header-rows: 1
 
    * - Ports
@@ -440,24 +443,24 @@ run r13 read.
      - Hold at FF, in / out (ps)
    * - West
      - 400
-     - 74.2 / 196.3
-     - 18.6 / 130.7
+     - 79.5 / 208.7
+     - 18.4 / 129.8
    * - East
      - 500
-     - 66.5 / 168.4
-     - 28.4 / 43.6
+     - 71.8 / 177.8
+     - 27.0 / 45.4
    * - South
      - 450
-     - 232.0 / 260.6
-     - 26.4 / 112.2
+     - 233.4 / 271.1
+     - 25.1 / 108.7
    * - North error report
      - 550
-     - \- / 250.9
-     - \- / 45.6
+     - \- / 255.2
+     - \- / 44.9
    * - Ring, on ``ring_clk``
      - 2,000
-     - 2,714.9 / 2,718.4
-     - 11.8 / 43.3
+     - 2,714.6 / 2,720.2
+     - 11.6 / 42.9
 
 Hand-off views
 --------------
@@ -475,19 +478,27 @@ are make variables, so the same rules serve an ECO database:
    * - ``HANDOFF_LEVEL``
      - ``fld_eco``
      - the level, which sets the defaults below: ``fld_eco`` for the
-       layout of release 1.1, ``fld_fast`` for the 1.1 GHz grade
+       layout of release 1.1, ``fld_fast`` for the 1.1 GHz grade,
+       ``fld_compact`` for the compact die of release 1.3
    * - ``HANDOFF_SOURCE``
      - ``build/eco``, the layout of release 1.1
-     - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
+     - ``6_final.odb``, ``.def``, ``.v`` and ``.gds``, and the flow's
+       ``.spef`` for one bad case
    * - ``HANDOFF_CHAINS``
      - ``build/eco/scan_chains.txt``
      - the scan chains of that layout
    * - ``HANDOFF_SIGNOFF``
      - ``build/signoff/fld_eco``
-     - the sign-off run, with ``report.json`` and ``ir/``
+     - the sign-off run, with ``report.json``, ``parasitics/`` and ``ir/``
    * - ``IR_SOURCES``
      - ``signoff/fld.sources.toml``
      - the feed points that the sign-off run used
+
+With ``HANDOFF_LEVEL=fld_compact`` the rule reads ``build/fld_compact`` and
+``build/signoff/fld_compact``, takes the feed points of
+``signoff/fld_compact.sources.toml`` and writes into
+``build/handoff_compact``. The compact die has a new abstract, so it is
+compared with none.
 
 The six Liberty views take seconds each, and the six timing sessions about
 two minutes each, so ``make -j 3 handoff`` takes about four minutes.
@@ -508,7 +519,8 @@ two minutes each, so ``make -j 3 handoff`` takes about four minutes.
    * - scan-inserted netlist
      - ``fld_top.v``
    * - parasitics
-     - ``fld_top.spef``, the flow's extraction
+     - ``fld_top_SS.spef``, ``fld_top_TT.spef``, ``fld_top_FF.spef``,
+       sign-off's extraction at each corner
    * - constraints
      - ``fld_func.sdc``, ``fld_shift.sdc``, ``fld_common.sdc``, and
        ``timing/MODE_CORNER.sdc`` as the timer read them
@@ -530,24 +542,37 @@ The constraints source the port procedures of the sign-off command
 arrival as the reference of every port delay. ``timing/MODE_CORNER.sdc``
 name that register and source nothing.
 
-Two extractions of the routed layout are in use. The kit has one set of
-extraction rules, so each serves every corner.
+The parasitics handed over are those that sign-off read. Sign-off extracts
+the layout again from its DEF with OpenRCX and writes the result under each
+corner's name (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of the
+sign-off run). The kit has one set of extraction rules, so the three files
+are equal. The hand-off copies them as ``fld_top_SS.spef``,
+``fld_top_TT.spef`` and ``fld_top_FF.spef``, and each Liberty view and each
+timing session reads the copy of its corner, so the views, ``timing/`` and
+``timing_summary.txt`` rest on the parasitics that sign-off timed.
 
-- The flow extracts the layout with the kit's technology file, which gives
-  the vias no resistance. Its result is handed over as ``fld_top.spef``, and
-  the Liberty views are written with it.
-- Sign-off extracts the layout again from its DEF, with a resistance set for
-  each via layer, and writes the result under each corner's name
-  (``parasitics/SS.spef``, ``TT.spef`` and ``FF.spef`` of the sign-off run).
-  Each timing session reads the file of its corner, as sign-off's own timing
-  does, so ``timing/`` and ``timing_summary.txt`` show sign-off's slack.
+The flow's own extraction (``6_final.spef`` of the layout), which the
+layout stages and their repair work on, is not handed over. Its extractor
+is the layout tool's own, and from the same rules it gives about 10% more
+capacitance than OpenRCX, most of it on M2 to M5, and 2% less resistance.
+Both give the vias their resistance. The flow therefore reads less slack
+than sign-off, 22.9 against 44.3 ps of setup in the functional mode at SS
+on the 1.1 layout (run r16).
 
 ``timing_summary.txt`` sets the worst setup and hold slack of each mode and
-corner beside sign-off's, with the difference, and marks a session that read
-other parasitics than sign-off's. On the layout of run r13 the flow's
-extraction gave 22.9 ps of setup slack in the functional mode at SS, where
-sign-off reads 44.3 ps. With sign-off's parasitics the two agree to within
-the 0.1 ps rounding at every mode and corner.
+corner beside sign-off's, with the difference, and marks a session whose
+parasitics differ from sign-off's file of that corner. In run r16 the two
+agree to within the 0.1 ps rounding at every mode and corner. The summary
+also sets the clock-to-output of each view beside that of the timing
+session of the same mode and corner, at one output of each interface
+(``w_crd_home``, ``e_home_valid``, ``s_alloc_ready``, ``n_err_report[0]``,
+``n_ring_out[0]``, and in the shift mode ``scan_out[0]`` and
+``scan_ring_out``). The session measures it without derates, at its own
+clock slew and output load. A view takes an ideal edge at the clock port,
+where the session drives the port through the constraints' driving cell,
+so the views read 0.7 to 2.9 ps later than the sessions in run r16. A view
+written from the flow's own extraction reads up to 15 ps later on the 1.1
+layout and 7.5 ps on the grade.
 
 The rule fails when a view cannot be read by a program other than its
 writer (KLayout for the GDS and the abstract, OpenSTA for each Liberty
@@ -555,10 +580,12 @@ view), when a pin leaves its edge or layer, when a shift view lacks a
 clock-to-output arc at a scan output or a functional view has one, when
 in either mode the fast view's clock-to-output is not below the typical
 one's and that below the slow one's (``e_home_valid`` in the functional
-views, ``scan_out[0]`` in the shift views), when the sign-off run read
-another layout (for the drop and for the parasitics of the timing) or fed
-its grid at other points than the feed-point file gives, or when the
-abstract of a drop-in differs from that of the layout it replaces.
+views, ``scan_out[0]`` in the shift views), when a view's clock-to-output
+at one of the outputs above is more than 5 ps from that of the timing
+session, when the sign-off run read another layout (for the drop and for
+the parasitics of the timing) or fed its grid at other points than the
+feed-point file gives, or when the abstract of a drop-in differs from that
+of the layout it replaces.
 ``make handoff-bad`` shows each of these checks failing on a broken copy.
 
 Views of the 1.1 GHz grade
@@ -623,8 +650,8 @@ The rule also compares the grade's abstract with the 1.1 abstract: the size,
 the origin, and each pin's name, direction, use, layers and shapes. The
 comparison is written to ``outline.diff``, whose header gives the number of
 lines that differ, and the rule fails on any difference. The grade's abstract
-equals that of 1.1 in all 958 pins. Its timing sessions read the grade's
-sign-off parasitics, like those of 1.1.
+equals that of 1.1 in all 958 pins. Its views and timing sessions read the
+grade's sign-off parasitics, like those of 1.1.
 
 The port budgets count from the mean clock arrival at the port registers, so
 a chip tree balanced to the 1.1 layout fits the grade only while that arrival

@@ -49,15 +49,19 @@ def interpolate(axes, values, point):
     return below + share * (above - below)
 
 
-def arcs(text, tables, pin, timing_type, point):
+def pin_body(text, pin):
     start = re.search(rf'\bpin\("{re.escape(pin)}"\)', text)
     if not start:
         raise ValueError(f"no pin {pin}")
-    body = block(text, start.start())
+    return block(text, start.start())
+
+
+def arcs(text, tables, pin, timing_type, point, related="clk"):
+    body = pin_body(text, pin)
     found = {"early": [], "late": []}
     for match in re.finditer(r"timing\(\)", body):
         group = block(body, match.start())
-        if f"timing_type : {timing_type};" not in group or 'related_pin : "clk";' not in group:
+        if f"timing_type : {timing_type};" not in group or f'related_pin : "{related}";' not in group:
             continue
         side = "early" if "sdf_cond" in group else "late"
         for table in re.finditer(r"(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)", group):
@@ -65,7 +69,7 @@ def arcs(text, tables, pin, timing_type, point):
             values = [float(value) for row in re.findall(r'"([^"]*)"', content) for value in row.split(",")]
             found[side].append(interpolate(tables.get(table.group(2), []), values, point))
     if not found["late"]:
-        raise ValueError(f"no {timing_type} arc from clk to {pin}")
+        raise ValueError(f"no {timing_type} arc from {related} to {pin}")
     return found
 
 
@@ -122,6 +126,51 @@ def liberty_rows(mode, paths, output_pin, input_pin, slew, load):
     return rows, failures
 
 
+# SAME PARASITICS
+# Each timing session measures clock-to-output at a few outputs as a view
+# models it, so a view of other parasitics or of another corner shows. The
+# views count the block's own wire at an output into the output's
+# capacitance and index their tables by the whole net, so the load is the
+# port's plus that.
+def arc_rows(runs, views, tolerance):
+    rows = []
+    failures = []
+    loaded = {}
+    for figures in runs:
+        mode, corner = figures["mode"], figures["corner"]
+        path = views.get((mode, corner))
+        if path is None:
+            continue
+        try:
+            if path not in loaded:
+                text = Path(path).read_text()
+                loaded[path] = (text, templates(text))
+            text, tables = loaded[path]
+        except (OSError, ValueError) as error:
+            failures.append(f"{path}: {error}")
+            continue
+        for port, clock, slew, load, early, late in figures["arcs"]:
+            try:
+                own = re.search(r"\bcapacitance : ([\d.]+);", pin_body(text, port))
+                if not own:
+                    raise ValueError(f"no capacitance at {port}")
+                point = {"input_net_transition": float(slew), "related_pin_transition": float(slew),
+                         "total_output_net_capacitance": float(load) + float(own.group(1))}
+                found = arcs(text, tables, port, "rising_edge", point, clock)
+            except ValueError as error:
+                failures.append(f"{path}: {error}, which the timing session {mode} {corner} times")
+                continue
+            view = {"early": min(found["early"] or found["late"]), "late": max(found["late"])}
+            session = {"early": float(early), "late": float(late)}
+            for side in ("early", "late"):
+                if abs(view[side] - session[side]) > tolerance:
+                    failures.append(f"{path}: {port} clock-to-output {view[side]:.1f} ps {side}, {session[side]:.1f} ps "
+                                    f"in the timing session {mode} {corner}, apart by more than {tolerance:g} ps")
+            rows.append(f"{mode:<6} {corner:<6}  {port:<16}" + "".join(
+                f"  {view[side]:6.1f}  {session[side]:7.1f}  {view[side] - session[side]:+10.1f}" for side in ("early", "late")))
+    return rows, failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--timing", nargs="+", required=True)
@@ -135,6 +184,10 @@ def main():
     parser.add_argument("--shift-input-pin", default="scan_in[0]")
     parser.add_argument("--slew", type=float, default=20.0)
     parser.add_argument("--load", type=float, default=4.0)
+    # The sessions drive the clock port through the constraints' driving cell,
+    # where the views take an ideal edge, and that alone puts the views up to
+    # 3 ps late.
+    parser.add_argument("--arc-tolerance", type=float, default=5.0)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     failures = []
@@ -142,11 +195,15 @@ def main():
     # TIMING OF EACH MODE AND CORNER
     runs = []
     for path in args.timing:
-        figures = {}
+        figures = {"arcs": []}
         for line in Path(path).read_text().splitlines():
             key, *values = line.split("\t")
-            figures[key] = values[0] if len(values) == 1 else values
+            if key == "clock_to_output" and len(values) == 6:
+                figures["arcs"].append(values)
+            else:
+                figures[key] = values[0] if len(values) == 1 else values
         missing = [key for key in ("mode", "corner", "spef", "unannotated") + FIGURES if key not in figures]
+        missing += [] if figures["arcs"] else ["clock_to_output"]
         missing += [f"port_{name}" for name in INTERFACES if f"port_{name}" not in figures]
         if missing:
             failures.append(f"{path}: no {', '.join(missing)}")
@@ -183,14 +240,20 @@ def main():
     order = {corner: at for at, corner in enumerate(CORNERS)}
     runs.sort(key=lambda figures: (figures["mode"], order.get(figures["corner"], 9)))
     # PARASITICS
-    # A session that read other parasitics than sign-off's own is marked, since
-    # its difference then includes that of the two extractions.
+    # A session that read other parasitics than sign-off's own at its corner
+    # is marked, since its difference then includes that of the two
+    # extractions. The hand-off's copies count as sign-off's.
     signoff_dir = Path(args.report).resolve().parent / "parasitics"
     extraction = {}
+    digests = {}
     for figures in runs:
         spef = Path(figures["spef"])
+        theirs = signoff_dir / f"{figures['corner']}.spef"
         extraction[figures["corner"]] = spef
-        if spef.resolve().parent != signoff_dir:
+        for one in (spef, theirs):
+            if one not in digests:
+                digests[one] = sha256(one) if one.is_file() else None
+        if digests[spef] is None or digests[spef] != digests[theirs]:
             figures["note"] = "*"
 
     lines = ["TIMING OF THE ROUTED BLOCK",
@@ -237,6 +300,17 @@ def main():
         rows, wrong = liberty_rows(mode, paths, output_pin, input_pin, args.slew, args.load)
         lines += rows
         failures += wrong
+
+    views = {(mode, corner): path for mode, paths in (("func", args.liberty), ("shift", args.shift_liberty))
+             for corner, path in zip(CORNERS, paths)}
+    rows, wrong = arc_rows(runs, views, args.arc_tolerance)
+    lines += ["", "VIEWS AGAINST THE TIMING SESSIONS",
+              "Clock-to-output in ps, early and late, of each view and of the session of its mode and corner, without",
+              "derates, at the session's clock slew and load. The difference is the view's less the session's,",
+              f"and at most {args.arc_tolerance:g} ps.", "",
+              "mode   corner  output            early  session  difference    late  session  difference"]
+    lines += rows
+    failures += wrong
 
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -146,3 +146,39 @@ dict for {name found} $ends {
     }
   }
 }
+
+# ARCS OF THE VIEWS
+# Clock-to-output at one output of each interface, as a Liberty view of the
+# same parasitics gives it: from the clock port, without the derates, at the
+# port's load and the clock port's slew. The derates stay off, so this comes
+# after every other figure and report.
+set arc_ports [dict create \
+  func {w_crd_home e_home_valid s_alloc_ready n_err_report[0] n_ring_out[0]} \
+  shift {w_crd_home e_home_valid s_alloc_ready n_err_report[0] n_ring_out[0] scan_out[0] scan_ring_out}]
+set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
+unset_timing_derate
+set summary [open $stem.tsv a]
+foreach name [dict get $arc_ports $mode] {
+  set port [get_ports $name]
+  set arc [list $name]
+  foreach side {min max} {
+    sta::redirect_string_begin
+    report_checks -path_delay $side -to $port -format full_clock_expanded -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp -line {^\s*[-\d.]+\s+([-\d.]+)\s+[v^] (\S+) \(in\)$} $text -> clock_in clock_port] ||
+        ![regexp -line {^\s*([-\d.]+)\s+data arrival time$} $text -> arrival]} {
+      error "cannot read the path to $name"
+    }
+    if {$clock_port ni $clock_ports} {
+      error "the path to $name starts at $clock_port, not at a clock port"
+    }
+    if {$side eq "min"} {
+      set clock_pin [sta::get_port_pin [get_ports $clock_port]]
+      lappend arc $clock_port [format %.2f [get_property $clock_pin slew_max_rise]] \
+        [format %.2f [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]]
+    }
+    lappend arc [format %.2f [expr {$arrival - $clock_in}]]
+  }
+  puts $summary "clock_to_output\t[join $arc \t]"
+}
+close $summary

@@ -178,6 +178,17 @@ um2).
      - 0
      - 7,543 (grade), 7,583 (1.1), 7,499 (1.0)
      - ``r15_fast_signoff.rst``
+   * - r16
+     - see record
+     - hand-off of 1.1 and the grade on sign-off's parasitics, extraction
+       of the 1.1 layout by both extractors
+     - +44.3 (1.1), +27.9 (grade)
+     - 0
+     - +6.5 (each)
+     -
+     -
+     -
+     - ``r16_handoff_parasitics.rst``
 
 RTL freeze
 ----------
