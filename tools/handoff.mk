@@ -2,9 +2,11 @@
 # Everything here comes from the routed layout and the sign-off run that read it.
 
 # LEVEL
-# HANDOFF_LEVEL picks the layout: fld_eco, that of release 1.1, or fld_fast,
-# the 1.1 GHz grade, whose views go to a folder of their own. The grade is a
-# drop-in for the 1.1 layout, so its abstract is compared with the 1.1 one.
+# HANDOFF_LEVEL picks the layout: fld_eco, that of release 1.1, fld_fast,
+# the 1.1 GHz grade, or fld_compact, the smaller die of release 1.3. Each
+# level but fld_eco writes into a folder of its own. The grade is a drop-in
+# for the 1.1 layout, so its abstract is compared with the 1.1 one. The
+# compact die has a new abstract and bumps of its own.
 HANDOFF_LEVEL ?= fld_eco
 ifeq ($(HANDOFF_LEVEL),fld_fast)
 HANDOFF_SOURCE := $(BUILD)/fld_fast
@@ -14,8 +16,14 @@ HANDOFF_DIR ?= $(BUILD)/handoff_fast
 VIEW_SDC_DIR := constraints/fld_fast
 VIEW_SDC_STEM := fld_fast
 OUTLINE_REFERENCE ?= $(BUILD)/handoff/fld_top.lef
+else ifeq ($(HANDOFF_LEVEL),fld_compact)
+HANDOFF_SOURCE := $(BUILD)/fld_compact
+HANDOFF_CHAINS := $(HANDOFF_SOURCE)/scan_chains.txt
+HANDOFF_SIGNOFF := $(BUILD)/signoff/fld_compact
+HANDOFF_DIR ?= $(BUILD)/handoff_compact
+IR_SOURCES ?= signoff/fld_compact.sources.toml
 else ifneq ($(HANDOFF_LEVEL),fld_eco)
-$(error HANDOFF_LEVEL is fld_eco or fld_fast, not $(HANDOFF_LEVEL))
+$(error HANDOFF_LEVEL is fld_eco, fld_fast or fld_compact, not $(HANDOFF_LEVEL))
 endif
 
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -57,9 +65,11 @@ $(VIEW_LIB_DIR)/clock_gates/%.lib: $(KIT_LIB_DIR)/%.lib
 
 # COPIES
 # The constraints keep their names, since each mode's file sources the common
-# one from its own folder.
+# one from its own folder. The parasitics are those that sign-off read, one
+# file per corner, and every view and timing session below reads these copies.
 HANDOFF_SDC := $(foreach part,$(VIEW_MODES) common,$(HANDOFF_DIR)/$(VIEW_SDC_STEM)_$(part).sdc)
-HANDOFF_COPIES := $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.v $(HANDOFF_DIR)/fld_top.spef $(HANDOFF_SDC) \
+HANDOFF_SPEFS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.spef)
+HANDOFF_COPIES := $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top.v $(HANDOFF_SPEFS) $(HANDOFF_SDC) \
   $(HANDOFF_DIR)/scan_chains.txt
 
 $(HANDOFF_DIR)/fld_top.gds: $(HANDOFF_SOURCE)/6_final.gds
@@ -70,7 +80,7 @@ $(HANDOFF_DIR)/fld_top.v: $(HANDOFF_SOURCE)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/fld_top.spef: $(HANDOFF_SOURCE)/6_final.spef
+$(HANDOFF_SPEFS): $(HANDOFF_DIR)/fld_top_%.spef: $(HANDOFF_SIGNOFF)/parasitics/%.spef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -97,49 +107,52 @@ $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/pins.txt $(HANDOFF_DIR)/scan_summary
 FUNC_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_%.lib)
 SHIFT_VIEWS := $(VIEW_CORNERS:%=$(HANDOFF_DIR)/fld_top_shift_%.lib)
 
+# $(call view_session,MODE,CORNER,LIBERTY_FILE,PARASITICS,MORE_VARIABLES)
+view_session = mkdir -p $(dir $(3))logs && env -u FLD_SCAN_FREE FLD_VIEW=1 SDC_FILE=$(VIEW_SDC_DIR)/$(VIEW_SDC_STEM)_$(1).sdc \
+  VIEW_DATABASE=$(HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(4) \
+  VIEW_LIB_FILES="$(VIEW_LIBS_$(2))" VIEW_LIBERTY=$(3) $(5) \
+  laypnr -threads $(HANDOFF_THREADS) -exit -log $(dir $(3))logs/views_$(1)_$(2).log flow/views.tcl > /dev/null
+
 # $(call view_run,MODE,CORNER,LIBRARY,MORE_VARIABLES)
-view_run = mkdir -p $(HANDOFF_DIR)/logs && env -u FLD_SCAN_FREE FLD_VIEW=1 SDC_FILE=$(VIEW_SDC_DIR)/$(VIEW_SDC_STEM)_$(1).sdc \
-  VIEW_DATABASE=$(HANDOFF_SOURCE)/6_final.odb VIEW_SPEF=$(HANDOFF_SOURCE)/6_final.spef \
-  VIEW_LIB_FILES="$(VIEW_LIBS_$(2))" VIEW_LIBERTY=$(HANDOFF_DIR)/$(3).lib $(4) \
-  laypnr -threads $(HANDOFF_THREADS) -exit -log $(HANDOFF_DIR)/logs/views_$(1)_$(2).log flow/views.tcl > /dev/null
+view_run = $(call view_session,$(1),$(2),$(HANDOFF_DIR)/$(3).lib,$(HANDOFF_DIR)/fld_top_$(2).spef,$(4))
 
-VIEW_INPUTS := $(HANDOFF_SOURCE)/6_final.odb $(HANDOFF_SOURCE)/6_final.spef $(VIEW_SDC) flow/views.tcl
+VIEW_INPUTS := $(HANDOFF_SOURCE)/6_final.odb $(VIEW_SDC) flow/views.tcl
 
-$(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top.lef &: $(VIEW_INPUTS) $(VIEW_LIBS_SS)
+$(HANDOFF_DIR)/fld_top_SS.lib $(HANDOFF_DIR)/fld_top.lef &: $(VIEW_INPUTS) $(HANDOFF_DIR)/fld_top_SS.spef $(VIEW_LIBS_SS)
 	$(call view_run,func,SS,fld_top_SS,VIEW_LEF=$(HANDOFF_DIR)/fld_top.lef)
 
-$(HANDOFF_DIR)/fld_top_TT.lib: $(VIEW_INPUTS) $(VIEW_LIBS_TT)
+$(HANDOFF_DIR)/fld_top_TT.lib: $(VIEW_INPUTS) $(HANDOFF_DIR)/fld_top_TT.spef $(VIEW_LIBS_TT)
 	$(call view_run,func,TT,fld_top_TT)
 
-$(HANDOFF_DIR)/fld_top_FF.lib: $(VIEW_INPUTS) $(VIEW_LIBS_FF)
+$(HANDOFF_DIR)/fld_top_FF.lib: $(VIEW_INPUTS) $(HANDOFF_DIR)/fld_top_FF.spef $(VIEW_LIBS_FF)
 	$(call view_run,func,FF,fld_top_FF)
 
-$(HANDOFF_DIR)/fld_top_shift_SS.lib: $(VIEW_INPUTS) $(VIEW_LIBS_SS)
+$(HANDOFF_DIR)/fld_top_shift_SS.lib: $(VIEW_INPUTS) $(HANDOFF_DIR)/fld_top_SS.spef $(VIEW_LIBS_SS)
 	$(call view_run,shift,SS,fld_top_shift_SS)
 
-$(HANDOFF_DIR)/fld_top_shift_TT.lib: $(VIEW_INPUTS) $(VIEW_LIBS_TT)
+$(HANDOFF_DIR)/fld_top_shift_TT.lib: $(VIEW_INPUTS) $(HANDOFF_DIR)/fld_top_TT.spef $(VIEW_LIBS_TT)
 	$(call view_run,shift,TT,fld_top_shift_TT)
 
-$(HANDOFF_DIR)/fld_top_shift_FF.lib: $(VIEW_INPUTS) $(VIEW_LIBS_FF)
+$(HANDOFF_DIR)/fld_top_shift_FF.lib: $(VIEW_INPUTS) $(HANDOFF_DIR)/fld_top_FF.spef $(VIEW_LIBS_FF)
 	$(call view_run,shift,FF,fld_top_shift_FF)
 
 # EXTRACTED TIMING
 # One mode at one corner per session (MODE_CORNER), from the handed-over
 # netlist and constraints. Run make with -j 3 to take three at once.
 # The sessions read the parasitics that sign-off timed at the same corner,
-# so that their slack can be set against sign-off's.
+# so that their slack can be set against sign-off's, and the views' arcs
+# against theirs.
 TIMING_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-TIMING_SPEFS := $(VIEW_CORNERS:%=$(HANDOFF_SIGNOFF)/parasitics/%.spef)
 timing_mode = $(firstword $(subst _, ,$(1)))
 timing_corner = $(lastword $(subst _, ,$(1)))
 
 $(HANDOFF_DIR)/timing/%.tsv $(HANDOFF_DIR)/timing/%.rpt $(HANDOFF_DIR)/timing/%.sdc: $(HANDOFF_DIR)/fld_top.v \
-  $(TIMING_SPEFS) $(HANDOFF_SDC) $(VIEW_LIBS) flow/view_timing.tcl
+  $(HANDOFF_SPEFS) $(HANDOFF_SDC) $(VIEW_LIBS) flow/view_timing.tcl
 	mkdir -p $(@D) $(HANDOFF_DIR)/logs
 	env -u FLD_SCAN_FREE -u FLD_VIEW TIMING_MODE=$(call timing_mode,$*) TIMING_CORNER=$(call timing_corner,$*) \
 	  TIMING_DIR=$(@D) TECH_LEF=$(LAYOUT_TECH_LEF) SC_LEF="$(LAYOUT_CELL_LEFS)" ADDITIONAL_LEFS="$(LAYOUT_MACRO_LEFS)" \
 	  LIB_FILES="$(VIEW_LIBS_$(call timing_corner,$*))" NETLIST_FILE=$(HANDOFF_DIR)/fld_top.v \
-	  SPEF_FILE=$(HANDOFF_SIGNOFF)/parasitics/$(call timing_corner,$*).spef \
+	  SPEF_FILE=$(HANDOFF_DIR)/fld_top_$(call timing_corner,$*).spef \
 	  SDC_FILE=$(HANDOFF_DIR)/$(VIEW_SDC_STEM)_$(call timing_mode,$*).sdc \
 	  openroad -no_init -no_splash -threads 1 -exit flow/view_timing.tcl > $(HANDOFF_DIR)/logs/timing_$*.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/logs/timing_$*.log; exit 1; }
@@ -191,9 +204,9 @@ $(HANDOFF_DIR)/views_read.txt: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/fld_top
 	  sta -no_init -no_splash -exit flow/view_liberty.tcl | tee -a $@.part
 	mv $@.part $@
 
-.PHONY: handoff fast-handoff handoff-bad bad-view-gds bad-view-lef bad-view-liberty bad-view-modes \
+.PHONY: handoff fast-handoff compact-handoff handoff-bad bad-view-gds bad-view-lef bad-view-liberty bad-view-modes \
   bad-view-corners bad-view-shift-corners bad-view-ir bad-view-feed bad-view-pins bad-view-outline \
-  bad-view-timing-layout
+  bad-view-timing-layout bad-view-parasitics
 
 handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/timing_summary.txt \
   $(HANDOFF_DIR)/ir/ir_summary.txt $(HANDOFF_DIR)/views_read.txt $(HANDOFF_OUTLINE) handoff-bad
@@ -201,12 +214,15 @@ handoff: $(HANDOFF_COPIES) $(HANDOFF_DIR)/pin_order.txt $(HANDOFF_DIR)/timing_su
 fast-handoff:
 	$(MAKE) HANDOFF_LEVEL=fld_fast handoff
 
+compact-handoff:
+	$(MAKE) HANDOFF_LEVEL=fld_compact handoff
+
 # BAD CASES
 # Each reader and check must fail on a broken copy, with the message named here.
 BAD_VIEW_LOG = $(HANDOFF_BAD)/$@.txt
 
 handoff-bad: bad-view-gds bad-view-lef bad-view-liberty bad-view-modes bad-view-corners bad-view-shift-corners \
-  bad-view-ir bad-view-feed bad-view-pins bad-view-outline bad-view-timing-layout
+  bad-view-ir bad-view-feed bad-view-pins bad-view-outline bad-view-timing-layout bad-view-parasitics
 
 bad-view-gds: $(HANDOFF_DIR)/fld_top.gds $(HANDOFF_DIR)/pins.txt
 	mkdir -p $(HANDOFF_BAD)
@@ -275,6 +291,18 @@ bad-view-timing-layout: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEW
 	  --report $(HANDOFF_SIGNOFF)/report.json --def $(HANDOFF_BAD)/timing/6_final.def \
 	  --out $(HANDOFF_BAD)/timing/timing_summary.txt > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
 	grep -F 'the parasitics belong to another layout' $(BAD_VIEW_LOG)
+
+# A slow functional view written from the flow's own extraction, set against
+# the sessions on sign-off's.
+bad-view-parasitics: $(TIMING_RUNS:%=$(HANDOFF_DIR)/timing/%.tsv) $(FUNC_VIEWS) $(SHIFT_VIEWS) \
+  $(HANDOFF_SIGNOFF)/report.json $(VIEW_INPUTS) $(HANDOFF_SOURCE)/6_final.spef $(HANDOFF_SOURCE)/6_final.def $(VIEW_LIBS_SS)
+	$(call view_session,func,SS,$(HANDOFF_BAD)/parasitics/fld_top_SS.lib,$(HANDOFF_SOURCE)/6_final.spef)
+	! python3 -B flow/view_summary.py --timing $(filter %.tsv,$^) --liberty $(HANDOFF_BAD)/parasitics/fld_top_SS.lib \
+	  $(HANDOFF_DIR)/fld_top_TT.lib $(HANDOFF_DIR)/fld_top_FF.lib --shift-liberty $(SHIFT_VIEWS) \
+	  --report $(HANDOFF_SIGNOFF)/report.json --def $(HANDOFF_SOURCE)/6_final.def \
+	  --out $(HANDOFF_BAD)/parasitics/timing_summary.txt > $(BAD_VIEW_LOG) 2>&1 || { cat $(BAD_VIEW_LOG); exit 1; }
+	grep -E 'parasitics/fld_top_SS.lib: \S+ clock-to-output [0-9.]+ ps (early|late), [0-9.]+ ps in the timing session func SS, apart by more than 5 ps' \
+	  $(BAD_VIEW_LOG)
 
 # A layout that the sign-off run did not read.
 bad-view-ir: $(HANDOFF_SIGNOFF)/report.json $(IR_FILES) $(IR_SOURCES) $(HANDOFF_SOURCE)/6_final.def
