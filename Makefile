@@ -14,6 +14,20 @@ HANDOFF_SOURCE ?= $(ECO_DIR)
 HANDOFF_CHAINS ?= $(ECO_DIR)/scan_chains.txt
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/fld_eco
 
+# CONTENT STAMPS
+# Rules depend on the stamps of the files that they read, and a stamp changes
+# only when its file's content does. An edit to one script then reruns only
+# the stages that read it, and a file rewritten as it was reruns nothing. A
+# new stamp takes its file's date.
+STAMPS := $(BUILD)/stamps
+stamped = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.part
+	@if [ ! -f $@ ]; then mv $@.part $@; touch -r $< $@; \
+	elif cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; fi
+
 include tools/flow.mk
 include tools/layout.mk
 include tools/eco.mk
@@ -26,14 +40,16 @@ include models/model.mk
 .PHONY: help ci function early signoff final-checks clean eco-sources eco-function eco-patch eco-gates eco-checks
 
 help:
-	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check, for 1.0 and the 1.1 GHz grade"
+	@echo "make ci        function checks, synthesis, floorplan, placement, equivalence, early sign-off, floorplan check, for 1.0, the 1.1 GHz grade and the compact derivative"
 	@echo "make function  signoff lock, design, bench, coverage and mutants"
 	@echo "make place     synthesis, floorplan, scan swap, placement"
-	@echo "make signoff   1.0 to GDS and its sign-off, the 1.1 ECO on that layout and its sign-off, then the 1.1 GHz grade and its sign-off, with the project checks"
+	@echo "make signoff   1.0 to GDS and its sign-off, the 1.1 ECO on that layout and its sign-off, then the 1.1 GHz grade and the compact derivative and their sign-off, with the project checks"
 	@echo "make fast-gds  the 1.1 GHz grade (fld_fast) to GDS; fast-<target> runs any layout target on the grade"
+	@echo "make compact-gds  the compact derivative (fld_compact) to GDS; compact-<target> runs any layout target on it"
 	@echo "make eco-gds   the 1.1 ECO on the routed 1.0 database, to GDS"
 	@echo "make handoff   views of the 1.1 layout, extracted timing, IR summary and reader checks into build/handoff (use -j 3)"
 	@echo "make fast-handoff  the same for the 1.1 GHz grade into build/handoff_fast, after make handoff (use -j 3)"
+	@echo "make compact-handoff  the same for the compact derivative into build/handoff_compact (use -j 3)"
 	@echo "make model     the protocol models"
 
 # FUNCTION
@@ -45,7 +61,8 @@ early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
 ci: function eco-function depth-bench four-state-bench four-state-bench-bad place equivalence early check-floorplan own-checks own-checks-bad \
-  fast-function fast-place fast-check-floorplan fast-equivalence fast-early fast-clock-arrival
+  fast-function fast-place fast-check-floorplan fast-equivalence fast-early fast-clock-arrival \
+  compact-function compact-place compact-check-floorplan compact-equivalence compact-early
 
 # ECO SOURCES
 # Release 1.1 is the frozen RTL and testbench with the patches of eco/ applied
@@ -54,8 +71,9 @@ ECO_SOURCES := $(ECO_DIR)/sources
 ECO_DESIGN := $(ECO_SOURCES)/design.json
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+RELEASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-$(ECO_DESIGN): design.json $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv tb/*.rst) $(ECO_PATCHES) eco/sources.py
+$(ECO_DESIGN): $(call stamped,design.json $(RELEASE_RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv tb/*.rst) $(ECO_PATCHES) eco/sources.py)
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
@@ -87,8 +105,8 @@ GRADE_VARS = DESIGN_FILE=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_GRAD
   EQ_DIR=$(GRADE_DIR)/eqcheck CHECKS_DIR=$(BUILD)/checks/fld_fast CHECK_SDC=$(GRADE_SDC) \
   CHECK_RESET_SOURCES="$(ECO_RTL_FILES)" CHECK_BENCH="$(ECO_SOURCES)/tb/fld_model.sv $(ECO_SOURCES)/tb/fld_tb.sv"
 
-$(GRADE_DESIGN): $(ECO_DESIGN) flow/fast/design.py $(GRADE_SDC)
-	python3 flow/fast/design.py $< $@ $(GRADE_PERIOD_NS) $(GRADE_SDC)
+$(GRADE_DESIGN): $(call stamped,$(ECO_DESIGN) flow/level_design.py $(GRADE_SDC))
+	python3 flow/level_design.py $(ECO_DESIGN) $@ $(GRADE_PERIOD_NS) $(GRADE_SDC)
 
 .PHONY: fast-design fast-function fast-early fast-final-checks fast-final-equivalence fast-picture
 
@@ -145,16 +163,39 @@ clock-arrival-bad:
 	grep -F 'the mean arrival of clk moved -41.6 ps, outside the 20 ps window' $(CHECKS_DIR)/clock_arrival_bad.txt
 
 # WORST PATHS BY CLASS
-# The placed grade in the functional mode at SS with scan held, ideal clocks
-# and estimated wires; read before each new run. runs/excerpt.py --classes
-# gives the same from a sign-off run.
-.PHONY: fast-path-classes
+# The placed layout in the functional mode at SS with scan held, ideal clocks
+# and estimated wires; read before each new run (fast-path-classes,
+# compact-path-classes). runs/excerpt.py --classes gives the same from a
+# sign-off run.
+.PHONY: path-classes
 
-fast-path-classes: $(GRADE_DIR)/3_place.def runs/path_classes.tcl
-	$(LAYOUT_ENV) env -u FLD_SCAN_FREE DEF_FILE=$< SDC_FILE=$(GRADE_SDC) \
-	  REPORT_FILE=$(GRADE_DIR)/reports/3_place_classes.rpt \
+path-classes: $(LAYOUT_DIR)/3_place.def runs/path_classes.tcl
+	$(LAYOUT_ENV) env -u FLD_SCAN_FREE DEF_FILE=$< SDC_FILE=$(LAYOUT_SDC) \
+	  REPORT_FILE=$(LAYOUT_DIR)/reports/3_place_classes.rpt \
 	  openroad -no_init -no_splash -threads 4 -exit runs/path_classes.tcl > /dev/null
-	head -16 $(GRADE_DIR)/reports/3_place_classes.rpt
+	head -16 $(LAYOUT_DIR)/reports/3_place_classes.rpt
+
+# CHANNELS AND CONGESTION
+# Each channel's cells by unit on the placed and routed 1.1 layouts, set
+# against the free rows of this layout's floorplan (the projection), and the
+# same count on this layout after repair on global routes, with the heat map
+# of a global route of it (compact-channel-census, compact-congestion-map).
+CENSUS = python3 -B flow/channel_census.py --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS) \
+  --placed $(BUILD)/fld/3_place.def --routed $(ECO_DIR)/6_final.def
+.PHONY: channel-census congestion-map
+
+channel-census: $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/5_route_global.def flow/channel_census.py
+	$(CENSUS) --plan $(LAYOUT_DIR)/2_floorplan.def > $(LAYOUT_REPORTS)/channel_projection.txt
+	$(CENSUS) --plan $(LAYOUT_DIR)/5_route_global.def > $(LAYOUT_REPORTS)/channel_census_global.txt
+	$(LAYOUT_CHECK) --only density --pin-order flow/pin_order.txt --def $(LAYOUT_DIR)/5_route_global.def \
+	  | tee $(LAYOUT_REPORTS)/channel_density_global.txt
+	head -12 $(LAYOUT_REPORTS)/channel_projection.txt
+
+congestion-map: $(LAYOUT_DIR)/5_route_global.def flow/congestion_map.tcl
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< REPORT_FILE=$(LAYOUT_REPORTS)/5_route_global_overflow.rpt \
+	  IMAGE_FILE=$(LAYOUT_REPORTS)/5_route_global_congestion.png \
+	  openroad -gui -no_init -no_splash -threads 4 -exit flow/congestion_map.tcl > $(LAYOUT_LOGS)/congestion_map.log 2>&1 || \
+	  { tail -20 $(LAYOUT_LOGS)/congestion_map.log; exit 1; }
 
 # README PICTURE
 # Cells, macros and channels of the routed grade, without the straps.
@@ -165,6 +206,55 @@ fast-picture: $(GRADE_DIR)/6_final.def flow/picture.tcl
 fast-early: $(GRADE_DESIGN)
 	$(MAKE) $(GRADE_VARS) place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/3_place.def --out $(BUILD)/ci/fast_early
+
+# COMPACT DERIVATIVE
+# fld_compact is the 1.1 function at 1.0 GHz in a die at least 15% smaller
+# than that of 1.1, with a floorplan of its own and the pin order of 1.1.
+# Synthesis, constraints and repair are those of fld. make compact-place,
+# compact-gds, compact-check-floorplan and so on run the released rules on it.
+COMPACT_CONFIG := signoff/fld_compact.toml
+COMPACT_DIR := $(BUILD)/fld_compact
+COMPACT_DESIGN := $(COMPACT_DIR)/design.json
+COMPACT_CHECKS_DIR := $(BUILD)/checks/fld_compact
+COMPACT_VARS = DESIGN_FILE=$(COMPACT_DESIGN) SYNTH_DIR=$(COMPACT_DIR)/synth LAYOUT_DIR=$(COMPACT_DIR) \
+  LAYOUT_SETTINGS=flow/compact LAYOUT_LEVEL=fld_compact EQ_DIR=$(COMPACT_DIR)/eqcheck CHECKS_DIR=$(COMPACT_CHECKS_DIR) \
+  CHECK_RESET_SOURCES="$(ECO_RTL_FILES)" CHECK_BENCH="$(ECO_SOURCES)/tb/fld_model.sv $(ECO_SOURCES)/tb/fld_tb.sv"
+
+$(COMPACT_DESIGN): $(call stamped,$(ECO_DESIGN) flow/level_design.py constraints/fld_func.sdc)
+	python3 flow/level_design.py $(ECO_DESIGN) $@ 1.0 constraints/fld_func.sdc
+
+.PHONY: compact-design compact-function compact-early compact-final-checks compact-final-equivalence compact-picture
+
+compact-design: $(COMPACT_DESIGN)
+
+compact-%: $(COMPACT_DESIGN)
+	$(MAKE) $(COMPACT_VARS) $*
+
+compact-function: $(COMPACT_DESIGN)
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out $(BUILD)/ci/compact_function
+
+compact-early: $(COMPACT_DESIGN)
+	$(MAKE) $(COMPACT_VARS) place
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT_DIR)/3_place.def --out $(BUILD)/ci/compact_early
+
+compact-final-checks: $(COMPACT_DESIGN)
+	$(MAKE) $(COMPACT_VARS) final-checks
+
+compact-final-equivalence: $(COMPACT_DESIGN)
+	$(MAKE) $(COMPACT_VARS) EQ_NETLIST=$(COMPACT_DIR)/6_final.v equivalence
+
+# The bump array keeps its pitch and checkerboard, and the block sits on it
+# so that VSS, the near rail, has a column over the data queue and both rails
+# have three full rows.
+COMPACT_BUMPS := --vss-origin 12.0 33.5 --vdd-origin 37.0 8.5
+
+signoff/fld_compact.sources.toml: $(COMPACT_DIR)/6_final.def flow/bump_sources.py
+	python3 flow/bump_sources.py $< $@ $(COMPACT_BUMPS)
+
+# Cells, macros and channels of the routed derivative, without the straps.
+compact-picture: $(COMPACT_DIR)/6_final.def flow/picture.tcl
+	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< IMAGE_FILE=doc/layout_compact.png IMAGE_WIDTH=1200 PICTURE_STRAPS=0 \
+	  openroad -gui -no_init -no_splash -threads 4 -exit flow/picture.tcl
 
 # ECO PATCH
 # The routed 1.0 netlist against the synthesized 1.1 netlist: the edits that the
@@ -239,6 +329,8 @@ signoff: gds final-checks signoff/fld.sources.toml
 	$(MAKE) fast-gds fast-final-checks fast-clock-arrival fast-clock-arrival-final fast-final-equivalence
 	signoff run $(GRADE_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) fast-clock-arrival-signoff
+	$(MAKE) compact-gds compact-final-checks compact-final-equivalence signoff/fld_compact.sources.toml
+	signoff run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS)
 
 clean:
 	rm -rf $(BUILD)/fld $(BUILD)/ci

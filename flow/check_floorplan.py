@@ -8,9 +8,21 @@ UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.02
 ASPECT_RANGE = (1.0, 1.3)
 HALO_UM = 2.0
+BANK_PIN_HALO_UM = 2.0
+EDGE_HALO_UM = 2.0
 MIN_ROW_UM = 14.0
 PAIR_CHANNEL_UM = 26.0
 EAST_CHANNEL_UM = 18.0
+CHANNEL_DENSITY = None
+
+# The compact derivative starts at 62%, keeps 1 um on the banks' pin faces
+# and none on the core edge, and holds each channel to a density in place of
+# the pair channel width of 1.1.
+LEVELS = {
+    "fld": {},
+    "fld_compact": {"UTILIZATION": 0.62, "BANK_PIN_HALO_UM": 1.0, "EDGE_HALO_UM": 0.0,
+                    "PAIR_CHANNEL_UM": 23.0, "CHANNEL_DENSITY": 66.0},
+}
 SYMMETRY_UM = 1.0
 CORE_CHAINS = 20
 MAX_CHAIN_FLOPS = 700
@@ -281,9 +293,16 @@ def check_keepouts(design, lef, settings, context):
     for name, component in macros_of(design, lef).items():
         box = bbox(component, lef)
         halo = component["halo"]
-        if halo is None or min(halo) < HALO_UM - 1e-6:
-            failures.append(f"{name}: halo {halo}, under {HALO_UM} um")
-            halo = [HALO_UM] * 4
+        needed = [HALO_UM] * 4
+        bank = BANK_NAME.match(name)
+        if bank:
+            needed[2 if component["orient"] in ("MY", "R180") else 0] = BANK_PIN_HALO_UM
+        for side, (edge, core_edge) in enumerate(zip(box, core)):
+            if abs(edge - core_edge) < 1e-6:
+                needed[side] = EDGE_HALO_UM
+        if halo is None or any(have < need - 1e-6 for have, need in zip(halo, needed)):
+            failures.append(f"{name}: halo {halo}, under {needed} um")
+            halo = needed
         if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
             failures.append(f"{name}: outside the core")
         keepouts.append((name, box, grow(box, halo)))
@@ -504,7 +523,10 @@ def check_density(design, lef, settings, context):
         if component["at"] is not None and not kind.startswith("BLOCK") and kind != "CORE SPACER":
             cells.append(bbox(component, lef))
 
-    context.append("cell area over free row area, fill and decap cells left out, no limit set")
+    if CHANNEL_DENSITY is None:
+        context.append("cell area over free row area, fill and decap cells left out, no limit set")
+    else:
+        context.append(f"cell area over free row area, fill and decap cells left out, at most {CHANNEL_DENSITY:g}% a channel")
     context.append(("region", "size (um)", "cells", "cell um2", "row um2", "density"))
     for name, window in [("core", core_of(design))] + channels:
         rows = free_row_area(design, window, keepouts)
@@ -518,6 +540,8 @@ def check_density(design, lef, settings, context):
             failures.append(f"{name}: no free rows in {size} um, {cell_area:.1f} um2 of cells")
         else:
             context.append((name, size, str(count), f"{cell_area:.1f}", f"{rows:.1f}", f"{100 * cell_area / rows:.1f}%"))
+            if CHANNEL_DENSITY is not None and name != "core" and 100 * cell_area / rows > CHANNEL_DENSITY:
+                failures.append(f"{name}: density {100 * cell_area / rows:.1f}%, above {CHANNEL_DENSITY:g}%")
     return failures
 
 
@@ -704,16 +728,20 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="floorplan settings, later files override")
+    parser.add_argument("--level", default="fld", choices=sorted(LEVELS))
     parser.add_argument("--pin-order", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--only", help="comma-separated checks: outline,keepouts,pins,macros,chains,layers,density")
     arguments = parser.parse_args()
 
+    globals().update(LEVELS[arguments.level])
     lef = read_lef(arguments.lef)
     design = Design(arguments.def_file)
     design.rows = [(x, y, x_end, y + lef[site]["size"][1]) for site, x, y, x_end in design.row_sites]
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     checks = {
         "outline": lambda context: check_outline(design, lef, settings, context),
         "keepouts": lambda context: check_keepouts(design, lef, settings, context),

@@ -8,24 +8,9 @@ proc clock_arrival {pin clock scene} {
   return ""
 }
 
-# Clock arrival at the registers on port paths, per clock and scene. Each
-# register counts the middle of its early and late arrival, as the port
-# budgets do.
-proc report_port_clocks {clocks scenes path} {
-  set clock_pins [dict create]
-  foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set clock_pins [get_full_name [$pin instance]] $pin
-  }
-  set macro_pins {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {[$master isBlock]} {
-        set cells [get_cells -quiet -filter "ref_name == [$master getName]" *]
-        lappend macro_pins {*}[get_pins -quiet -of_objects $cells -filter is_clock]
-      }
-    }
-  }
-
+# Registers at the end of a path from an input port that no clock is on, or
+# at the start of one to an output port, by name.
+proc port_registers {scenes} {
   set inputs {}
   foreach port [all_inputs] {
     if {[llength [get_clocks -quiet [get_full_name $port]]] == 0} {
@@ -44,6 +29,28 @@ proc report_port_clocks {clocks scenes path} {
       dict set registers [get_full_name [$start instance]] 1
     }
   }
+  return $registers
+}
+
+# Clock arrival at the registers on port paths, per clock and scene. Each
+# register counts the middle of its early and late arrival, as the port
+# budgets do.
+proc report_port_clocks {clocks scenes path} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set macro_pins {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isBlock]} {
+        set cells [get_cells -quiet -filter "ref_name == [$master getName]" *]
+        lappend macro_pins {*}[get_pins -quiet -of_objects $cells -filter is_clock]
+      }
+    }
+  }
+
+  set registers [port_registers $scenes]
 
   set report [open $path w]
   set failures {}

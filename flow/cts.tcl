@@ -190,6 +190,50 @@ read_constraints
 estimate_parasitics -placement
 report_stage_timing 4_cts_tree
 
+# PORT REGISTER CLOCKS
+# The tree builder balances gated branches coarsely, and the branches of the
+# East queues, the merge and the register file reach their port registers
+# ahead of the rest. A level can give each port register that lies more than
+# port_clock_window ahead of the port registers' mean a clock buffer of its
+# own on its leaf net, one stage a round.
+if {$port_clock_window > 0} {
+  set clock_pins [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set port_names [dict keys [port_registers func_slow]]
+  for {set round 0} {$round < $port_clock_rounds} {incr round} {
+    set times [dict create]
+    foreach name $port_names {
+      if {[dict exists $clock_pins $name]} {
+        set time [clock_arrival [dict get $clock_pins $name] clk func_slow]
+        if {$time ne ""} {
+          dict set times $name $time
+        }
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set early [dict create]
+    dict for {name time} $times {
+      if {$time < $mean - $port_clock_window} {
+        set pin [dict get $clock_pins $name]
+        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    puts [format "port clocks, round %d: mean %.1f ps, %d registers on %d leaf nets more than %.0f ps ahead" \
+      $round $mean [tcl::mathop::+ 0 {*}[lmap pins [dict values $early] {llength $pins}]] [dict size $early] $port_clock_window]
+    if {[dict size $early] == 0} break
+    set index 0
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins $pins \
+        -buffer_name port_clock_${round}_$index -net_name port_clock_${round}_$index
+      incr index
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # REPAIR
 repair_stage
 detailed_placement

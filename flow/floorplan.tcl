@@ -1,8 +1,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/floorplan_settings.tcl
-# A speed grade's own settings follow and change what they name.
+# A level's own settings follow and change what they name.
 if {[info exists ::env(FLD_SETTINGS)]} {
-  source $::env(FLD_SETTINGS)/floorplan_settings.tcl
+  if {[file exists $::env(FLD_SETTINGS)/floorplan_settings.tcl]} {
+    source $::env(FLD_SETTINGS)/floorplan_settings.tcl
+  }
 }
 set_thread_count $::env(NUM_CORES)
 
@@ -54,7 +56,7 @@ set row_h [expr {double([$site_object getHeight]) / $dbu}]
 # sides face each other stand back_gap apart.
 set row_fixed [expr {$west_band + $halo + 4 * $bank_w + 2 * $back_gap + 2 * $queue_w + $east_channel + $east_margin}]
 set central_min [expr {$queue_h + 2 * $halo}]
-set height_min [expr {max(4 * $queue_h + 2 * $halo + 2 * $back_gap, 2 * $bank_h + 4 * $halo + $central_min + 2 * $band_min)}]
+set height_min [expr {max(4 * $queue_h + 2 * $edge_halo + 2 * $back_gap, 2 * $bank_h + 4 * $halo + $central_min + 2 * $band_min)}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_w [expr {max(sqrt($core_area * $aspect_ratio), $row_fixed + 2 * $pair_channel)}]
 set core_w [expr {ceil($core_w / $site_w) * $site_w}]
@@ -246,7 +248,7 @@ foreach index {0 1} {
 # west column at mid height for the merge's wires to the East pins
 foreach {column toward stack} {west -1 {home 0 home 1} west 1 {snp 1 snp 0} east 1 {dat 2 dat 1 dat 0}} {
   set x [expr {$column eq "west" ? $x_west_column : $x_east_column}]
-  set y [expr {$toward < 0 ? $core_y1 - $halo - $queue_h : $core_y0 + $halo}]
+  set y [expr {$toward < 0 ? $core_y1 - $edge_halo - $queue_h : $core_y0 + $edge_halo}]
   foreach {queue index} $stack {
     if {![dict exists $queues $queue $index]} continue
     set inst [dict get $queues $queue $index]
@@ -261,11 +263,23 @@ foreach {column toward stack} {west -1 {home 0 home 1} west 1 {snp 1 snp 0} east
 }
 
 # halos
-set halo_dbu [expr {round($halo * $dbu)}]
+# A bank's pin face may take a narrower halo than its other faces, and a
+# face on the core edge takes edge_halo.
+set core_box [list [expr {round($core_x0 * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+  [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    odb::dbBox_create $inst $halo_dbu $halo_dbu $halo_dbu $halo_dbu
+  if {![[$inst getMaster] isBlock]} continue
+  set sides [list $halo $halo $halo $halo]
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lset sides [expr {[$inst getOrient] in {MY R180} ? 2 : 0}] $bank_pin_halo
   }
+  set box [$inst getBBox]
+  foreach index {0 1 2 3} edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    if {$edge == [lindex $core_box $index]} {
+      lset sides $index $edge_halo
+    }
+  }
+  odb::dbBox_create $inst {*}[lmap side $sides {expr {round($side * $dbu)}}]
 }
 
 # ROWS AND TAPS
@@ -279,8 +293,8 @@ foreach pair {0 1 2 3} {
   if {![dict exists $banks [expr {2 * $pair}]] || ![dict exists $banks [expr {2 * $pair + 1}]]} continue
   set west [[dict get $banks [expr {2 * $pair}]] getBBox]
   set east [[dict get $banks [expr {2 * $pair + 1}]] getBBox]
-  set x1 [expr {double([$west xMax]) / $dbu + $halo}]
-  set x2 [expr {double([$east xMin]) / $dbu - $halo}]
+  set x1 [expr {double([$west xMax]) / $dbu + $bank_pin_halo}]
+  set x2 [expr {double([$east xMin]) / $dbu - $bank_pin_halo}]
   set y1 [expr {double([$west yMin]) / $dbu}]
   set y2 [expr {double([$west yMax]) / $dbu}]
   create_blockage -soft -region [list $x1 $y1 $x2 [expr {$y1 + $mouth_depth}]]

@@ -8,6 +8,8 @@ set frozen_core {181.548 150.120}
 set site asap7sc7p5t
 set core_margin 2.16
 set halo 2.0
+set bank_pin_halo 2.0
+set edge_halo 2.0
 set min_row 14.0
 set tap_distance 25.0
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -17,6 +19,7 @@ set pair_channel 26.0
 set back_gap 0.5
 set east_channel 18.5
 set east_margin 0.0
+set east_channel_density 0
 set rsp_queue_gap 18.5
 set band 10.0
 set band_min 5.0

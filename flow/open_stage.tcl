@@ -2,10 +2,15 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/floorplan_settings.tcl
 source $flow_dir/route_settings.tcl
 set scan_enable_split 0
-# A speed grade's own settings follow and change what they name.
+set scan_enable_keep 0
+# A level's own settings follow and change what they name.
 if {[info exists ::env(FLD_SETTINGS)]} {
-  source $::env(FLD_SETTINGS)/floorplan_settings.tcl
-  source $::env(FLD_SETTINGS)/route_settings.tcl
+  if {[file exists $::env(FLD_SETTINGS)/floorplan_settings.tcl]} {
+    source $::env(FLD_SETTINGS)/floorplan_settings.tcl
+  }
+  if {[file exists $::env(FLD_SETTINGS)/route_settings.tcl]} {
+    source $::env(FLD_SETTINGS)/route_settings.tcl
+  }
 }
 set_thread_count $::env(NUM_CORES)
 
@@ -54,6 +59,10 @@ proc open_stage {database} {
   set_wire_rc -clock -layer $clock_wire_layer
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use $dont_use
+  global scan_enable_keep
+  if {$scan_enable_keep} {
+    keep_scan_enable_tree
+  }
 }
 
 # Each mode reads its own constraints, as sign-off does. Behind the tree,
@@ -126,6 +135,33 @@ proc split_scan_enable_nets {} {
     global_connect
     puts "scan_en tree: $split buffers added to split wide nets"
   }
+}
+
+# Behind placement both modes hold scan_en constant, so repair sees neither
+# timing nor slew on its tree and may shrink the buffers that placement
+# sized for it. A level can keep the tree's cells as placement left them.
+proc keep_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set kept 0
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+          if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            incr kept
+          }
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  puts "scan_en tree: $kept buffers and inverters kept as they are"
 }
 
 # Setup first, then hold with the delay cells allowed. A delay cell can be

@@ -35,7 +35,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5 straps cross the M4 supply pins of each macro and keep 1 um clear of
 # its signal pin edge. The core straps stop 1 um short of a macro, inside
 # the rows' halo, so that the last rail beside it still gets its via.
-set grid_halo [expr {$halo - 1.0}]
+set grid_halo [expr {min($halo, $bank_pin_halo) - 1.0}]
 define_pdn_grid -macro -name bank_grid -cells fakeram_256x64 -voltage_domains CORE \
   -halo [list $grid_halo $grid_halo $grid_halo $grid_halo]
 add_pdn_stripe -grid bank_grid -layer M5 -width 0.12 -spacing 1.0 -pitch 3.2 -offset 1.0 -number_of_straps 5

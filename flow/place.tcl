@@ -2,10 +2,14 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/floorplan_settings.tcl
 set place_density 0.60
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
-# A speed grade's own settings follow and change what they name.
+# A level's own settings follow and change what they name.
 if {[info exists ::env(FLD_SETTINGS)]} {
-  source $::env(FLD_SETTINGS)/floorplan_settings.tcl
-  source $::env(FLD_SETTINGS)/place_settings.tcl
+  if {[file exists $::env(FLD_SETTINGS)/floorplan_settings.tcl]} {
+    source $::env(FLD_SETTINGS)/floorplan_settings.tcl
+  }
+  if {[file exists $::env(FLD_SETTINGS)/place_settings.tcl]} {
+    source $::env(FLD_SETTINGS)/place_settings.tcl
+  }
 }
 set_thread_count $::env(NUM_CORES)
 
@@ -57,6 +61,29 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 
+# EAST CHANNEL DENSITY
+# A level may cap the density of global placement between the two east
+# columns, to leave room for the hold cells that repair puts at the queue
+# macros' pins. The cap is lifted before legalization.
+set east_channel_cap {}
+if {$east_channel_density > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set column_east {}
+  set data_west {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[regexp {^u_(home|snp)_queue\.} [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend column_east [$box xMax]
+    } elseif {[regexp {^u_dat_queue\.} [$inst getName]] && [[$inst getMaster] isBlock]} {
+      lappend data_west [$box xMin]
+    }
+  }
+  set core [$block getCoreArea]
+  set east_channel_cap [create_blockage -max_density $east_channel_density -region [list \
+    [expr {double([tcl::mathfunc::max {*}$column_east]) / $dbu + $halo}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {double([tcl::mathfunc::min {*}$data_west]) / $dbu - $halo}] [expr {double([$core yMax]) / $dbu}]]]
+}
+
 # FIRST GLOBAL PLACEMENT
 set density $place_density
 global_placement -timing_driven -density $density
@@ -65,6 +92,9 @@ source $flow_dir/scan_stitch.tcl
 
 # FINAL GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $density
+if {$east_channel_cap ne ""} {
+  odb::dbBlockage_destroy $east_channel_cap
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -9,6 +9,8 @@ set gate_columns 3
 set region_gate_reach 5.0
 set macro_clock_buffer BUFx12_ASAP7_75t_L  ;# drives the 25 fF clock pins of a macro
 set scan_enable_fanout 64                  ;# stitched at 24, regrouped by repair
+set port_clock_window 0                    ;# ps ahead of the port registers' mean, 0 for none
+set port_clock_rounds 3
 
 # REPAIR
 # The extracted wires came out a few ps faster than the estimates on hold

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Design description of the 1.1 GHz grade (fld_fast).
+"""Design description of a level built anew from the 1.1 sources.
 
-It is the 1.1 description (the frozen RTL and bench with the ECO patches, in
-their patched copy) with the core clock at the grade's period and the grade's
-functional constraints. Written into the build folder by make.
+The 1.1 description (the frozen RTL and bench with the ECO patches, in their
+patched copy) with the level's core clock period and functional constraints:
+the 1.1 GHz grade (fld_fast) and the compact derivative (fld_compact).
+Written into the build folder by make.
 """
 import json
 import pathlib
