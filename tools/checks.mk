@@ -26,7 +26,7 @@ POWER_DESIGN = --lefs $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS
   $(if $(CHECK_SPEF),--spef $(CHECK_SPEF),--def $(CHECK_DEF) --rc $(PLATFORM_DIR)/setRC.tcl)
 
 .PHONY: scan-shift reset-x reset-x-netlist vt-mix idle-power own-checks own-checks-bad \
-  bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power bad-power-groups bad-floorplan-density
+  bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power bad-power-groups bad-floorplan-density bad-floorplan-density-limit
 
 own-checks: scan-shift reset-x reset-x-netlist vt-mix idle-power
 
@@ -68,7 +68,7 @@ idle-power: $(CHECK_NETLIST) $(if $(CHECK_SPEF),$(CHECK_SPEF),$(CHECK_DEF))
 # Each check must fail on its case, with the message named here.
 BAD_LOG = $(CHECKS_DIR)/$@.txt
 
-own-checks-bad: bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power bad-power-groups bad-floorplan-density
+own-checks-bad: bad-scan-shift bad-reset-x bad-vt-mix bad-idle-power bad-power-groups bad-floorplan-density bad-floorplan-density-limit
 
 bad-scan-shift:
 	mkdir -p $(CHECKS_DIR)
@@ -110,3 +110,10 @@ bad-floorplan-density:
 	! $(LAYOUT_CHECK) --only density --pin-order flow/pin_order.txt --def tests/cases/density_no_rows.def \
 	  > $(BAD_LOG) 2>&1 || { cat $(BAD_LOG); exit 1; }
 	grep -F 'pair 0,1: no free rows in 31.18 x 42.00 um' $(BAD_LOG)
+
+# The density limit of the compact derivative, with one pair channel packed.
+bad-floorplan-density-limit:
+	mkdir -p $(CHECKS_DIR)
+	! $(LAYOUT_CHECK) --level fld_compact --only density --pin-order flow/pin_order.txt \
+	  --def tests/cases/density_full_channel.def > $(BAD_LOG) 2>&1 || { cat $(BAD_LOG); exit 1; }
+	grep -F 'pair 4,5: density 79.7%, above 66%' $(BAD_LOG)

@@ -20,17 +20,18 @@ eco_run = mkdir -p $(ECO_REPORTS) $(ECO_LOGS) $(1) && $(filter-out FLD_SCAN_FREE
   ECO_ROUTED_DB="$(ECO_ROUTE_DIR)/6_final.odb" ECO_ROUTED_SPEF="$(ECO_ROUTE_DIR)/6_final.spef" \
   laypnr -threads $(LAYOUT_THREADS) -exit
 
-$(ECO_ROUTE_DIR)/6_final.odb: $(ECO_START).odb $(ECO_START_SPEF) $(ECO_EDITS) $(ECO_CHAINS) eco/eco.tcl $(ROUTE_INPUTS)
+$(ECO_ROUTE_DIR)/6_final.odb: $(ECO_START).odb $(ECO_START_SPEF) $(ECO_EDITS) $(ECO_CHAINS) \
+  $(call stamped,eco/eco.tcl $(STAGE_READS) flow/clock_report.tcl) $(ROUTE_INPUTS)
 	$(call eco_run,$(ECO_ROUTE_DIR)) -log $(ECO_LOGS)/6_route.log eco/eco.tcl
 
-$(ECO_DIR)/6_final.odb: $(ECO_ROUTE_DIR)/6_final.odb eco/eco_timing.tcl
+$(ECO_DIR)/6_final.odb: $(ECO_ROUTE_DIR)/6_final.odb $(call stamped,eco/eco_timing.tcl $(STAGE_READS) flow/clock_report.tcl)
 	$(call eco_run,$(ECO_DIR)) -log $(ECO_LOGS)/6_final.log eco/eco_timing.tcl
 	cp $(ECO_CHAINS) $(ECO_DIR)/scan_chains.txt
 
 $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.spef $(ECO_DIR)/scan_chains.txt: $(ECO_DIR)/6_final.odb
 
 # The same merge as the release's GDS.
-$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb flow/gds_merge.py
+$(ECO_DIR)/6_final.gds: $(ECO_DIR)/6_final.odb $(call stamped,flow/gds_merge.py)
 	klayout -zz -r flow/gds_merge.py -rd routed=$(ECO_DIR)/6_final.def -rd out=$@.part \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)" \

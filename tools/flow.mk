@@ -26,7 +26,7 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 SYNTH_DIR ?= $(BUILD)/fld/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/fld_synth.v
 
-$(SYNTH_NETLIST): $(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(SYNTH_GRADE) $(wildcard constraints/*.sdc) $(PLAIN_LIBS)
+$(SYNTH_NETLIST): $(call stamped,$(DESIGN_FILE) $(RTL_FILES) tools/synth.tcl $(SYNTH_GRADE) $(wildcard constraints/*.sdc)) $(PLAIN_LIBS)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	gatesyn tools/synth.tcl $(DESIGN_FILE) $(SKID_DEPTH) $(LIB_DIR) $(SYNTH_DIR) $(SYNTH_GRADE) 2>&1 | tee $(SYNTH_DIR)/synth.log

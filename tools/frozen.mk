@@ -33,7 +33,7 @@ $(FROZEN_SOURCES)/design.json:
 	git archive $(FROZEN_REV) design.json rtl | tar -x -C $(FROZEN_SOURCES)
 	$(RELOCATE_DESIGN) $@ $(FROZEN_SOURCES)
 
-$(FROZEN_NETLIST): $(FROZEN_SOURCES)/design.json tools/synth.tcl $(wildcard constraints/*.sdc) $(PLAIN_LIBS)
+$(FROZEN_NETLIST): $(FROZEN_SOURCES)/design.json $(call stamped,tools/synth.tcl $(wildcard constraints/*.sdc)) $(PLAIN_LIBS)
 	rm -rf $(FROZEN_SYNTH_DIR)
 	mkdir -p $(FROZEN_SYNTH_DIR)
 	gatesyn tools/synth.tcl $< $(SKID_DEPTH) $(LIB_DIR) $(FROZEN_SYNTH_DIR) 2>&1 | tee $(FROZEN_SYNTH_DIR)/synth.log

@@ -18,10 +18,17 @@ LAYOUT_LIBS := $(PLAIN_LIBS) $(SEQ_LIBS) $(MACRO_LIBS)
 FAST_PLAIN_LIBS := $(foreach vt,$(VT_NAMES),$(foreach group,$(subst _SS_,_FF_,$(PACKED_GROUPS)),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group)).lib))
 FAST_SEQ_LIBS := $(foreach vt,$(VT_NAMES),$(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 FAST_LIBS := $(FAST_PLAIN_LIBS) $(FAST_SEQ_LIBS) $(MACRO_LIBS)
-ROUTE_SCRIPTS := flow/open_stage.tcl flow/route_settings.tcl flow/cts.tcl flow/clock_report.tcl \
-  flow/route.tcl flow/final.tcl
-LAYOUT_SCRIPTS := $(filter-out $(ROUTE_SCRIPTS) flow/image.tcl flow/views.tcl,$(wildcard flow/*.tcl)) flow/pin_order.txt \
-  $(if $(LAYOUT_SETTINGS),$(wildcard $(LAYOUT_SETTINGS)/*.tcl))
+
+# SCRIPTS READ BY EACH STAGE
+# A level's own settings, where it has them, follow the released ones.
+level_settings = $(if $(LAYOUT_SETTINGS),$(wildcard $(addprefix $(LAYOUT_SETTINGS)/,$(1))))
+FLOORPLAN_SETTINGS := flow/floorplan_settings.tcl $(call level_settings,floorplan_settings.tcl)
+LAYOUT_SDC_READS := $(sort $(wildcard $(dir $(LAYOUT_SDC))*.sdc $(dir $(LAYOUT_SHIFT_SDC))*.sdc))
+FLOORPLAN_READS := flow/floorplan.tcl $(FLOORPLAN_SETTINGS) flow/scan_swap.tcl flow/pdn.tcl flow/pins.tcl flow/pin_order.txt
+PLACE_READS := flow/place.tcl $(FLOORPLAN_SETTINGS) $(call level_settings,place_settings.tcl) flow/scan_stitch.tcl \
+  $(LAYOUT_SDC_READS)
+STAGE_READS := flow/open_stage.tcl $(FLOORPLAN_SETTINGS) flow/route_settings.tcl $(call level_settings,route_settings.tcl) \
+  $(LAYOUT_SDC_READS)
 
 # The scripts read OpenROAD flow variables from the environment. FLD_SCAN_FREE
 # leaves scan_en and test_mode free in the functional constraints, so that the
@@ -52,30 +59,30 @@ LAYOUT_CTS_ARGS := -max_skew 30 -max_slew 50
 
 LAYOUT_RUN = mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS) && $(LAYOUT_ENV) laypnr -threads $(LAYOUT_THREADS) -exit
 
-$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_LIBS) $(LAYOUT_SCRIPTS)
+$(LAYOUT_DIR)/2_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_LIBS) $(call stamped,$(FLOORPLAN_READS))
 	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/2_floorplan.log flow/floorplan.tcl
 
-$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb $(LAYOUT_SDC) $(LAYOUT_SCRIPTS) $(wildcard constraints/*.sdc)
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/2_floorplan.odb $(call stamped,$(PLACE_READS))
 	$(LAYOUT_RUN) -log $(LAYOUT_LOGS)/3_place.log flow/place.tcl
 
 $(LAYOUT_DIR)/2_floorplan.def: $(LAYOUT_DIR)/2_floorplan.odb
 $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/3_place.v $(LAYOUT_DIR)/scan_chains.txt: $(LAYOUT_DIR)/3_place.odb
 
 # CLOCK TREE, ROUTING AND FINISH
-ROUTE_INPUTS := $(LAYOUT_SCRIPTS) $(ROUTE_SCRIPTS) $(LAYOUT_LIBS) $(FAST_LIBS) $(wildcard constraints/*.sdc)
+ROUTE_INPUTS := $(LAYOUT_LIBS) $(FAST_LIBS)
 
 # These stages time the shift mode beside the functional one, so they read
 # the functional constraints as sign-off does, without FLD_SCAN_FREE.
 ROUTE_RUN = mkdir -p $(LAYOUT_REPORTS) $(LAYOUT_LOGS) && $(filter-out FLD_SCAN_FREE=1,$(LAYOUT_ENV)) \
   laypnr -threads $(LAYOUT_THREADS) -exit
 
-$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/3_place.odb $(ROUTE_INPUTS) $(call stamped,flow/cts.tcl $(STAGE_READS) flow/clock_report.tcl)
 	$(ROUTE_RUN) -log $(LAYOUT_LOGS)/4_cts.log flow/cts.tcl
 
-$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/4_cts.odb $(ROUTE_INPUTS) $(call stamped,flow/route.tcl $(STAGE_READS))
 	$(ROUTE_RUN) -log $(LAYOUT_LOGS)/5_route.log flow/route.tcl
 
-$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(ROUTE_INPUTS)
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/5_route.odb $(ROUTE_INPUTS) $(call stamped,flow/final.tcl $(STAGE_READS) flow/clock_report.tcl)
 	$(ROUTE_RUN) -log $(LAYOUT_LOGS)/6_final.log flow/final.tcl
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb
@@ -85,7 +92,7 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(
 # macro, so both stay empty.
 LAYOUT_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds_merge.py
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb $(call stamped,flow/gds_merge.py)
 	klayout -zz -r flow/gds_merge.py -rd routed=$(LAYOUT_DIR)/6_final.def -rd out=$@.part \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)" \
@@ -94,6 +101,13 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds_merge.py
 	tail -1 $(LAYOUT_LOGS)/6_final_gds.log
 	mv $@.part $@
 
+# GLOBAL ROUTE AS DEF
+# The floorplan is judged on the layout after repair on global routes, before
+# detailed routing, whose database the route stage also keeps.
+$(LAYOUT_DIR)/5_route_global.def: $(LAYOUT_DIR)/5_route.odb flow/stage_def.tcl
+	ODB_FILE=$(LAYOUT_DIR)/5_route_global.odb DEF_FILE=$@ \
+	  laypnr -threads $(LAYOUT_THREADS) -exit -log $(LAYOUT_LOGS)/5_route_global_def.log flow/stage_def.tcl > /dev/null
+
 # PICTURE
 # The layout tool draws no pictures, so OpenROAD renders the placed DEF.
 $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.def flow/image.tcl
@@ -101,7 +115,9 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/3_place.def flow/image.tcl
 	  openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit flow/image.tcl
 
 # FLOORPLAN AND SCAN CHECK
-LAYOUT_CHECK = python3 flow/check_floorplan.py --settings flow/floorplan_settings.tcl \
+LAYOUT_LEVEL ?= fld
+LAYOUT_CHECK = python3 flow/check_floorplan.py --level $(LAYOUT_LEVEL) \
+  --settings flow/floorplan_settings.tcl $(wildcard $(LAYOUT_SETTINGS)/floorplan_settings.tcl) \
   --lef $(LAYOUT_TECH_LEF) $(LAYOUT_CELL_LEFS) $(LAYOUT_MACRO_LEFS)
 
 .PHONY: floorplan place cts route final gds image check-floorplan check-floorplan-bad
