@@ -269,3 +269,66 @@ section, and no requirement was eased.
        ready.
      - ``signoff run --only power,ir`` of ``fld_fast`` on its first routed
        layout (whole sign-off of run r14)
+
+Compact derivative (release 1.3)
+--------------------------------
+
+The plan of the compact derivative was read against its budgets, the locked
+limits and the released run records. Every fix is in the plan's section on
+the derivative, and no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A pad column over the east band does not fix the static drop. With
+       the rows of 1.1 the VSS row at 150 um falls off a 142 um die, VSS
+       gets 6 pads and its drop comes to about 3.5%, and at the origins of
+       1.1 the VDD column over the data queue falls off too.
+     - serious
+     - The block's offset on the bump array is chosen in both axes: the
+       near rail (VSS) from (12.0, 33.5) um with 12 pads and a column over
+       the data queue, the far rail (VDD) from (37.0, 8.5) um with 9 pads,
+       and a die at least 141.5 um high. The integration notes state it as
+       a placement rule for the chip.
+     - ``signoff run`` (power, ir) of ``fld_compact`` on its first routed
+       layout, run r18
+   * - G2
+     - At 23 to 24 um the pair channels would hold the routed cells of 1.1
+       at 65% to 76%, and the central channel at about 69%. Moving cells
+       between them cannot help, and the plan's levers touched no pair
+       channel.
+     - serious
+     - No channel above about 66% after repair on global routes. Bank
+       halos of 1 um on the pin faces, the cells of each channel counted
+       by unit on the 1.1 layouts before the outline was fixed, and the
+       arrangement changed before global route where a channel stays
+       over. The east channel, the one found over, has its placement
+       density capped.
+     - ``make compact-channel-census`` (projection and densities after
+       repair on global routes), the density limit of the floorplan check
+       with its bad case, run r17
+   * - G3
+     - The margin in height was 0.15 um, not 2 um: the column of four queue
+       macros at snapped origins needs 137.28 um of the 137.43 um core, and
+       the gap in that column where the merge's wires reached the East pins
+       closes from 10.7 um to about 1 um.
+     - minor
+     - A floor of 509 rows, and those wires cross the column on M5 to M7,
+       which the queue macros leave free.
+     - the floorplan check on the outline and macro places, and the
+       congestion map over the east band after repair on global routes
+       (``make compact-congestion-map``), run r17
+   * - G4
+     - The plan gave a mean for the pair channels where pair 2,3 is the
+       densest, and went below the 26 um minimum of R1 without saying so.
+     - minor
+     - Each channel has its own figure in the plan, and R1's minimum is
+       replaced for the derivative by the density rule of G2.
+     - as G2

@@ -572,3 +572,236 @@ with at least 37.8 ps (the East ready inputs), the port-register arrival
 4.4 ps after 1.1's, and a VSS drop of 2.79%. The duplicated ready buffers,
 the registers held at their pins, a deeper trunk and the wider straps were
 therefore not built. Run r15 is the recorded sign-off of the grade.
+
+Compact derivative
+------------------
+
+Release 1.3 builds the 1.1 function again for chips that place the four
+link instances closer together, as the level ``fld_compact``. It is the 1.1
+RTL and bench at the 1.0 GHz core clock with the released constraints,
+synthesis and repair, in a die at least 15% smaller than the 28,705 um2 of
+1.1, with a floorplan of its own. It is not a drop-in: the integrator takes
+a new abstract, but every pin keeps the edge, layer and order that it has in
+1.1, so the neighbours' buses keep their order. The stage settings are in
+``flow/compact`` and the build folder is ``build/fld_compact``.
+
+Outline
+~~~~~~~
+
+The height is set by the home and snoop column of four queue macros. Their
+origins snap to 2.16 um steps so that their M4 pins sit on tracks, and the
+column then needs 137.28 um. The core keeps 509 rows (137.43 um), and with
+the 2.16 um margin the die is 141.75 um high. The die goal of 24,400 um2
+then allows a die up to 172.1 um wide, a core up to 167.8 um. We take
+167.4 um (3,100 sites):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - Compact
+   * - core
+     - 181.548 x 150.120 um
+     - 167.400 x 137.430 um
+   * - die
+     - 185.868 x 154.440 um, 28,705 um2
+     - 171.720 x 141.750 um, 24,341 um2 (-15.2%)
+   * - aspect
+     - 1.21
+     - 1.22
+   * - starting utilization
+     - 52%
+     - 62% (6,047 um2 of cells, 8,146 um2 of macros)
+   * - pair channels
+     - 31.0 um, rows 27.0 um wide
+     - 23.9 um, rows 21.9 um wide
+   * - central channel
+     - 38.1 um
+     - 37.6 um
+   * - north and south bands
+     - 10 um
+     - 3.9 um (2.7 and 3.4 um of rows once the banks snap to their tracks)
+
+A row through the pairs holds the west band (14.5 um), a 2 um halo, four
+banks (66.9 um), the two back gaps, the home and snoop column, the 18.5 um
+east channel and the data column, 119.6 um in all, so each pair channel gets
+(167.4 - 119.6) / 2 = 23.9 um. The central channel keeps room for the
+response queue (33.6 um and two halos), and the bands take what is left of
+the height.
+
+Floorplan
+~~~~~~~~~
+
+.. code-block:: text
+
+    north: ring unit, error report, clocks, resets, scan pins (band 3.9 um)
+   +-------------------------------------------------------------+
+   | W |  bank0 |ch| bank1  bank2 |ch| bank3 |home |        |     |
+   | e |   MY   |  |  R0      MY   |  |  R0   | MY  |  east  |     |
+   | s | rsp queue  central channel            |snoop| channel| data|
+   | t | R0  R0                                |  MY | 18.3 um| R0  |
+   |   |  bank4 |ch| bank5  bank6 |ch| bank7 |     | capped |     |
+   |   |  R180  |  |  MX      R180 |  |  MX   |     |  at 72%|     |
+   +-------------------------------------------------------------+
+    south: allocation pins and registers (band 3.9 um)
+
+The arrangement and the data flow are those of 1.1. What changes:
+
+- Macros meet the core edge without a halo, so the four queue macros of the
+  east column and the data column stand on the edges.
+- The gap in the middle of the home and snoop column closes to 0.96 um, so
+  the merge's wires to the East pins cross the column on M5 to M7, which the
+  queue macros leave free.
+- The banks keep a halo of 1 um on their pin faces and 2 um elsewhere,
+  which gives each pair channel 2 um more rows than 2 um halos would.
+- Global placement is held to 72% in the east channel (a partial placement
+  blockage, lifted before legalization), so that the hold cells that repair
+  puts at the seven queue macros' pins find room there.
+- The pins keep the edges, layers and order of 1.1 and spread over the
+  shorter edges: West and East over the core height, North centred on the
+  crossbar point, South under the bank array.
+
+The floorplan script finds the macros by name and derives every place from
+the settings (``flow/floorplan.tcl`` with ``flow/compact``), and the
+floorplan check holds the outline, the halos, the channels and their
+densities to these figures.
+
+Channel densities
+~~~~~~~~~~~~~~~~~
+
+The rule for the derivative is that no channel carries more than about 66%
+of its free rows in cells after repair on global routes, before detailed
+routing. It replaces the 26 um minimum of review finding R1. Before the
+outline was fixed, the cells of each channel were counted by unit on the
+placed and routed 1.1 layouts and set against the rows of the planned
+floorplan (``make compact-channel-census``; run r17). A synthesized gate
+counts for the unit of the first register or macro that it feeds.
+
+.. list-table:: Projection of the 1.1 routed cells onto the compact floorplan
+   :header-rows: 1
+
+   * - Channel
+     - 1.1 routed
+     - Compact, 2 um bank halos
+     - Compact, 1 um on the pin faces
+   * - pair 0,1
+     - 50.9%
+     - 69.9%
+     - 63.5%
+   * - pair 2,3
+     - 55.4%
+     - 76.0%
+     - 69.0%
+   * - pair 4,5
+     - 51.0%
+     - 69.9%
+     - 63.5%
+   * - pair 6,7
+     - 46.4%
+     - 63.7%
+     - 57.9%
+   * - central
+     - 56.3%
+     - 65.5%
+     - 65.2%
+   * - east
+     - 49.3%
+     - 54.3%
+     - 54.3%
+   * - west band
+     - 14.0%
+     - 15.5%
+     - 15.5%
+   * - north band
+     - 50.3%
+     - 162%
+     - 159%
+   * - south band
+     - 43.4%
+     - 130%
+     - 127%
+
+The 1 um halos bring three pairs under the rule. Pair 2,3 stays over
+because 1.1 placed 342 um2 of the error report there, beside a north band
+that was full. The bands of 3.9 um cannot hold the 1,215 um2 that 1.1 put in
+its 10 um bands (the error report, the ring unit, the register file and the
+allocation registers). These units are not bank traffic, and the west band,
+at 15% in 1.1, has room for about 1,000 um2 of them. Hold and clock leaf
+cells took 40 to 60 um2 in each 1.1 pair channel, four to six points at the
+compact size, and the derivative repairs hold with the released settings.
+
+Each candidate was then judged after repair on global routes by the channel
+densities, the congestion map and the worst paths (run r17). The placer
+spreads the error report and the register file over the central channel
+and the bands by itself, and the pair channels came out at 53% to 58%. The
+east channel was the one over the rule: hold cells at the queue macros'
+pins added about 120 um2 after placement and took it to 67%. Widening it by
+1.2 um drew more logic into it (69%), so the placement density there is
+capped instead. At a cap of 72% the densities after repair on global routes
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Density
+   * - pair 0,1 / 2,3 / 4,5 / 6,7
+     - 56.6% / 56.2% / 56.6% / 58.0%
+   * - central
+     - 64.9%
+   * - east
+     - 53.3%
+   * - core
+     - 61.2%
+
+Global routing ends with no edge over capacity, at 22% of the tracks.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built with the released settings, and the derivative has its
+own abstract, so its insertion need not match that of 1.1. Two things were
+added for the derivative:
+
+- The tree builder balances gated branches coarsely, and the branches of
+  the East queues, the merge and the register file reached their port
+  registers up to 45 ps ahead of the port registers' mean, against the
+  50 ps port skew limit. After the tree, each port register more than 20 ps
+  ahead of the mean gets a clock buffer of its own on its leaf net, one
+  stage a round for up to three rounds.
+- Behind placement both modes hold ``scan_en`` constant, so repair sees
+  neither timing nor slew on its tree. In the first routed layout it shrank
+  an x8 inverter of that tree at the north edge to x1, and 107 enable pins
+  saw up to 0.67 ns of slew. The tree now keeps the sizes that placement
+  gave it.
+
+Power
+~~~~~
+
+The die shrinks and the power does not, so the current per bump rises. At
+the bump origins of 1.1 the compact die would get 9 VDD and 6 VSS pads, and
+VSS would reach about 3.5%. The bump array keeps its 50 um pitch per rail
+and its checkerboard, because it belongs to the chip, and the block's offset
+on it is chosen in both axes:
+
+- VSS, the near rail, from (12.0, 33.5) um: 4 x 3 = 12 pads, with the
+  column at 162 um over the data queue, which draws the most current per
+  area. VSS was the rail at 2.54% in 1.1.
+- VDD, the far rail, from (37.0, 8.5) um: 3 x 3 = 9 pads.
+
+Both rails have three full rows, which needs a die at least 141.5 um high.
+The grid is that of 1.1, and wider M5 to M7 straps over the east band stay
+ready for a rail above 2.8%. The feed points are written by
+``flow/bump_sources.py`` into ``signoff/fld_compact.sources.toml``, and the
+integration notes give the offset as a placement rule for the chip.
+
+Risks
+~~~~~
+
+- Pin access at the banks' 1 um halos, where each bank's 139 signal pins on
+  its 42 um face meet a 23.9 um channel. Global and detailed routing left no
+  violation.
+- Hold at FF, since shorter wires bring more hold cells into channels that
+  are already dense.
+- The static drop, above.
