@@ -4,7 +4,7 @@
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_NETLIST = $(ECO_SYNTH_DIR)/fld_synth.v
 
-$(ECO_NETLIST): $(call stamped,$(ECO_DESIGN) $(ECO_RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc)) $(PLAIN_LIBS)
+$(ECO_NETLIST): $(call stamped,$(ECO_DESIGN) $(wildcard $(ECO_SOURCES)/rtl/*.sv) tools/synth.tcl $(wildcard constraints/*.sdc)) $(PLAIN_LIBS)
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	gatesyn tools/synth.tcl $(ECO_DESIGN) $(SKID_DEPTH) $(LIB_DIR) $(ECO_SYNTH_DIR) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
