@@ -191,9 +191,12 @@ channel-census: $(LAYOUT_DIR)/2_floorplan.def $(LAYOUT_DIR)/5_route_global.def f
 	  | tee $(LAYOUT_REPORTS)/channel_density_global.txt
 	head -12 $(LAYOUT_REPORTS)/channel_projection.txt
 
+CONGESTION_IMAGE ?= $(LAYOUT_REPORTS)/5_route_global_congestion.png
+CONGESTION_WIDTH ?= 1200
+
 congestion-map: $(LAYOUT_DIR)/5_route_global.def flow/congestion_map.tcl
 	$(LAYOUT_ENV) QT_QPA_PLATFORM=offscreen DEF_FILE=$< REPORT_FILE=$(LAYOUT_REPORTS)/5_route_global_overflow.rpt \
-	  IMAGE_FILE=$(LAYOUT_REPORTS)/5_route_global_congestion.png \
+	  IMAGE_FILE=$(CONGESTION_IMAGE) IMAGE_WIDTH=$(CONGESTION_WIDTH) \
 	  openroad -gui -no_init -no_splash -threads 4 -exit flow/congestion_map.tcl > $(LAYOUT_LOGS)/congestion_map.log 2>&1 || \
 	  { tail -20 $(LAYOUT_LOGS)/congestion_map.log; exit 1; }
 

@@ -690,3 +690,141 @@ registers 9 ps earlier than in 1.1 (112.3 against 121.3 ps in sign-off).
 The clock-arrival check holds ``clk`` only, so a chip whose ring tree was
 balanced to 1.1 sees the ring outputs change 9 ps earlier, against a ring
 budget of 2.0 ns in a 5.0 ns period.
+
+Compact derivative
+------------------
+
+The compact derivative (level ``fld_compact``) is the 1.1 function at the
+1.0 GHz core clock in a smaller die, for chips that place the four link
+instances closer together. It is not a drop-in for the 1.1 layout: the
+integrator takes its own abstract. Its ports, their behaviour, the
+constraints, the port budgets and the scan chains per clock domain are those
+of 1.1. Figures in this section are of run r18, and those of 1.1 of run r13.
+
+``make compact-handoff``, which is ``make handoff HANDOFF_LEVEL=fld_compact``,
+writes its views into ``build/handoff_compact`` under the names of the
+table of hand-off views, with sign-off's parasitics per corner, the Liberty
+views of both modes at SS, TT and FF, and the constraints of 1.1
+(``fld_func.sdc``, ``fld_shift.sdc``, ``fld_common.sdc``). There is no
+``outline.diff``, because the abstract is new.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1
+     - Compact
+   * - die
+     - 185.868 x 154.440 um
+     - 171.720 x 141.750 um
+   * - area
+     - 28,705 um2
+     - 24,341 um2
+   * - West pins (M4, M6), y from and to
+     - 199, 4.524 to 149.916 um
+     - 199, 4.476 to 137.244 um
+   * - East pins (M4, M6)
+     - 584, 4.304 to 150.156 um
+     - 584, 4.304 to 137.484 um
+   * - North pins (M5, M7), x from and to
+     - 96, 5.004 to 161.680 um
+     - 96, 4.908 to 147.600 um
+   * - South pins (M5, M7)
+     - 77, 51.276 to 115.356 um
+     - 77, 47.724 to 104.796 um
+
+Every pin stays on the edge and layer that it has in 1.1, and the order on
+each edge is that of 1.1 (the frozen pin-order check of sign-off against the
+routed 1.1 layout, and the hand-off's ``pin_order.txt``). The pins spread
+over the shorter edges, so the East pitch falls from 0.250 to 0.228 um, or
+from 0.500 to 0.457 um on each layer. A neighbour's bus keeps its bit order
+but not its coordinates, and the channel between the blocks must be routed
+to the new abstract.
+
+Bump offset
+~~~~~~~~~~~
+
+The block draws the same power as 1.1 from a smaller area, so its place on
+the chip's bump array is part of the hand-off. The array keeps its 50 um
+pitch per rail and its checkerboard. Measured from the block's lower left
+die corner, the pad centres must lie at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - First pad (um)
+     - Pads over the die
+     - Static drop, full load
+   * - VSS (near rail)
+     - (12.0, 33.5)
+     - 12 (4 columns of 3), a column at x = 162 um over the data queue
+     - 0.92%
+   * - VDD
+     - (37.0, 8.5)
+     - 9 (3 columns of 3)
+     - 1.76%
+
+The chip must therefore place the block at an offset of (12.0, 33.5) um from
+a VSS bump, modulo 50 um in each axis. Each pad feeds the M9 straps of its
+rail under it at points 4 um apart (``signoff/fld_compact.sources.toml``,
+written by ``flow/bump_sources.py`` and copied into the hand-off as
+``ir/feed_points.toml``). At the offset of 1.1 the die would get 6 VSS pads
+and the drop would pass 3%. The drop is with the macros at 5 and 4 mW on top
+of their Liberty power (138 mW in all). The worst VDD point is at the data
+queue's clock buffer, and the worst VSS point at bank 6.
+
+Clocks
+~~~~~~
+
+.. list-table:: Mean clock arrival at the port registers, functional mode, sign-off
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - 1.1 (ps)
+     - Compact (ps)
+   * - ``clk``
+     - SS
+     - 300.1
+     - 300.9
+   * - ``clk``
+     - TT
+     - 222.0
+     - 222.1
+   * - ``clk``
+     - FF
+     - 177.8
+     - 177.5
+   * - ``ring_clk``
+     - SS
+     - 121.3
+     - 155.6
+   * - ``ring_clk``
+     - TT
+     - 89.3
+     - 117.0
+   * - ``ring_clk``
+     - FF
+     - 70.8
+     - 94.7
+
+The insertion of ``clk`` is that of 1.1 within a picosecond at every
+corner, so a chip tree balanced to 1.1 fits the derivative's ``clk`` too.
+``ring_clk`` reaches its port registers 34 ps later than in 1.1 at SS. Port skew is 30.3 ps at SS (1.1: 19.6 ps), and the skew over
+all registers 94.1 ps (1.1: 50.5 ps).
+
+What differs from 1.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The abstract, the pin coordinates and pitch, and the M9 straps.
+- The block's offset on the bump array, above.
+- ``ring_clk`` insertion, 34 ps longer.
+- Port slack at SS: West in +75.5 ps (1.1: +79.5), East ready in +73.2 ps
+  (+71.8), East out +162.9 ps (+177.8), North error out +162.7 ps (+255.2),
+  South in +235.9 ps (+233.4). The Liberty views carry them.
+- Setup slack +58.3 ps and hold +9.1 ps in sign-off (1.1: +44.3 and
+  +6.5 ps), workload power 138.4 mW (138.3 mW).

@@ -36,4 +36,4 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 gui::set_heatmap Routing ShowLegend 1
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-save_image -area $area -width 1200 $::env(IMAGE_FILE)
+save_image -area $area -width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}] $::env(IMAGE_FILE)
