@@ -426,11 +426,29 @@ the edge of a channel counts with the part inside.
      - between the home and snoop column and the data column, over the east
        band macros' height
 
-Neither the plan nor the review sets a density limit, so the check reports
-the figures and fails only when it cannot find the eight banks or the east
-band, or when a channel has no free rows. ``make bad-floorplan-density`` shows
-the last case on ``tests/cases/density_no_rows.def``, which keeps the macros
-of the layout but has no rows in the channel of pair 0,1.
+For ``fld`` and ``fld_fast`` the plan sets no density limit, so the check
+reports the figures and fails only when it cannot find the eight banks or
+the east band, or when a channel has no free rows. ``make
+bad-floorplan-density`` shows the last case on
+``tests/cases/density_no_rows.def``, which keeps the macros of the layout
+but has no rows in the channel of pair 0,1.
+
+The check takes the targets of a level (``--level``). For the compact
+derivative (``fld_compact``) they are a starting utilization of 62%, halos
+of 2 um but 1 um on the banks' pin faces and none on a face at the core
+edge, pair channels of at least 23 um, and a density of at most 66% in
+every channel, the rule of review finding G2. ``make
+bad-floorplan-density-limit`` shows the limit fail on
+``tests/cases/density_full_channel.def``, in which 20 flops fill 79.7% of
+the rows of pair 4,5.
+
+``flow/channel_census.py`` (``make compact-channel-census``) counts the
+cells of each channel and band by unit, for the projection of the 1.1
+layouts onto a planned floorplan and for the layout after repair on global
+routes. A synthesized gate counts for the unit of the first register or
+macro that it feeds, and repair, tree, scan and port cells count by kind.
+The census leaves tap cells out, so its figures run a little under the
+check's.
 
 .. list-table:: Channel density on the layout of run r07
    :header-rows: 1

@@ -189,6 +189,29 @@ um2).
      -
      -
      - ``r16_handoff_parasitics.rst``
+   * - r17
+     - 3e826f9
+     - compact derivative: projection from the 1.1 layouts, seven
+       candidates to the layout after repair on global routes, clock tree
+       trials
+     - +50.0 (kept candidate, global routes)
+     - 0
+     - +26.5
+     - 0
+     -
+     - 7,694 (global routes)
+     - ``r17_compact_floorplan.rst``
+   * - r18
+     - 3e826f9
+     - compact derivative: first routed layout, two whole sign-off runs
+       (not recorded), static drop, project checks, hand-off
+     - +58.3
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,569
+     - ``r18_compact_first_signoff.rst``
 
 RTL freeze
 ----------
