@@ -212,6 +212,18 @@ um2).
      - 0
      - 7,569
      - ``r18_compact_first_signoff.rst``
+   * - r19
+     - c7f1346
+     - 1.0, the 1.1 ECO, the grade and the compact derivative from a clean
+       checkout, whole sign-off of all four (recorded), release run of
+       ``fld_compact``, hand-off of three levels
+     - +58.3 (compact), +27.9 (grade), +44.3 (1.1), +51.3 (1.0)
+     - 0
+     - +9.1 (compact), +6.5 (others)
+     - 0
+     - 0
+     - 7,569 (compact)
+     - ``r19_compact_signoff.rst``
 
 RTL freeze
 ----------
