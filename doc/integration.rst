@@ -699,7 +699,8 @@ The compact derivative (level ``fld_compact``) is the 1.1 function at the
 instances closer together. It is not a drop-in for the 1.1 layout: the
 integrator takes its own abstract. Its ports, their behaviour, the
 constraints, the port budgets and the scan chains per clock domain are those
-of 1.1. Figures in this section are of run r18, and those of 1.1 of run r13.
+of 1.1. Figures in this section are of run r19 (the layout of r18 rebuilt
+byte for byte), and those of 1.1 of run r13.
 
 ``make compact-handoff``, which is ``make handoff HANDOFF_LEVEL=fld_compact``,
 writes its views into ``build/handoff_compact`` under the names of the
