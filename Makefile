@@ -200,6 +200,20 @@ congestion-map: $(LAYOUT_DIR)/5_route_global.def flow/congestion_map.tcl
 	  openroad -gui -no_init -no_splash -threads 4 -exit flow/congestion_map.tcl > $(LAYOUT_LOGS)/congestion_map.log 2>&1 || \
 	  { tail -20 $(LAYOUT_LOGS)/congestion_map.log; exit 1; }
 
+# CLOCK BRANCHES
+# The clk tree by gated branch at a stage (CLOCK_STAGE 4_cts, or 6_final with
+# its extraction): clock-branches for 1.0, LAYOUT_DIR=build/eco for 1.1 and
+# compact-clock-branches for the derivative.
+CLOCK_STAGE ?= 4_cts
+CLOCK_BRANCHES = $(LAYOUT_REPORTS)/$(CLOCK_STAGE)_clock_branches.tsv
+.PHONY: clock-branches
+
+clock-branches: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_branches.tcl flow/clock_report.tcl
+	@export STAGE_DB=$< REPORT_FILE=$(CLOCK_BRANCHES) SPEF_FILE=$(if $(filter 6_final,$(CLOCK_STAGE)),$(LAYOUT_DIR)/6_final.spef); \
+	  $(ROUTE_RUN) -log $(LAYOUT_LOGS)/$(CLOCK_STAGE)_clock_branches.log flow/clock_branches.tcl > /dev/null
+	column -t -s "$$(printf '\t')" $(CLOCK_BRANCHES) > $(basename $(CLOCK_BRANCHES)).txt
+	cat $(basename $(CLOCK_BRANCHES)).txt
+
 # README PICTURE
 # Cells, macros and channels of the routed grade, without the straps.
 fast-picture: $(GRADE_DIR)/6_final.def flow/picture.tcl
