@@ -61,7 +61,10 @@ set root [list [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]]
 # The root buffer and the gates are set down in a block centred on the root
 # point and then legalized, which pushes the logic already there aside. The
 # root buffer drives the gates alone and stays as it is, so that the tree
-# builder balances the rest of clk against the trees below the gates.
+# builder balances the rest of clk against the trees below the gates. With
+# the root net held, though, nothing balances one region's tree against
+# another's, so a level whose regions differ in reach leaves that net to the
+# builder, which then delays the early regions ahead of their gates.
 set root_buffer [odb::dbInst_create $block [$db findMaster $clock_root_buffer] clock_root_buffer]
 set root_net [odb::dbNet_create $block clock_root]
 $root_net setSigType CLOCK
@@ -107,7 +110,9 @@ if {[llength $far_gates] > 0} {
 puts [format "clock root: %d region gates within %.1f um of the root buffer at (%.2f, %.2f) um" [llength $region_gates] \
   $region_gate_reach {*}[lmap value [center $root_buffer] {expr {double($value) / $dbu}}]]
 set_dont_touch [get_cells clock_root_buffer]
-set_dont_touch [get_nets clock_root]
+if {$root_net_held} {
+  set_dont_touch [get_nets clock_root]
+}
 
 # MACRO CLOCK PINS
 # The tree builder would give the macros a tree of their own, clocked ahead

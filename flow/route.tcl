@@ -30,7 +30,10 @@ estimate_parasitics -global_routing
 report_stage_timing 5_route_global
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is repaired here to route_hold_margin, which a level can set above the
+# tree stage's margin where detailed routing takes more than the estimates.
 global_route -start_incremental
+set hold_margin $route_hold_margin
 repair_stage
 detailed_placement
 file delete -force $congestion_report

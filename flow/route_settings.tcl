@@ -11,6 +11,7 @@ set macro_clock_buffer BUFx12_ASAP7_75t_L  ;# drives the 25 fF clock pins of a m
 set scan_enable_fanout 64                  ;# stitched at 24, regrouped by repair
 set port_clock_window 0                    ;# ps ahead of the port registers' mean, 0 for none
 set port_clock_rounds 3
+set root_net_held 1                        ;# 0 lets the tree builder buffer the root net
 
 # REPAIR
 # The extracted wires came out a few ps faster than the estimates on hold
@@ -19,6 +20,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 0
 set hold_margin 10
+set route_hold_margin 10
 
 # GLOBAL ROUTING
 # The data flows west to east, so the horizontal layers carry most of the

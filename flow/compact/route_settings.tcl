@@ -4,8 +4,13 @@
 # slew at SS. The tree keeps the sizes that placement gave it.
 set scan_enable_keep 1
 
-# Port registers more than 20 ps ahead of their mean get a clock buffer of
-# their own after the tree. In the same layout the branches of the East
-# queues, the merge and the register file put port registers up to 45 ps
-# ahead of the mean, and port skew failed sign-off at 50.1 ps against 50.
-set port_clock_window 20
+# Pairs 1 and 3 have half of their registers west of their macros, about 300
+# each in the west band, so their trees span the die and reach the registers
+# up to 70 ps after those of the register file, the merge and the order
+# queue, which lie beside the root. The builder balances the region trees
+# only if it may buffer the root net.
+set root_net_held 0
+
+# Detailed routing took up to 6 ps of hold from scan paths inside the
+# allocation queue that repair had left at 10 ps on global routes.
+set route_hold_margin 14
