@@ -214,6 +214,20 @@ clock-branches: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb flow/clock_branches.tcl flow/cl
 	column -t -s "$$(printf '\t')" $(CLOCK_BRANCHES) > $(basename $(CLOCK_BRANCHES)).txt
 	cat $(basename $(CLOCK_BRANCHES)).txt
 
+# SCAN ENABLE TREE
+# The scan_en tree of a routed layout at SS, timed from the port without the
+# case analysis of either mode (fast-scan-enable-report,
+# compact-scan-enable-report).
+SCAN_ENABLE_REPORT = $(LAYOUT_REPORTS)/6_final_scan_enable.txt
+.PHONY: scan-enable-report
+
+scan-enable-report: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef flow/scan_enable_report.tcl
+	rm -f $(SCAN_ENABLE_REPORT)
+	@export STAGE_DB=$< SPEF_FILE=$(LAYOUT_DIR)/6_final.spef REPORT_FILE=$(SCAN_ENABLE_REPORT); \
+	  $(ROUTE_RUN) -log $(LAYOUT_LOGS)/6_final_scan_enable.log flow/scan_enable_report.tcl > /dev/null || \
+	  { tail -1 $(LAYOUT_LOGS)/6_final_scan_enable.log; exit 1; }
+	head -12 $(SCAN_ENABLE_REPORT)
+
 # README PICTURE
 # Cells, macros and channels of the routed grade, without the straps.
 fast-picture: $(GRADE_DIR)/6_final.def flow/picture.tcl

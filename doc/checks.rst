@@ -117,6 +117,46 @@ It does not cover capture (``scan_en`` low in ``test_mode``), the timing of
 the shift paths, which sign-off checks in its shift mode, or the scan enable
 tree beyond its function.
 
+Scan enable tree
+----------------
+
+``scan_en`` reaches the SE pin of every scan flop and clock gate through a
+tree of buffers and inverters that placement builds. Sign-off's slew check
+covers the transition at every pin of the tree in both modes, because case
+analysis does not affect it. Nothing covers the settling of the tree after
+the last shift edge (``scan_en`` falling at every SE pin before the capture
+edge), since both modes hold ``scan_en`` constant.
+
+``flow/scan_enable_report.tcl`` times the tree at SS on a routed layout with
+its extraction, from a clock of its own with no input delay, the driving
+cell of the functional constraints and no derate. It reports the enable pins
+reached, the levels, the latest arrival at an enable pin (the insertion
+delay) and the worst slew, and counts the pins over Liberty's max_transition
+(320 ps), which binds these data pins, and over the 60 ps clock-pin limit.
+It fails when ``scan_en`` has no net, when no enable pin is reached or when
+a net of the tree has no parasitics. ``make scan-enable-report`` (with
+``LAYOUT_DIR=build/eco`` for 1.1), ``make fast-scan-enable-report`` and
+``make compact-scan-enable-report`` produce it.
+
+.. list-table:: Scan enable tree at SS, the layouts of record r19
+   :header-rows: 1
+
+   * - Level
+     - Insertion delay (ps)
+     - Worst slew (ps)
+   * - ``fld``
+     - 1,870.1
+     - 292.2
+   * - ``fld_eco``
+     - 1,872.5
+     - 297.4
+   * - ``fld_fast``
+     - 2,234.2
+     - 232.1
+   * - ``fld_compact``
+     - 387.3
+     - 231.5
+
 Outputs after reset
 -------------------
 
