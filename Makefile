@@ -102,7 +102,7 @@ GRADE_SDC := constraints/fld_fast/fld_fast_func.sdc
 GRADE_SHIFT_SDC := constraints/fld_fast/fld_fast_shift.sdc
 GRADE_VARS = DESIGN_FILE=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_GRADE=tools/synth_fast.tcl \
   LAYOUT_DIR=$(GRADE_DIR) LAYOUT_SDC=$(GRADE_SDC) LAYOUT_SHIFT_SDC=$(GRADE_SHIFT_SDC) LAYOUT_SETTINGS=flow/fast \
-  EQ_DIR=$(GRADE_DIR)/eqcheck CHECKS_DIR=$(BUILD)/checks/fld_fast CHECK_SDC=$(GRADE_SDC) \
+  EQ_DIR=$(GRADE_DIR)/equivalence CHECKS_DIR=$(BUILD)/checks/fld_fast CHECK_SDC=$(GRADE_SDC) \
   CHECK_RESET_SOURCES="$(ECO_RTL_FILES)" CHECK_BENCH="$(ECO_SOURCES)/tb/fld_model.sv $(ECO_SOURCES)/tb/fld_tb.sv"
 
 $(GRADE_DESIGN): $(call stamped,$(ECO_DESIGN) flow/level_design.py $(GRADE_SDC))
@@ -248,7 +248,7 @@ COMPACT_DIR := $(BUILD)/fld_compact
 COMPACT_DESIGN := $(COMPACT_DIR)/design.json
 COMPACT_CHECKS_DIR := $(BUILD)/checks/fld_compact
 COMPACT_VARS = DESIGN_FILE=$(COMPACT_DESIGN) SYNTH_DIR=$(COMPACT_DIR)/synth LAYOUT_DIR=$(COMPACT_DIR) \
-  LAYOUT_SETTINGS=flow/compact LAYOUT_LEVEL=fld_compact EQ_DIR=$(COMPACT_DIR)/eqcheck CHECKS_DIR=$(COMPACT_CHECKS_DIR) \
+  LAYOUT_SETTINGS=flow/compact LAYOUT_LEVEL=fld_compact EQ_DIR=$(COMPACT_DIR)/equivalence CHECKS_DIR=$(COMPACT_CHECKS_DIR) \
   CHECK_RESET_SOURCES="$(ECO_RTL_FILES)" CHECK_BENCH="$(ECO_SOURCES)/tb/fld_model.sv $(ECO_SOURCES)/tb/fld_tb.sv"
 
 $(COMPACT_DESIGN): $(call stamped,$(ECO_DESIGN) flow/level_design.py constraints/fld_func.sdc)

@@ -180,8 +180,8 @@ M5 to M7 straps over the east band were not needed.
 Project checks on the routed netlist, all passed: 21 chains flushed (9,888
 flops), no unknown control output after reset in the RTL or the netlist,
 SLVT 3.0%, idle power 2.7% of full load (0.483 of 17.619 mW, TT, at 909 ps),
-floorplan and scan check 7 of 7, and eqcheck proved the routed netlist equal
-to the 1.1 RTL (exit 0).
+floorplan and scan check 7 of 7, and the equivalence check proved the routed
+netlist equal to the 1.1 RTL (exit 0).
 
 Not checked here
 ----------------

@@ -81,7 +81,7 @@ On the grade's routed netlist, with the 1.1 RTL and bench:
     IDLE POWER PASS    2.7% (0.483 of 17.619 mW, TT, extracted, 909 ps)
     floorplan check    7 passed, 0 failed
     CLOCK ARRIVAL PASS +1.2 ps after the tree, +5.2 ps routed, +4.4 ps in sign-off
-    eqcheck            EQUIVALENT (exit 0), routed netlist against the 1.1 RTL
+    equivalence        EQUIVALENT (exit 0), routed netlist against the 1.1 RTL
 
 The bad case of the clock-arrival check (a tree 42 ps shorter) failed with
 its message, as did the bad cases of the other project checks.

@@ -171,7 +171,7 @@ RTL (``make compact-final-equivalence``)::
     VT MIX PASS        SLVT 2.0% (LVT 28.2%, RVT 69.7%)
     IDLE POWER PASS    3.0% of full load (0.461 of 15.317 mW)
     floorplan check    7 of 7, the densities of r17
-    eqcheck            EQUIVALENT (exit 0)
+    equivalence        EQUIVALENT (exit 0)
 
 Not done
 --------

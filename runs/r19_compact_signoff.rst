@@ -43,7 +43,7 @@ Project checks of the derivative
     VT MIX PASS        SLVT 2.0%
     IDLE POWER PASS    3.0% of full load
     floorplan check    7 of 7 on the routed layout, every channel at or under 64.9%
-    eqcheck            EQUIVALENT (exit 0), routed netlist against the 1.1 RTL
+    equivalence        EQUIVALENT (exit 0), routed netlist against the 1.1 RTL
 
 Hand-off
 --------

@@ -1,0 +1,384 @@
+Release notes
+=============
+
+Maceio-FLD is released at four levels: ``fld`` (1.0), ``fld_eco`` (1.1),
+``fld_fast`` (1.2) and ``fld_compact`` (1.3). Every release is signed off
+from a clean checkout by ``make signoff``, which rebuilds the earlier levels
+before it builds the new one. The figures of each level are in the README
+(Targets and results) and in ``runs/signoff.csv``.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 rebuilds the compact derivative with its clock tree balanced
+per gated branch and moves the release notes out of the README.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the compact derivative ``fld_compact``, the 1.1 function
+at 1.0 GHz built anew in a die of 24,341 um2, 15.2% smaller than that of
+1.1, with a floorplan of its own. It is not a drop-in. The integrator takes
+its new abstract, whose pins keep the edge, layer and order of 1.1, and
+places it at a stated offset on the chip's bump array.
+
+.. image:: layout_compact.png
+   :width: 370
+
+The routed layout of the compact derivative, record r19 at commit c7f1346
+(``make compact-picture``), drawn like the grade's picture under release
+1.2. It shows the same arrangement in a die of 171.7 x 141.8 um, with the
+queue macros on the core edges, the pair channels at 23.9 um and bands of
+3.9 um.
+
+The compact derivative is signed off. A clean checkout of commit c7f1346
+ran ``make signoff`` (record r19). It rebuilt 1.0, the 1.1 ECO and the
+1.1 GHz grade byte for byte and gave SIGNOFF PASS on ``fld``, ``fld_eco``
+and ``fld_fast``, then built the derivative and gave SIGNOFF PASS on
+``fld_compact``, and the project checks passed on all four routed netlists.
+The release run (``signoff run signoff/fld_compact.toml --release``) on that
+build gave SIGNOFF PASS with every figure equal to the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r16
+     - 8166071, with the record's changes in the working tree
+     - hand-off of 1.1 and the grade on sign-off's parasitics, extraction of
+       the 1.1 layout by both extractors
+   * - r17
+     - 3e826f9
+     - projection from the 1.1 layouts, seven candidate floorplans to the
+       layout after repair on global routes, clock tree trials
+   * - r18
+     - 3e826f9
+     - first routed layout, two whole sign-off runs (not recorded), static
+       drop, project checks, hand-off
+   * - r19
+     - c7f1346
+     - clean checkout, whole sign-off of all four levels (recorded), release
+       run of ``fld_compact``, hand-off of three levels
+
+What changed:
+
+- The derivative takes the 1.1 RTL and bench unchanged, the released
+  constraints, synthesis and repair, and has its own design description
+  (``build/fld_compact/design.json``), settings by stage (``flow/compact``)
+  and build folder. ``make compact-gds`` builds it, and any layout target
+  runs on it as ``compact-TARGET``.
+- The outline has 509 rows, the floor that the column of four queue macros
+  sets, and the width that the die goal leaves. The die is 171.72 x
+  141.75 um (24,341 um2, 15.2% below 1.1) at 62% starting utilization
+  (Maceio-FLD plan, Compact derivative).
+- The floorplan keeps the arrangement of 1.1 with the macros on the core
+  edges, 1 um halos on the banks' pin faces and bands of 3.9 um. The cells
+  of each channel were counted by unit on the 1.1 layouts and projected onto
+  the outline before it was fixed. Of seven candidates judged after repair
+  on global routes, we kept the one that caps global placement at 72% in
+  the east channel. Every channel is at or under 64.9% against the rule of
+  66%, and no edge is over capacity (runs r17 and r18).
+- Every pin is on the edge and layer and in the order of 1.1, held by the
+  frozen ``pin_order`` check against the routed 1.1 layout.
+- The block sits on the chip's bump array at its own offset. VSS is fed
+  from (12.0, 33.5) um with 12 pads and a column over the data queue, and
+  VDD from (37.0, 8.5) um with 9 pads. The static drop is 0.92% on VSS and
+  1.76% on VDD. The integration notes give the offset as a placement rule.
+- Port registers that the clock tree left more than 20 ps ahead of their
+  mean get a clock buffer each, which brings the port skew to 30.3 ps from
+  50.1 ps in the first layout. The ``scan_en`` tree keeps the sizes that
+  placement gave it, because repair had shrunk it to 0.67 ns of slew.
+- The project checks on the routed netlist flushed 21 chains and found no
+  unknown control output after reset, SLVT 2.0% and idle power 3.0% of full
+  load. The floorplan and scan check passed with the derivative's density
+  limit, and the equivalence check proved the routed netlist against the
+  1.1 RTL.
+- ``make compact-handoff`` writes the derivative's views into
+  ``build/handoff_compact`` (integration notes, Compact derivative).
+- ``make ci`` runs the derivative's lock, design and bench checks, synthesis
+  and placement with the floorplan and scan check (utilization, aspect,
+  halos, pin sides and order, macro orientation, chains, routing layers and
+  channel density), the equivalence check of the placed netlist against the
+  1.1 RTL, and the early sign-off run. ``make signoff`` builds the
+  derivative last, to GDS, runs the project checks and the equivalence check
+  on its routed netlist, writes its feed points and signs it off as
+  ``fld_compact``.
+
+The same release changed every level with a hand-off:
+
+- The hand-off carries sign-off's parasitics, one SPEF per corner, and the
+  Liberty views and port tables are written from them. The views' read-back
+  fails when the clock-to-output of a view and of its timing session differ
+  by more than 5 ps.
+- The flow's own extraction reads 9.6% more capacitance than sign-off's
+  (M2 +19%), which is why the 1.1 hand-off read 22.9 ps of slack where
+  sign-off reads 44.3 ps. Repair works on the flow's figure, so the layouts
+  carry that pessimism as margin (run r16).
+- Each layout stage depends on the content of the scripts that it reads, so
+  an edit to a view script reruns no layout stage (run r19).
+- The settings file of the grade's floorplan, which changed nothing, is
+  gone.
+
+What stays open or estimated for the derivative:
+
+- The skew over all registers is 94.1 ps, against 50.5 ps in 1.1. Sign-off
+  limits only that of the port registers (30.3 ps against 50 ps).
+- The bands are not channels of the density rule. By the census, which
+  leaves taps out, the south band holds 70.8% of its 463 um2 of rows.
+- The seven candidates differ in placement, not in the macros'
+  arrangement, and the east channel's cap was bracketed by four values
+  (run r17).
+- The congestion map is OpenROAD's global route of the layout's DEF, not
+  the layout tool's own.
+- The rtl check settles 592 of 32,223 compare points by random cycles, and
+  the DRC deck runs on a sample of the die's windows, as for 1.1.
+- Mutant 24 of the grade (bit 1 of bank 6's data count stuck at 0) stays a
+  listed miss, because the bench is locked for this release too. The
+  derivative kills it.
+- Timing and power that rest on the SRAM macros are estimates, as for 1.1.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a 1.1 GHz speed grade of the 1.1 function, the level
+``fld_fast``. The same RTL and bench are implemented anew at a core clock
+of 0.909 ns, as a drop-in for the 1.1 layout. The die, the pins with their
+shapes, layers and order, the M9 straps and feed points, the scan ports and
+chains per domain, and the clock arrival at the port registers are those of
+1.1, so a chip built around 1.1 takes the grade without change.
+
+.. image:: layout_fast.png
+   :width: 400
+
+The routed layout of the 1.1 GHz grade, record r15 at commit 568d8b5
+(``make fast-picture``). The logic is drawn in grey and the framed macros
+in black, with the straps and filler cells left out, so that the channels
+between the macros show. The macros stand where they stand in 1.1.
+
+The 1.1 GHz grade is signed off. A clean checkout of commit 568d8b5 ran
+``make signoff`` (record r15). It rebuilt 1.0 and the 1.1 ECO byte for byte
+and gave SIGNOFF PASS on ``fld`` and ``fld_eco``, then built the grade and
+gave SIGNOFF PASS on ``fld_fast`` with 29 checks passed, and the project
+checks passed on all three routed netlists. The release run (``signoff run
+signoff/fld_fast.toml --release``) on that build gave SIGNOFF PASS with 30
+checks passed and every figure equal to the record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r14
+     - 568d8b5
+     - synthesis trials, a layout stopped at its clock tree checks (f01),
+       GDS and whole sign-off but the record (f02)
+   * - r15
+     - 568d8b5, release run at cc349a5, which adds the record and changes no
+       input of sign-off
+     - clean checkout, whole sign-off of ``fld``, ``fld_eco`` and
+       ``fld_fast`` (recorded), release run of ``fld_fast``, hand-off
+
+What changed:
+
+- The grade takes the 1.1 RTL and bench unchanged, and has its own design
+  description (``build/fld_fast/design.json``, ``clk`` at 0.909 ns),
+  functional constraints (``constraints/fld_fast``), settings by stage
+  (``flow/fast``) and build folder. ``make fast-gds`` builds it, and any
+  layout target runs on it as ``fast-TARGET``.
+- The margin came from the threshold mix alone. LVT is used for every flop,
+  clock gate and logic cell, SLVT where repair needed it (3.0% of the
+  cells), and RVT only for the RTL's region clock gates, the taps and the
+  hold delay cells. The RTL and the settings of the clock tree and of
+  placement are those of 1.1 (Maceio-FLD plan, Speed grade at 1.1 GHz, and
+  runs r14 and r15).
+- Sign-off's frozen check finds no change of pins, pin order or outline
+  against the routed 1.1 layout, and the grade's abstract equals the 1.1
+  abstract in all 958 pins (``make fast-handoff``, ``outline.diff``).
+- The mean ``clk`` arrival at the port registers at SS is 304.4 ps against
+  300.1 ps for 1.1 in sign-off. The difference is +4.4 ps in sign-off and
+  +1.2 ps after the clock tree, inside the 20 ps window of the
+  clock-arrival check.
+- The port slack per interface at SS is +37.8 ps on the East ready inputs,
+  +60.9 ps on the West inputs, +104.9 ps on the North error outputs and
+  +134.0 ps on the East outputs, and above +170 ps on the rest.
+- The project checks on the grade's routed netlist flushed 21 chains and
+  found no unknown control output after reset, SLVT 3.0% and idle power
+  2.7% of full load. The floorplan and scan check and the clock-arrival
+  checks passed, and the equivalence check proved the routed netlist against
+  the 1.1 RTL.
+- ``make fast-handoff`` writes the grade's views into ``build/handoff_fast``
+  after the 1.1 views, whose abstract it compares with its own (integration
+  notes, Views of the 1.1 GHz grade). The hand-off timing of both levels now
+  reads sign-off's parasitics, so it equals sign-off's slack.
+- ``make ci`` runs the grade's lock, design and bench checks, synthesis and
+  placement with the floorplan and scan check, the clock tree with the
+  clock-arrival check and its bad case, the equivalence check of the placed
+  netlist against the 1.1 RTL, and the early sign-off run on the placed
+  design. ``make signoff`` builds the grade to GDS after the 1.1 ECO, runs
+  the project checks, the clock-arrival checks and the equivalence check on
+  its routed netlist, and signs it off as ``fld_fast``.
+
+What stays open or estimated for the grade:
+
+- The static drop on VSS is 2.79% against the 3% limit, at the data queue
+  macro at the east edge. The wider M5 to M7 straps planned for it were not
+  needed and not built.
+- The mutant check kills 28 of 30 and 18 of 20. Mutant 24 (bit 1 of a
+  bank's data count on data responses stuck at 0) survives in the grade,
+  while the ``illegal`` run catches it at 1.0 ns in ``fld_eco``. At the
+  grade's clock the bench's traffic falls differently in cycles. The
+  testbench is locked for this release, so no test was added (run r15).
+- The bench applies the grade's clock as 0.91 ns, and sign-off's bench
+  check notes it against 0.909 ns. Latency and rate are counted in cycles.
+- The rtl check settles 28 of 32,223 compare points by random cycles, and
+  the DRC deck runs on a sample of the die's windows, as for 1.1.
+- Timing and power that rest on the SRAM macros are estimates, as for 1.1.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the error mask register ``ERR_MASK``, which keeps single
+error codes off the report port while the registers still count them. It is
+a functional ECO on the routed layout of release 1.0, not a new build.
+
+Release 1.1 is signed off. A clean checkout of commit 616bbeb ran ``make
+signoff`` (record r13). It rebuilt 1.0 and gave SIGNOFF PASS on ``fld``,
+applied the ECO and gave SIGNOFF PASS on ``fld_eco`` with 29 checks passed,
+and the project checks passed on both routed netlists. The release run
+(``signoff run signoff/fld_eco.toml --release``) on that build gave
+SIGNOFF PASS with 30 checks passed and every figure equal to the record.
+``make eco-equivalence`` proved the ECO's routed netlist against the
+patched RTL in the same build. The rebuilt 1.0 layout is byte-equal to that
+of r07, with r07's figures but for the workload power (138.1 against
+138.0 mW), which comes from the corrected macro model of run r09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r09
+     - 9e79900
+     - bench in two and four states, read data of the macros while not
+       enabled
+   * - r10
+     - 0f9d7f6 to 3e67375
+     - ECO on the layout of r07, runs e1 to e9
+   * - r11
+     - 10cca75
+     - clean checkout, whole sign-off of ``fld`` and ``fld_eco``, replaced
+       by r13
+   * - r12
+     - b58b521
+     - release run of ``fld_eco`` on the build of r11, replaced by r13
+   * - r13
+     - 616bbeb
+     - clean checkout, whole sign-off of ``fld`` and ``fld_eco``
+       (recorded), own equivalence, hand-off and release run
+
+What changed:
+
+- ``ERR_MASK`` is at 0x16 and ``ID`` reads 0x464C4402 (Maceio-FLD interface,
+  Registers and Error report). A masked code is counted in ``ERR_STATUS``,
+  ``ERR_FIRST`` and ``ERR_COUNT`` but takes no queue entry and is not sent
+  on ``n_err_report``.
+- The ECO has 257 registers with a changed input and 50 new scan flops
+  (chain ``core_2`` from 482 to 532 flops). It added 1,345 cells, removed
+  625, moved no start cell, swapped 29 start cells to SLVT in place and
+  rerouted 2,945 nets. The frozen check holds pins, pin order, outline,
+  placement and the clock tree to the 1.0 layout, with the removed cells and
+  new flops listed (runs r10 and r13).
+- The project checks on the ECO's routed netlist flushed 21 scan chains and
+  found no unknown control output after reset, SLVT 1.5% and idle power
+  2.7%. The floorplan and scan check passed.
+- ``make handoff`` writes the views of the 1.1 layout into ``build/handoff``
+  and reads each one back. They are the GDS, the LEF, the Liberty views of
+  the functional and the shift mode at SS, TT and FF, the netlist, the
+  constraints, the extracted timing per mode and corner, the static drop
+  with its feed points, the pin order and the scan chains, and from release
+  1.3 sign-off's SPEF of each corner (integration notes, Timing views).
+- ``make ci`` runs the lock, design and bench checks of the sign-off command
+  on the patched sources of 1.1. ``make signoff`` applies the ECO to the
+  routed 1.0 database, runs the project checks on the ECO's routed netlist
+  and signs it off as ``fld_eco``.
+
+The ECO is built as follows. The 1.0 RTL, testbench, scripts and
+configuration are kept as they are. ``eco/rtl.patch`` and ``eco/tb.patch``
+are applied to a copy (``build/eco/sources``), which is synthesized with the
+1.0 script. ``eco/patch.py`` compares that netlist with the routed 1.0
+netlist register by register, copies the cones of the changed register
+inputs, proves every register input of the changed units equal to the new
+netlist in ABC, and writes the edits. ``eco/eco.tcl`` applies them to the
+routed database with every start cell locked, routes the changed nets
+incrementally and restores the fill, and ``eco/eco_timing.tcl`` swaps
+thresholds in place where setup misses. ``signoff/fld_eco.toml`` includes
+the locked limits of ``fld_eco`` and holds the ECO to the 1.0 layout in its
+``[frozen]`` table, with the ECO's own targets as goals.
+
+What stays open or estimated:
+
+- Timing and power that rest on the SRAM macros are estimates, because the
+  kit gives them a typical view only.
+- Three mutants survive (29 of 30 and 18 of 20 killed), the same three as
+  in 1.0. None of them changes anything at the ports (Testbench, Surviving
+  mutants).
+- The sign-off DRC deck runs on a sample of 61 of the 304 windows of the
+  die, and the rtl check settles 592 bank points by random cycles.
+- ``fld_eco`` compares the layout with the 1.0 synthesized netlist patched
+  in the same way (``build/eco/gates``). Against a fresh synthesis of the
+  patched RTL, which restructures unchanged units, its equivalence check
+  left the banks' forwarding points undecided (run r10).
+- The message queues rely on the two-port memory holding its read data
+  while not read, which no view of the kit states (run r09). It is a
+  requirement on the memories in the plan and the integration notes.
+
+Release 1.0
+-----------
+
+Release 1.0 is signed off. The release run (``signoff run signoff/fld.toml
+--release``, record r08) on the build of commit 477999c ended with SIGNOFF
+PASS on ``fld``, every figure equal to the recorded run r07, which was built
+from a clean checkout. ``make signoff`` still rebuilds that database and
+signs it off as ``fld`` before the ECO starts from it. The RTL was frozen at
+commit c955cf6, and one change followed for a stated reason (Runs, RTL
+freeze).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r01 to r06
+     - 49e109a to 9f1cf5f
+     - synthesis at three skid depths, first placement, first sign-off,
+       sign-off at the RTL freeze, bump arrangement and power grid
+   * - r07
+     - 477999c
+     - clean checkout, GDS and whole sign-off (recorded), SIGNOFF PASS
+   * - r08
+     - 477999c
+     - release run on the build of r07, SIGNOFF PASS
+
+``make ci`` runs on 1.0 the sign-off command's lock, design, bench,
+coverage and mutant checks, the depth bench, the four-state bench with its
+bad case, synthesis, the floorplan, scan swap and placement with their
+checks, the equivalence check of the placed netlist against the RTL, the
+early sign-off run on the placed design, the floorplan and scan check, and
+the project checks with their bad cases. ``make signoff`` builds 1.0 from a
+clean checkout to GDS, runs the project checks on its routed netlist and
+signs it off as ``fld``.
+
+What stays open or estimated (run r07):
+
+- Timing and power that rest on the SRAM macros are estimates, since their
+  views are typical only.
+- The DRC deck runs on 61 of the die's 304 windows, as sign-off draws them.
+- The rtl check compares 592 of 32,073 points by 20,000 random cycles, not
+  by proof.
+- Three mutants survive (29 of 30 and 18 of 20 killed), and none of them
+  changes anything at the ports (Testbench, Surviving mutants).
