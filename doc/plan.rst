@@ -760,16 +760,25 @@ Global routing ends with no edge over capacity, at 22% of the tracks.
 Clock tree
 ~~~~~~~~~~
 
-The tree is built with the released settings, and the derivative has its
-own abstract, so its insertion need not match that of 1.1. Two things were
-added for the derivative:
+The tree is built with the released settings except those below, and the
+derivative has its own abstract, so its insertion need not match that of
+1.1. Half of
+the registers of pairs 1 and 3 lie west of their macros, about 300 a pair in
+the west band, so those two regions' trees span the die and are a level
+deeper than in 1.1. The register file, the merge and the order queue lie
+beside the gate block and have shallow trees. Below a held root net the
+builder cannot delay one region against another, and the first layout
+spread its registers over 94 ps and put port registers up to 50 ps from
+their mean.
 
-- The tree builder balances gated branches coarsely, and the branches of
-  the East queues, the merge and the register file reached their port
-  registers up to 45 ps ahead of the port registers' mean, against the
-  50 ps port skew limit. After the tree, each port register more than 20 ps
-  ahead of the mean gets a clock buffer of its own on its leaf net, one
-  stage a round for up to three rounds.
+- The derivative leaves the root net between the root buffer and the
+  region gates to the builder, which then delays the early regions ahead of
+  their gates (up to 95 ps for the order queue). The register spread falls
+  to about 43 ps and the port registers come within 12 ps of their mean,
+  with no clock buffers of their own (r20).
+- Detailed routing takes up to 6 ps of hold from scan paths inside one
+  region, which repair leaves at 10 ps on global routes, so the route stage
+  repairs hold to 14 ps in the derivative.
 - Behind placement both modes hold ``scan_en`` constant, so repair sees
   neither timing nor slew on its tree. In the first routed layout it shrank
   an x8 inverter of that tree at the north edge to x1, and 107 enable pins

@@ -224,6 +224,18 @@ um2).
      - 0
      - 7,569 (compact)
      - ``r19_compact_signoff.rst``
+   * - r20
+     - 828a6b5
+     - the derivative's tree by region gate against 1.1, three attempts at
+       the tree stage, hold margins to the routed layout, whole sign-off of
+       the first 1.3.1 layout (not recorded)
+     - +69.4
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 7,699
+     - ``r20_compact_clock_tree.rst``
 
 RTL freeze
 ----------
