@@ -51,6 +51,8 @@ help:
 	@echo "make fast-handoff  the same for the 1.1 GHz grade into build/handoff_fast, after make handoff (use -j 3)"
 	@echo "make compact-handoff  the same for the compact derivative into build/handoff_compact (use -j 3)"
 	@echo "make model     the protocol models"
+	@echo "make clock-branches  the clk tree by region gate at the tree stage (CLOCK_STAGE=6_final: routed); compact-clock-branches for the derivative"
+	@echo "make scan-enable-report  insertion delay and slew of the scan_en tree at SS on the routed layout; fast- and compact- forms"
 
 # FUNCTION
 function:
