@@ -138,7 +138,7 @@ a net of the tree has no parasitics. ``make scan-enable-report`` (with
 ``LAYOUT_DIR=build/eco`` for 1.1), ``make fast-scan-enable-report`` and
 ``make compact-scan-enable-report`` produce it.
 
-.. list-table:: Scan enable tree at SS, the layouts of record r19
+.. list-table:: Scan enable tree at SS, the layouts of record r21
    :header-rows: 1
 
    * - Level
@@ -154,8 +154,14 @@ a net of the tree has no parasitics. ``make scan-enable-report`` (with
      - 2,234.2
      - 232.1
    * - ``fld_compact``
-     - 387.3
-     - 231.5
+     - 458.4
+     - 245.7
+
+In 1.0, 1.1 and the grade repair is free to resize the tree, and their
+insertion is four to five times the derivative's, whose tree keeps the sizes
+that placement gave it. The worst slew of 1.1 lies 23 ps under Liberty's
+limit. How long the capture cycle after the last shift edge must be is for
+the tester to allow, and these figures are the bound at SS.
 
 Outputs after reset
 -------------------

@@ -699,8 +699,9 @@ The compact derivative (level ``fld_compact``) is the 1.1 function at the
 instances closer together. It is not a drop-in for the 1.1 layout: the
 integrator takes its own abstract. Its ports, their behaviour, the
 constraints, the port budgets and the scan chains per clock domain are those
-of 1.1. Figures in this section are of run r19 (the layout of r18 rebuilt
-byte for byte), and those of 1.1 of run r13.
+of 1.1. Figures in this section are of run r21 (release 1.3.1, whose
+layout differs from that of 1.3 only from the clock tree on), and those of
+1.1 of run r13.
 
 ``make compact-handoff``, which is ``make handoff HANDOFF_LEVEL=fld_compact``,
 writes its views into ``build/handoff_compact`` under the names of the
@@ -776,7 +777,7 @@ written by ``flow/bump_sources.py`` and copied into the hand-off as
 ``ir/feed_points.toml``). At the offset of 1.1 the die would get 6 VSS pads
 and the drop would pass 3%. The drop is with the macros at 5 and 4 mW on top
 of their Liberty power (138 mW in all). The worst VDD point is at the data
-queue's clock buffer, and the worst VSS point at bank 6.
+queue's third macro, and the worst VSS point at bank 6.
 
 Clocks
 ~~~~~~
@@ -791,41 +792,45 @@ Clocks
    * - ``clk``
      - SS
      - 300.1
-     - 300.9
+     - 317.4
    * - ``clk``
      - TT
      - 222.0
-     - 222.1
+     - 235.1
    * - ``clk``
      - FF
      - 177.8
-     - 177.5
+     - 188.3
    * - ``ring_clk``
      - SS
      - 121.3
-     - 155.6
+     - 155.0
    * - ``ring_clk``
      - TT
      - 89.3
-     - 117.0
+     - 116.4
    * - ``ring_clk``
      - FF
      - 70.8
-     - 94.7
+     - 94.3
 
-The insertion of ``clk`` is that of 1.1 within a picosecond at every
-corner, so a chip tree balanced to 1.1 fits the derivative's ``clk`` too.
-``ring_clk`` reaches its port registers 34 ps later than in 1.1 at SS. Port skew is 30.3 ps at SS (1.1: 19.6 ps), and the skew over
-all registers 94.1 ps (1.1: 50.5 ps).
+``clk`` reaches the derivative's port registers 17 ps later than those of
+1.1 at SS (13 ps at TT, 11 ps at FF), because its tree delays the regions
+near the root to match the far ones (run r20). A chip tree balanced to 1.1
+must therefore be balanced again to the derivative's views. ``ring_clk``
+reaches its port registers 34 ps later than in 1.1 at SS. Port skew is
+11.4 ps at SS (1.1: 19.6 ps), and the skew over all registers 43.2 ps
+(1.1: 50.5 ps), in record r21.
 
 What differs from 1.1
 ~~~~~~~~~~~~~~~~~~~~~
 
 - The abstract, the pin coordinates and pitch, and the M9 straps.
 - The block's offset on the bump array, above.
-- ``ring_clk`` insertion, 34 ps longer.
-- Port slack at SS: West in +75.5 ps (1.1: +79.5), East ready in +73.2 ps
-  (+71.8), East out +162.9 ps (+177.8), North error out +162.7 ps (+255.2),
-  South in +235.9 ps (+233.4). The Liberty views carry them.
-- Setup slack +58.3 ps and hold +9.1 ps in sign-off (1.1: +44.3 and
-  +6.5 ps), workload power 138.4 mW (138.3 mW).
+- ``clk`` insertion, 17 ps longer at SS, and ``ring_clk`` insertion, 34 ps
+  longer.
+- Port slack at SS: West in +120.4 ps (1.1: +79.5), East ready in +72.7 ps
+  (+71.8), East out +147.4 ps (+177.8), North error out +128.0 ps (+255.2),
+  South in +225.9 ps (+233.4). The Liberty views carry them.
+- Setup slack +69.4 ps and hold +11.7 ps in sign-off (1.1: +44.3 and
+  +6.5 ps), workload power 138.6 mW (138.3 mW).

@@ -2,7 +2,7 @@ Release notes
 =============
 
 Maceio-FLD is released at four levels: ``fld`` (1.0), ``fld_eco`` (1.1),
-``fld_fast`` (1.2) and ``fld_compact`` (1.3). Every release is signed off
+``fld_fast`` (1.2) and ``fld_compact`` (1.3, rebuilt in 1.3.1). Every release is signed off
 from a clean checkout by ``make signoff``, which rebuilds the earlier levels
 before it builds the new one. The figures of each level are in the README
 (Targets and results) and in ``runs/signoff.csv``.
@@ -11,7 +11,99 @@ Release 1.3.1
 -------------
 
 Release 1.3.1 rebuilds the compact derivative with its clock tree balanced
-per gated branch and moves the release notes out of the README.
+at its cause. The RTL, the bench, the locked limits and the layouts of 1.0,
+1.1 and the grade do not change. A clean checkout of commit 95e781d ran
+``make signoff`` (record r21), rebuilt ``fld``, ``fld_eco`` and
+``fld_fast`` byte for byte and gave SIGNOFF PASS on all four levels, and
+the release run of ``fld_compact`` passed on the same build.
+
+.. image:: layout_compact.png
+   :width: 370
+
+The routed layout of the compact derivative, record r21 at commit 95e781d
+(``make compact-picture``), drawn like the grade's picture under release
+1.2. It shows the arrangement of 1.1 in a die of 171.7 x 141.8 um, with
+the queue macros on the core edges, the pair channels at 23.9 um and bands
+of 3.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r20
+     - 828a6b5 and the trials before it
+     - the tree by region gate against 1.1, three attempts at the tree
+       stage, hold margins after routing, sign-off of the first layout
+   * - r21
+     - 95e781d
+     - clean checkout, whole sign-off of all four levels (recorded), release
+       run of ``fld_compact``, hand-off of the derivative
+
+What changed:
+
+- Half of the registers of pairs 1 and 3 lie west of their macros, so
+  those regions' trees span the die, while the register file, the merge
+  and the order queue lie beside the gate block. The root net to the region
+  gates was held, so the tree builder could not delay one region against
+  another. The derivative now leaves that net to the builder, which delays
+  the early regions ahead of their gates (``root_net_held`` 0). The 63
+  port-register clock buffers of 1.3 are gone (``port_clock_window`` 0).
+- The route stage repairs hold to 14 ps in the derivative
+  (``route_hold_margin``), because detailed routing took up to 6 ps from
+  scan paths that repair had left at 10 ps on global routes.
+- ``make clock-branches`` and ``compact-clock-branches`` report the
+  ``clk`` tree by region gate, and ``make scan-enable-report`` (with its
+  ``fast-`` and ``compact-`` forms) the ``scan_en`` tree's insertion and
+  slew at SS (Project checks, Scan enable tree).
+- The README is short again, and these notes hold what it said of each
+  release. The equivalence check's build folders of the grade and the
+  derivative are named ``equivalence``.
+
+.. list-table:: The derivative, 1.3 (r19) against 1.3.1 (r21), sign-off
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.3.1
+   * - clock skew over all registers, SS
+     - 94.1 ps
+     - 43.2 ps
+   * - port skew, functional mode (shift mode), SS
+     - 30.3 ps (54.0 ps)
+     - 11.4 ps (25.1 ps)
+   * - port-register clock buffers
+     - 11 buffers in front of 63 registers
+     - none
+   * - hold repair cells
+     - 5,651
+     - 7,785
+   * - setup at SS, hold at FF
+     - +58.3 ps, +9.1 ps
+     - +69.4 ps, +11.7 ps
+   * - mean ``clk`` arrival at the port registers, SS, TT, FF
+     - 300.9, 222.1, 177.5 ps
+     - 317.4, 235.1, 188.3 ps
+   * - workload power at TT, idle share
+     - 138.4 mW, 3.0%
+     - 138.6 mW, 3.7%
+   * - cells: placed, standard-cell area
+     - 49,210, 7,569 um2
+     - 51,689, 7,699 um2
+   * - SLVT share
+     - 2.0%
+     - 4.6%
+
+What stays open or estimated for the derivative:
+
+- Its ``clk`` insertion is 17 ps longer than that of 1.1 at SS, so a chip
+  tree balanced to 1.1 must take the derivative's views (integration notes,
+  Compact derivative).
+- The hold margin costs 2,134 hold repair cells. A repair after detailed
+  routing that pads only the paths that routing moves was not tried.
+- Every other item of 1.3 below stays open, but the skew over all
+  registers, which is now 43.2 ps.
 
 Release 1.3
 -----------
@@ -22,14 +114,8 @@ at 1.0 GHz built anew in a die of 24,341 um2, 15.2% smaller than that of
 its new abstract, whose pins keep the edge, layer and order of 1.1, and
 places it at a stated offset on the chip's bump array.
 
-.. image:: layout_compact.png
-   :width: 370
-
-The routed layout of the compact derivative, record r19 at commit c7f1346
-(``make compact-picture``), drawn like the grade's picture under release
-1.2. It shows the same arrangement in a die of 171.7 x 141.8 um, with the
-queue macros on the core edges, the pair channels at 23.9 um and bands of
-3.9 um.
+The derivative's picture, redrawn from the layout of 1.3.1, stands under
+that release.
 
 The compact derivative is signed off. A clean checkout of commit c7f1346
 ran ``make signoff`` (record r19). It rebuilt 1.0, the 1.1 ECO and the
@@ -124,7 +210,8 @@ The same release changed every level with a hand-off:
 What stays open or estimated for the derivative:
 
 - The skew over all registers is 94.1 ps, against 50.5 ps in 1.1. Sign-off
-  limits only that of the port registers (30.3 ps against 50 ps).
+  limits only that of the port registers (30.3 ps against 50 ps). Release
+  1.3.1 brings it to 43.2 ps.
 - The bands are not channels of the density rule. By the census, which
   leaves taps out, the south band holds 70.8% of its 463 um2 of rows.
 - The seven candidates differ in placement, not in the macros'

@@ -236,6 +236,18 @@ um2).
      - 0
      - 7,699
      - ``r20_compact_clock_tree.rst``
+   * - r21
+     - 95e781d
+     - 1.0, the 1.1 ECO, the grade and the compact derivative (1.3.1) from
+       a clean checkout, whole sign-off of all four (recorded), release run
+       of ``fld_compact``, hand-off of the derivative
+     - +69.4 (compact), +27.9 (grade), +44.3 (1.1), +51.3 (1.0)
+     - 0
+     - +11.7 (compact), +6.5 (others)
+     - 0
+     - 0
+     - 7,699 (compact)
+     - ``r21_compact_1_3_1_signoff.rst``
 
 RTL freeze
 ----------

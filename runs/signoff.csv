@@ -28,19 +28,19 @@ fld_compact,bench_latency_cycles,9
 fld_compact,bench_load_end_ns,5648.5
 fld_compact,bench_load_start_ns,1646.5
 fld_compact,bench_rsp_flit_rate_pct,100
-fld_compact,cell_area_um2,7569.25
+fld_compact,cell_area_um2,7698.55
 fld_compact,core_area_um2,23005.8
 fld_compact,die_area_um2,24341.3
 fld_compact,excepted_endpoints,404
 fld_compact,exceptions,12
-fld_compact,hold_slack_ns,0.009142
+fld_compact,hold_slack_ns,0.01172
 fld_compact,max_delays_ns,1
 fld_compact,period_ns,1
-fld_compact,power_mw,138.355
-fld_compact,setup_slack_ns,0.058292
+fld_compact,power_mw,138.601
+fld_compact,setup_slack_ns,0.069402
 fld_compact,synth_cells,38917
 fld_compact,timed_endpoints,43855
-fld_compact,wire_length_um,385643
+fld_compact,wire_length_um,386066
 fld_eco,bench_cycles,9238
 fld_eco,bench_flit_rate_pct,100
 fld_eco,bench_idle_end_ns,8590.5
