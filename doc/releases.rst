@@ -15,7 +15,9 @@ at its cause. The RTL, the bench, the locked limits and the layouts of 1.0,
 1.1 and the grade do not change. A clean checkout of commit 95e781d ran
 ``make signoff`` (record r21), rebuilt ``fld``, ``fld_eco`` and
 ``fld_fast`` byte for byte and gave SIGNOFF PASS on all four levels, and
-the release run of ``fld_compact`` passed on the same build.
+the release run of ``fld_compact`` passed on the same build. Continuous
+integration (``.ci/run`` on a clean clone with an empty home folder) passed
+in 12 minutes at commit 3ef29eb.
 
 .. image:: layout_compact.png
    :width: 370
