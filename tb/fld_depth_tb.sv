@@ -6,6 +6,8 @@
 
 module fld_depth_tb;
   real period_ns = 1.0;
+  int  period_ps;
+  int  high_ps;
 
   fld_tb_pins pins_depth2 ();
   fld_tb_pins pins_depth6 ();
@@ -13,13 +15,19 @@ module fld_depth_tb;
   fld_bench   bench_depth6;
 
   // CLOCKS
+  // Whole picoseconds per phase, as in the main bench.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
     forever begin
-      #(period_ns / 2.0);
-      pins_depth2.clk = ~pins_depth2.clk;
-      pins_depth6.clk = ~pins_depth6.clk;
+      #((period_ps - high_ps) / 1000.0);
+      pins_depth2.clk = 1'b1;
+      pins_depth6.clk = 1'b1;
+      #(high_ps / 1000.0);
+      pins_depth2.clk = 1'b0;
+      pins_depth6.clk = 1'b0;
     end
   end
 

@@ -2339,15 +2339,24 @@ endclass
 
 module fld_tb;
   real period_ns = 1.0;
+  int  period_ps;
+  int  high_ps;
 
   fld_tb_pins pins ();
   fld_bench   bench;
 
   // CLOCKS
+  // The period is split into whole picoseconds, with the odd one in the low
+  // phase, because half of a period such as 0.909 ns would round at 1 ps.
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
-    forever #(period_ns / 2.0) pins.clk = ~pins.clk;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    forever begin
+      #((period_ps - high_ps) / 1000.0) pins.clk = 1'b1;
+      #(high_ps / 1000.0) pins.clk = 1'b0;
+    end
   end
 
   // The ring clock starts at an odd offset so that its edges never meet clk's.
