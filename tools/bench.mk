@@ -22,7 +22,9 @@ depth-bench: $(BENCH_CELL_MODELS) $(BENCH_FILES) tb/fld_tb.sv tb/fld_model.sv
 # The sign-off bench runs in two states, where an unknown read word of a macro
 # becomes a value. Here every run of design.json runs in the simulator, so that
 # unknown read data reach the outputs and the checks of the bench.
-BENCH_RUNS := $(shell python3 -c 'import json, re; runs = json.load(open("design.json"))["bench"]["plusargs"]; assert all(re.fullmatch(r"\+test=\w+", run) for run in runs); print(" ".join(run[6:] for run in runs))')
+# A run of two tests, such as "+test=latency +then=data_count", is named
+# latency,then=data_count here.
+BENCH_RUNS := $(shell python3 -c 'import json, re; runs = json.load(open("design.json"))["bench"]["plusargs"]; assert all(re.fullmatch(r"\+test=\w+( \+\w+=\w+)*", run) for run in runs); print(" ".join(run[6:].replace(" +", ",") for run in runs))')
 BENCH_MODELS ?= tb/macros/fakeram_256x64.sv tb/macros/fakeregfile_128x64.sv
 BENCH_SEED ?= 1
 BENCH_THREADS ?= 4
@@ -38,7 +40,7 @@ four-state-bench: $(BENCH_CELL_MODELS) $(BENCH_MODELS) $(RTL_FILES) tb/fld_model
 	  log=$(FOUR_STATE_DIR)/$$run.log; \
 	  poppy sim -nospecify --threads $(BENCH_THREADS) -v $(KIT_SEQ_MODEL) -v $(BENCH_CELL_MODELS) \
 	    $(BENCH_MODELS) $(RTL_FILES) tb/fld_model.sv tb/fld_tb.sv --top fld_tb --seed $(BENCH_SEED) \
-	    +test=$$run +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1 && status=0 || status=$$?; \
+	    +test=$$(echo $$run | sed 's/,/ +/g') +period_ns=$(CLK_PERIOD_NS) > $$log 2>&1 && status=0 || status=$$?; \
 	  if [ $$status = 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
 	    echo "PASS $$run" >> $(FOUR_STATE_DIR)/summary.txt; \
 	  else \
