@@ -67,7 +67,7 @@
       "+test=alloc",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=latency",
+      "+test=latency +then=data_count",
       "+test=rsp_heavy",
       "+test=datanum",
       "+test=stall",

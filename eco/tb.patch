@@ -1,7 +1,7 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-21 16:29:20.706971283 +0000
-+++ b/tb/README.rst	2026-12-21 16:29:20.709971749 +0000
-@@ -58,8 +58,20 @@
+--- a/tb/README.rst	2026-12-22 06:06:49.921957802 +0000
++++ b/tb/README.rst	2026-12-22 06:06:49.925289308 +0000
+@@ -61,8 +61,20 @@
  as it is driven. The model then expects, per East channel, the ordered
  messages, and per report stream the ordered reports: codes 1 to 8 in flit
  and slot order, codes 9 to 12 in beat and lane order. The two streams are
@@ -24,7 +24,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Payloads are paired with headers as the agents pair them, by number, where
  the number of a payload is the count of ``e_dat`` beats before it, modulo
-@@ -132,11 +144,16 @@
+@@ -135,11 +147,16 @@
         during it (kind 6 for core registers), a ``CHECK_EN`` write in it,
         flits into the reset and the clear, every bank cleared, then a
         reset while data is owed and a header in the first cycle after.
@@ -43,7 +43,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``latency``
       - Flits into an idle block: home, snoop, data, and one, two and three
-@@ -164,7 +181,12 @@
+@@ -177,7 +194,12 @@
         on with their hop count, every report code, clearing, each check
         group disabled, beat and decoder reports in the same cycle (five
         without code 1 after ``ERR_STATUS`` is cleared), a report flood into
@@ -57,7 +57,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``workload``
       - Sustained legal traffic over all nodes, then 2,000 cycles of null
-@@ -180,7 +202,7 @@
+@@ -193,7 +215,7 @@
  
  The twelve runs of ``fld_tb`` take about 2 s together in Verilator, and
  ``fld_depth_tb`` about 0.1 s. The simulator runs them all as well, in about
@@ -66,7 +66,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Decisions
  ---------
-@@ -214,6 +236,16 @@
+@@ -227,6 +249,16 @@
    kind 6, because the ring unit sees the core through a synchronizer. The
    read after it must be answered by the core.
  - Latencies are compared with the specification's table exactly.
@@ -83,7 +83,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Not checked
  -----------
-@@ -229,6 +261,8 @@
+@@ -242,6 +274,8 @@
  - Ring frames of kinds 0 and 3, and non-zero idle bytes on ``n_ring_in``.
  - ``CHECK_EN`` changes while reports are in flight. Every change is made at
    quiescence.
@@ -92,7 +92,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Data pairing after a data credit violation, which the specification does
    not guarantee until the next core reset.
  - The answer time of a request cut by a ring reset.
-@@ -239,11 +273,11 @@
+@@ -252,11 +286,11 @@
  These mutants of the sign-off mutant check survive every run, because
  none of them changes anything at the ports that the specification defines.
  
@@ -107,8 +107,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
    behind the gate loads the value it already holds, so only power changes.
  - ``rtl/fld_bank.sv:235``, ``alloc_go`` held high in the SRAM write enable
 diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
---- a/tb/fld_model.sv	2026-12-21 16:29:20.707217323 +0000
-+++ b/tb/fld_model.sv	2026-12-21 16:29:20.710208863 +0000
+--- a/tb/fld_model.sv	2026-12-22 06:06:49.922086924 +0000
++++ b/tb/fld_model.sv	2026-12-22 06:06:49.924685888 +0000
 @@ -73,8 +73,10 @@
    localparam bit [7:0] REG_ERR_LOST = 8'h13;
    localparam bit [7:0] REG_FLIT_COUNT = 8'h14;
@@ -516,9 +516,9 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
          if (copy[c] != CREDITS || pulses[c] != CREDITS + due[c])
            fail($sformatf("credit class %0d: link layer holds %0d, expected %0d (%0d returns of %0d)",
 diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
---- a/tb/fld_tb.sv	2026-12-21 16:29:20.707277816 +0000
-+++ b/tb/fld_tb.sv	2026-12-21 16:29:20.710269937 +0000
-@@ -121,6 +121,7 @@
+--- a/tb/fld_tb.sv	2026-12-22 06:06:49.922144682 +0000
++++ b/tb/fld_tb.sv	2026-12-22 06:06:49.925199971 +0000
+@@ -122,6 +122,7 @@
    int         west_mode_q [$];
    bit         null_noise = 0;
    longint     flits_sent = 0;
@@ -526,7 +526,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    bit         rate_window = 0;
    longint     rate_cycles = 0;
    longint     rate_flits = 0;
-@@ -508,6 +509,7 @@
+@@ -509,6 +510,7 @@
      pins.w_type_drive <= flit_type;
      pins.w_flit_drive <= flit;
      model.take_flit(flit_type, flit, cycle);
@@ -534,7 +534,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      if (trace)
        $display("%0d west type %0d mode %0d flit %h", cycle, flit_type, mode, flit);
      pop_west();
-@@ -705,13 +707,31 @@
+@@ -706,13 +708,31 @@
  
    task check_core_registers();
      ring_read(REG_ERR_STATUS, model.err_status);
@@ -567,7 +567,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    // TRANSMIT SIDE
    function void clear_transmit_side();
      txn_entry.delete();
-@@ -970,7 +990,7 @@
+@@ -971,7 +991,7 @@
      while (stable < 24) begin
        @(posedge pins.clk);
        if (west_mode_q.size() == 0 && alloc_index_q.size() == 0 && model.east_empty() && model.credits_home()
@@ -576,15 +576,15 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
          stable++;
        else
          stable = 0;
-@@ -1031,6 +1051,7 @@
+@@ -1032,6 +1052,7 @@
      trace = $test$plusargs("trace");
      case (test)
        "latency": watchdog_cycles = 10000;
 +      "ring": watchdog_cycles = 60000;
        "credit", "rsp_heavy", "reset_core", "reset_ring", "datanum", "illegal": watchdog_cycles = 20000;
+       "data_count": watchdog_cycles = 30000;
        default: watchdog_cycles = 40000;
-     endcase
-@@ -1700,6 +1721,7 @@
+@@ -1707,6 +1728,7 @@
      drain_transactions();
      wait_quiet();
      check_core_registers();
@@ -592,7 +592,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    endtask
  
    task west_pop_last(int count);
-@@ -1713,15 +1735,15 @@
+@@ -1720,15 +1742,15 @@
    // A ring read of a core register right after the clear may still meet
    // the synchronized reset, so kind 6 is accepted once. The next read must
    // be answered by the core.
@@ -612,7 +612,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    endtask
  
    // A ring read left running while the test goes on.
-@@ -1741,6 +1763,7 @@
+@@ -1748,6 +1770,7 @@
      setup_persistent();
      ring_write(REG_SCRATCH, 32'h12345678);
      set_check_enable(4'h3);
@@ -620,7 +620,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      alloc_auto = 1;
      set_ready(READY_RANDOM, 70);
      background_done = 0;
-@@ -1779,6 +1802,7 @@
+@@ -1786,6 +1809,7 @@
      ring_read(REG_SCRATCH, 32'h0);
      ring_read(REG_CHECK_EN, CHECK_EN_RESET);
      ring_read(REG_ID, ID_VALUE);
@@ -628,7 +628,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      ring_write(REG_SCRATCH, 32'hCAFE0001);
      ring_read(REG_SCRATCH, 32'hCAFE0001);
  
-@@ -2026,7 +2050,7 @@
+@@ -2245,7 +2269,7 @@
      bit [31:0] seen;
      bit [47:0] frame;
      bit        got;
@@ -637,7 +637,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      bit [31:0] patterns [4] = '{32'hFFFFFFFF, 32'h80808080, 32'h00000080, 32'hA5A55A5A};
  
      // idle bytes with bit 7 low but other bits set, which the unit sends on
-@@ -2037,6 +2061,7 @@
+@@ -2256,6 +2280,7 @@
      ring_read(REG_ID, ID_VALUE);
      ring_read(REG_CHECK_EN, CHECK_EN_RESET);
      ring_read(REG_SCRATCH, 32'h0);
@@ -645,7 +645,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      check_core_registers();
  
      // Idle gaps of 0 to 6 ring cycles put the requests at every offset from
-@@ -2069,6 +2094,11 @@
+@@ -2288,6 +2313,11 @@
      ring_read(REG_ID, ID_VALUE);
      ring_expect(KIND_WRITE, REG_FLIT_COUNT, 32'h1234, KIND_WRITE_DONE, 0, 32'h0, seen);
      ring_expect(KIND_WRITE, REG_RSP_COUNT, 32'h1234, KIND_WRITE_DONE, 0, 32'h0, seen);
@@ -657,7 +657,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      check_core_registers();
  
      // frames that pass: requests with a hop count, and responses
-@@ -2095,7 +2125,7 @@
+@@ -2314,7 +2344,7 @@
      ring_write(REG_ERR_STATUS, 32'h0);
      ring_read(REG_ERR_STATUS, model.err_status);
      ring_write(REG_ERR_FIRST, 32'h0);
@@ -666,7 +666,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      ring_read(REG_ERR_FIRST, 32'h0);
      ring_write(REG_ERR_COUNT, 32'h5);
      model.clear_err_count();
-@@ -2178,6 +2208,12 @@
+@@ -2397,6 +2427,12 @@
      ring_write(REG_ERR_LOST, 32'h0);
      model.reports_lost = 0;
      ring_read(REG_ERR_LOST, 32'h0);
@@ -679,7 +679,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    endtask
  
    // A completion to an entry written with the valid bit low (result 2).
-@@ -2243,6 +2279,267 @@
+@@ -2462,6 +2498,267 @@
      ready_mode[CLASS_HOME] = READY_HIGH;
    endtask
  

@@ -97,6 +97,7 @@ class fld_bench;
   // BENCH STATE
   fld_predictor model;
   string  test;
+  string  then_test = "";
   longint cycle = 0;
   longint ring_cycle = 0;
   bit     finished = 0;
@@ -1032,8 +1033,11 @@ class fld_bench;
     case (test)
       "latency": watchdog_cycles = 10000;
       "credit", "rsp_heavy", "reset_core", "reset_ring", "datanum", "illegal": watchdog_cycles = 20000;
+      "data_count": watchdog_cycles = 30000;
       default: watchdog_cycles = 40000;
     endcase
+    if ($value$plusargs("then=%s", then_test))
+      watchdog_cycles += 30000;
     start_up();
     case (test)
       "legal": run_legal();
@@ -1048,8 +1052,11 @@ class fld_bench;
       "stall": run_stall();
       "ring": run_ring();
       "workload": run_workload();
+      "data_count": run_data_count();
       default: fail($sformatf("unknown test %s", test));
     endcase
+    if (then_test != "")
+      run_then();
     repeat (20)
       @(posedge pins.clk);
     finish_run();
@@ -1850,6 +1857,218 @@ class fld_bench;
     repeat (8)
       @(posedge pins.clk);
   endtask
+
+  // DATA COUNT
+  // Entries of the data_count run as each of its responses should find them,
+  // and what was sent against them.
+  localparam int CHAIN_NEAR = 0;
+  localparam int CHAIN_FAR = 1;
+  bit [63:0] count_entry [int];
+  int        count_keys [$];
+  int        count_tags [NODES];
+  int        pair_sent [NODES][4][4];     // bank, remainder (0 when cleared), data flits
+  int        chain_result [2][NODES][5];  // near or far, bank, result of the second response
+
+  task run_data_count();
+    null_noise = 0;
+    alloc_auto = 0;
+    alloc_gap_pct = 0;
+    set_ready(READY_HIGH);
+    setup_persistent();
+    count_alone();
+    count_far();
+    count_near();
+    count_summary();
+    check_core_registers();
+  endtask
+
+  // A second test after the first one has ended, from a core reset.
+  task run_then();
+    wait_quiet();
+    core_reset();
+    wait_core_up();
+    case (then_test)
+      "data_count": run_data_count();
+      default: fail($sformatf("unknown test %s", then_test));
+    endcase
+  endtask
+
+  function void count_phase();
+    foreach (count_tags[node])
+      count_tags[node] = 0;
+    count_keys.delete();
+  endfunction
+
+  // A data entry on the next free tag of a bank, below the persistent ones.
+  function int count_alloc(int node, int remaining);
+    int key;
+    if (count_tags[node] >= PERSISTENT_FIRST)
+      fail_now($sformatf("bench: bank %0d has no free tag left", node));
+    key = (node << 8) | count_tags[node];
+    count_tags[node]++;
+    count_entry[key] = random_entry(2'd1, 2'(remaining));
+    count_keys.push_back(key);
+    alloc_push(11'(key), count_entry[key]);
+    return key;
+  endfunction
+
+  function bit [3:0] data_opcode(int choice);
+    return choice % 2 ? OP_DATA_UNIQUE : OP_DATA_SHARED;
+  endfunction
+
+  // Responses to one entry must be built in the order they are sent.
+  function bit [87:0] count_response(int key, int flits, bit [3:0] opcode, int chain = -1);
+    bit [63:0] next;
+    int        result;
+    pair_sent[key >> 8][count_entry[key][4:3]][flits]++;
+    check_entry(count_entry[key], opcode, 2'(flits), result, next);
+    count_entry[key] = next;
+    if (chain >= 0)
+      chain_result[chain][key >> 8][result]++;
+    return response(opcode, 3'(key >> 8), 8'(key), 2'(flits));
+  endfunction
+
+  // Responses to different entries, three to a flit, each flit followed by
+  // its data.
+  task push_packed(bit [87:0] slots [$]);
+    while (slots.size() > 0) begin
+      bit [87:0] flit_slots [3];
+      for (int slot = 0; slot < 3; slot++)
+        flit_slots[slot] = slots.size() > 0 ? slots.pop_front() : empty_slot();
+      west_wait(8);
+      push_message(header(flit_slots[0], flit_slots[1], flit_slots[2]));
+    end
+  endtask
+
+  // Every remainder against every data flits field with both opcodes, one
+  // response to each entry.
+  task count_alone();
+    bit [87:0] slots [$];
+    count_phase();
+    for (int remaining = 1; remaining <= 3; remaining++)
+      for (int flits = 0; flits <= 3; flits++)
+        for (int shared = 0; shared < 2; shared++)
+          for (int node = 0; node < NODES; node++)
+            slots.push_back(count_response(count_alloc(node, remaining), flits, data_opcode(shared)));
+    wait_allocs();
+    push_packed(slots);
+    wait_quiet();
+    count_settled();
+  endtask
+
+  // A partial response, then a second one after the new remainder has been
+  // written back into the entry.
+  task count_far();
+    bit [87:0] first [$];
+    bit [87:0] second [$];
+    int        key;
+    count_phase();
+    for (int remaining = 1; remaining <= 3; remaining++)
+      for (int first_flits = 0; first_flits <= remaining; first_flits++)
+        for (int second_flits = 0; second_flits <= 3; second_flits++)
+          for (int node = 0; node < NODES; node++) begin
+            key = count_alloc(node, remaining);
+            first.push_back(count_response(key, first_flits, data_opcode(node + second_flits)));
+            second.push_back(count_response(key, second_flits, data_opcode(node + first_flits), CHAIN_FAR));
+          end
+    wait_allocs();
+    push_packed(first);
+    wait_quiet();
+    push_packed(second);
+    wait_quiet();
+    count_settled();
+  endtask
+
+  // A partial response and a second one close behind it, so that the second
+  // uses a remainder still on its way to the entry. Shapes: adjacent slots,
+  // the last two slots behind a completion to the bank, consecutive flits,
+  // consecutive flits behind six completions queued at the bank, and
+  // consecutive flits 1 to 8 null flits apart.
+  task count_near();
+    bit [191:0] flits [$];
+    int         nulls [$];
+    bit [87:0]  first;
+    bit [87:0]  second;
+    int         key;
+    int         gap;
+    count_phase();
+    gap = 0;
+    for (int shape = 0; shape < 5; shape++)
+      for (int remaining = 1; remaining <= 3; remaining++)
+        for (int first_flits = 0; first_flits <= remaining; first_flits++)
+          for (int second_flits = 0; second_flits <= 3; second_flits++)
+            for (int node = 0; node < NODES; node++) begin
+              key = count_alloc(node, remaining);
+              first = count_response(key, first_flits, data_opcode(node + second_flits + shape));
+              second = count_response(key, second_flits, data_opcode(node + first_flits), CHAIN_NEAR);
+              case (shape)
+                0: begin
+                  flits.push_back(header(first, second, empty_slot()));
+                  nulls.push_back(0);
+                end
+                1: begin
+                  flits.push_back(header(pass_response(node), first, second));
+                  nulls.push_back(0);
+                end
+                default: begin
+                  if (shape == 3)
+                    for (int k = 0; k < 2; k++) begin
+                      flits.push_back(header(pass_response(node), pass_response(node), pass_response(node)));
+                      nulls.push_back(0);
+                    end
+                  gap = shape == 4 ? gap % 8 + 1 : 0;
+                  flits.push_back(header(first, empty_slot(), empty_slot()));
+                  nulls.push_back(gap);
+                  flits.push_back(header(second, empty_slot(), empty_slot()));
+                  nulls.push_back(0);
+                end
+              endcase
+            end
+    wait_allocs();
+    foreach (flits[k]) begin
+      west_wait(8);
+      push_message(flits[k]);
+      push_nulls(nulls[k]);
+    end
+    wait_quiet();
+    count_settled();
+  endtask
+
+  // The model must hold every entry of the phase as the run built it.
+  function void count_settled();
+    foreach (count_keys[k]) begin
+      int key;
+      key = count_keys[k];
+      if (model.errors == 0 && (!model.entries.exists(key) || model.entries[key].state.size() != 1 ||
+                                model.entries[key].state[0] != count_entry[key]))
+        fail($sformatf("bench: entry of node %0d tag %0d differs from the one the run built", key >> 8,
+                       key & 255));
+    end
+  endfunction
+
+  // Every bank must have had every pair, and second responses that pass,
+  // fail on the count (4) and find the entry cleared (2).
+  function void count_summary();
+    int wanted [3] = '{CHECK_PASS, CHECK_INVALID, CHECK_FLITS};
+    for (int node = 0; node < NODES; node++) begin
+      string text;
+      text = "";
+      for (int remaining = 0; remaining < 4; remaining++)
+        for (int flits = 0; flits < 4; flits++) begin
+          text = {text, $sformatf(" %0d", pair_sent[node][remaining][flits])};
+          if (remaining > 0 && pair_sent[node][remaining][flits] < 2)
+            fail($sformatf("bench: bank %0d had %0d responses of %0d data flits on a remainder of %0d", node,
+                           pair_sent[node][remaining][flits], flits, remaining));
+        end
+      $display("data_count bank %0d, responses by remainder 0 to 3 and data flits 0 to 3:%s", node, text);
+      foreach (wanted[k]) begin
+        if (chain_result[CHAIN_NEAR][node][wanted[k]] == 0)
+          fail($sformatf("bench: bank %0d had no near second response with result %0d", node, wanted[k]));
+        if (chain_result[CHAIN_FAR][node][wanted[k]] == 0)
+          fail($sformatf("bench: bank %0d had no far second response with result %0d", node, wanted[k]));
+      end
+    end
+  endfunction
 
   // THREE RESPONSES A FLIT AT ONE FLIT A CYCLE (R2)
   task run_rsp_heavy();
