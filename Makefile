@@ -51,6 +51,7 @@ help:
 	@echo "make fast-handoff  the same for the 1.1 GHz grade into build/handoff_fast, after make handoff (use -j 3)"
 	@echo "make compact-handoff  the same for the compact derivative into build/handoff_compact (use -j 3)"
 	@echo "make model     the protocol models"
+	@echo "make data-count-mutant  the data_count run alone against bank 6's data count mutant at 1.0 and 0.909 ns (1.1 RTL)"
 	@echo "make clock-branches  the clk tree by region gate at the tree stage (CLOCK_STAGE=6_final: routed); compact-clock-branches for the derivative"
 	@echo "make scan-enable-report  insertion delay and slew of the scan_en tree at SS on the routed layout; fast- and compact- forms"
 
@@ -62,7 +63,7 @@ function:
 early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
-ci: function eco-function depth-bench four-state-bench four-state-bench-bad place equivalence early check-floorplan own-checks own-checks-bad \
+ci: function eco-function depth-bench four-state-bench four-state-bench-bad data-count-mutant data-count-mutant-bad place equivalence early check-floorplan own-checks own-checks-bad \
   fast-function fast-place fast-check-floorplan fast-equivalence fast-early fast-clock-arrival \
   compact-function compact-place compact-check-floorplan compact-equivalence compact-early
 
@@ -88,6 +89,31 @@ eco-sources: $(ECO_DESIGN)
 
 eco-function: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/ci/eco_function
+
+# DATA COUNT MUTANT
+# The grade's mutant 24 (bit 1 of bank 6's data count held at 0 on data
+# responses), applied by hand to a copy of the 1.1 RTL. The data_count run
+# alone must fail on it at both core clocks and pass on the unmutated RTL.
+# The bad input changes a comment only, so its mutant must be reported as
+# surviving.
+MUTANT_DIR := $(BUILD)/bench_mutant
+
+.PHONY: data-count-mutant data-count-mutant-bad
+
+data-count-mutant: $(ECO_DESIGN) $(BENCH_CELL_MODELS)
+	mkdir -p $(MUTANT_DIR)
+	python3 -B tests/bench_mutant.py --design $(ECO_DESIGN) --patch tests/cases/bank6_data_count.patch \
+	  --models $(KIT_SEQ_MODEL) $(BENCH_CELL_MODELS) \
+	  --run +test=data_count --periods 1.0 $(GRADE_PERIOD_NS) --work $(MUTANT_DIR)/data_count \
+	  --threads $(THREADS) | tee $(MUTANT_DIR)/data_count.txt
+
+data-count-mutant-bad: $(ECO_DESIGN) $(BENCH_CELL_MODELS)
+	mkdir -p $(MUTANT_DIR)
+	! python3 -B tests/bench_mutant.py --design $(ECO_DESIGN) --patch tests/cases/bank_comment_only.patch \
+	  --models $(KIT_SEQ_MODEL) $(BENCH_CELL_MODELS) \
+	  --run +test=data_count --periods 1.0 --work $(MUTANT_DIR)/comment_only \
+	  --threads $(THREADS) > $(MUTANT_DIR)/comment_only.txt 2>&1 || { cat $(MUTANT_DIR)/comment_only.txt; exit 1; }
+	grep -F 'FAIL mutant +test=data_count +period_ns=1.0: BENCH PASS' $(MUTANT_DIR)/comment_only.txt
 
 include tools/eco_synth.mk
 
