@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-22 06:06:49.921957802 +0000
-+++ b/tb/README.rst	2026-12-22 06:06:49.925289308 +0000
+--- a/tb/README.rst	2026-12-22 06:20:20.702656629 +0000
++++ b/tb/README.rst	2026-12-22 06:20:20.873441633 +0000
 @@ -61,8 +61,20 @@
  as it is driven. The model then expects, per East channel, the ordered
  messages, and per report stream the ordered reports: codes 1 to 8 in flit
@@ -57,16 +57,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``workload``
       - Sustained legal traffic over all nodes, then 2,000 cycles of null
-@@ -193,7 +215,7 @@
- 
- The twelve runs of ``fld_tb`` take about 2 s together in Verilator, and
- ``fld_depth_tb`` about 0.1 s. The simulator runs them all as well, in about
--5 s.
-+6 s.
- 
- Decisions
- ---------
-@@ -227,6 +249,16 @@
+@@ -228,6 +250,16 @@
    kind 6, because the ring unit sees the core through a synchronizer. The
    read after it must be answered by the core.
  - Latencies are compared with the specification's table exactly.
@@ -83,7 +74,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Not checked
  -----------
-@@ -242,6 +274,8 @@
+@@ -243,6 +275,8 @@
  - Ring frames of kinds 0 and 3, and non-zero idle bytes on ``n_ring_in``.
  - ``CHECK_EN`` changes while reports are in flight. Every change is made at
    quiescence.
@@ -92,7 +83,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Data pairing after a data credit violation, which the specification does
    not guarantee until the next core reset.
  - The answer time of a request cut by a ring reset.
-@@ -252,11 +286,11 @@
+@@ -253,11 +287,11 @@
  These mutants of the sign-off mutant check survive every run, because
  none of them changes anything at the ports that the specification defines.
  
@@ -107,8 +98,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
    behind the gate loads the value it already holds, so only power changes.
  - ``rtl/fld_bank.sv:235``, ``alloc_go`` held high in the SRAM write enable
 diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
---- a/tb/fld_model.sv	2026-12-22 06:06:49.922086924 +0000
-+++ b/tb/fld_model.sv	2026-12-22 06:06:49.924685888 +0000
+--- a/tb/fld_model.sv	2026-12-22 06:20:20.702839021 +0000
++++ b/tb/fld_model.sv	2026-12-22 06:20:20.698183206 +0000
 @@ -73,8 +73,10 @@
    localparam bit [7:0] REG_ERR_LOST = 8'h13;
    localparam bit [7:0] REG_FLIT_COUNT = 8'h14;
@@ -516,8 +507,8 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
          if (copy[c] != CREDITS || pulses[c] != CREDITS + due[c])
            fail($sformatf("credit class %0d: link layer holds %0d, expected %0d (%0d returns of %0d)",
 diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
---- a/tb/fld_tb.sv	2026-12-22 06:06:49.922144682 +0000
-+++ b/tb/fld_tb.sv	2026-12-22 06:06:49.925199971 +0000
+--- a/tb/fld_tb.sv	2026-12-22 06:20:20.702922397 +0000
++++ b/tb/fld_tb.sv	2026-12-22 06:20:20.698910558 +0000
 @@ -122,6 +122,7 @@
    int         west_mode_q [$];
    bit         null_noise = 0;
