@@ -2,10 +2,74 @@ Release notes
 =============
 
 Maceio-FLD is released at four levels: ``fld`` (1.0), ``fld_eco`` (1.1),
-``fld_fast`` (1.2) and ``fld_compact`` (1.3, rebuilt in 1.3.1). Every release is signed off
+``fld_fast`` (1.2) and ``fld_compact`` (1.3, rebuilt in 1.3.1); release
+1.3.2 changed the bench of all four. Every release is signed off
 from a clean checkout by ``make signoff``, which rebuilds the earlier levels
 before it builds the new one. The figures of each level are in the README
 (Targets and results) and in ``runs/signoff.csv``.
+
+Release 1.3.2
+-------------
+
+Release 1.3.2 changes the testbench alone. The RTL, the constraints, the
+flow, the locked limits and all four layouts are those of 1.3.1. A clean
+checkout of commit a254422 ran ``make signoff`` (record r22), rebuilt the
+routed DEFs of all four levels byte for byte to r21 and gave SIGNOFF PASS
+on all four, and the release run of ``fld_fast`` passed on the same build.
+Continuous integration (``.ci/run`` on a clean clone with an empty home
+folder) passed in CI_MINUTES minutes at commit CI_COMMIT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r22
+     - a254422
+     - clean checkout, whole sign-off of all four levels (recorded), release
+       run of ``fld_fast``
+
+What changed:
+
+- A directed run, ``data_count``, written from the interface
+  specification, checks every bank's data count. At each of the eight
+  banks it answers data entries with remainders of 1 to 3 with data
+  responses of 0 to 3 data flits, and sends second responses to one entry
+  both after the first was written back and close behind it, so that the
+  stored and the forwarded remainder are both used. Every report, credit
+  and East message is checked by the model, as in the other runs.
+- Sign-off takes at most twelve bench runs, so ``data_count`` follows
+  ``latency`` in one entry (``+test=latency +then=data_count``), after a
+  core reset. The other entries, and every seed and check, are unchanged.
+- The bench drives its clock in whole picoseconds per phase, so the grade
+  runs at 0.909 ns (455 ps low, 454 ps high), not 0.910 ns. Sign-off's
+  bench item for ``fld_fast`` now reads "the runs applied 0.909 ns". At
+  1.0 ns nothing changes. Latency and flit rate, counted in cycles, are as
+  before; the grade's workload window is 1 ps a cycle shorter and its
+  workload power 152.7 mW (152.6 mW).
+- The grade's mutant check catches 29 of 30 mutants (28 before). Mutant
+  24, bit 1 of bank 6's data count held at 0 on data responses, is caught.
+  ``make data-count-mutant`` applies it to a copy of the 1.1 RTL and
+  requires ``data_count`` alone to fail at 1.0 and 0.909 ns and to pass on
+  the unmutated RTL; ``make data-count-mutant-bad`` shows that it reports
+  a survivor.
+- ``eco/tb.patch`` is regenerated, so the 1.1 bench of ``fld_eco``,
+  ``fld_fast`` and ``fld_compact`` carries the new run.
+
+What stays open:
+
+- Sign-off credits mutant 24 of the grade to ``reset_ring``, the first run
+  in its list that fails, which reaches the case by chance at 0.909 ns. The
+  new run's catch is shown by ``make data-count-mutant`` and by sign-off's
+  own mutated build (record r22).
+- Whether the close response pairs of ``data_count`` reach the bank in
+  consecutive cycles cannot be seen at the ports.
+- Three mutants survive at every level without any change at the ports
+  (Testbench, Surviving mutants). Mutants are drawn with sign-off's
+  default seed only.
+- The hand-off views were not rebuilt, since no layout changed.
+- Every item of 1.3.1 below stays open.
 
 Release 1.3.1
 -------------

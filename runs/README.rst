@@ -248,6 +248,18 @@ um2).
      - 0
      - 7,699 (compact)
      - ``r21_compact_1_3_1_signoff.rst``
+   * - r22
+     - a254422
+     - all four levels from a clean checkout with the bench's ``data_count``
+       run and the grade's clock at 0.909 ns, whole sign-off of all four
+       (recorded), release run of ``fld_fast``; layouts byte-equal to r21
+     - +69.4 (compact), +27.9 (grade), +44.3 (1.1), +51.3 (1.0)
+     - 0
+     - +11.7 (compact), +6.5 (others)
+     - 0
+     - 0
+     - 7,699 (compact)
+     - ``r22_bench_data_count.rst``
 
 RTL freeze
 ----------

@@ -62,13 +62,13 @@ fld_eco,setup_slack_ns,0.044307
 fld_eco,synth_cells,39336
 fld_eco,timed_endpoints,43855
 fld_eco,wire_length_um,415515
-fld_fast,bench_cycles,9320
+fld_fast,bench_cycles,9319
 fld_fast,bench_flit_rate_pct,100
-fld_fast,bench_idle_end_ns,7838.3
-fld_fast,bench_idle_start_ns,6018.3
+fld_fast,bench_idle_end_ns,7829.7
+fld_fast,bench_idle_start_ns,6011.7
 fld_fast,bench_latency_cycles,9
-fld_fast,bench_load_end_ns,5163.8
-fld_fast,bench_load_start_ns,1522.9
+fld_fast,bench_load_end_ns,5158.1
+fld_fast,bench_load_start_ns,1521.2
 fld_fast,bench_rsp_flit_rate_pct,100
 fld_fast,cell_area_um2,7542.55
 fld_fast,core_area_um2,27254
@@ -78,7 +78,7 @@ fld_fast,exceptions,12
 fld_fast,hold_slack_ns,0.006513
 fld_fast,max_delays_ns,0.909
 fld_fast,period_ns,0.909
-fld_fast,power_mw,152.605
+fld_fast,power_mw,152.685
 fld_fast,setup_slack_ns,0.027943
 fld_fast,synth_cells,37998
 fld_fast,timed_endpoints,43855
