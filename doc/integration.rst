@@ -32,7 +32,8 @@ The block relies on its neighbours for the following.
   clears the banks.
 - The ring master keeps one request outstanding on the ring and sends only
   idle bytes until its response returns, and sends at least six idle bytes
-  after a ring reset.
+  after a ring reset. ``ring_rst_n`` resets the ring master and every unit
+  on the ring together.
 
 Pins
 ----
@@ -276,10 +277,11 @@ ring cycles), answers core registers with frame kind 6 meanwhile, and sends
 
 ``ring_rst_n`` is released after two ``ring_clk`` edges. During the ring
 reset ``n_ring_out`` carries idle bytes and the core keeps running. After it
-the ring unit sends ``CHECK_EN`` to the core. A request whose last byte falls
-within 20 ring cycles of the release of ``ring_rst_n``, or of the end of the
-bank clear, waits for that transfer and is answered in at most 15 ring
-cycles.
+the ring unit sends ``CHECK_EN`` to the core. Only core registers and writes
+of ``CHECK_EN`` wait for that transfer. The others are answered in 4 ring
+cycles. Such a request whose last byte falls within 20 ring cycles of the
+release of ``ring_rst_n``, or of the end of the bank clear, can wait up to 6
+ring cycles for that transfer, and is answered in at most 15 ring cycles.
 
 Scan
 ----

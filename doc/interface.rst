@@ -80,7 +80,8 @@ West port (link layer)
    * - ``w_crd_home``, ``w_crd_snp``, ``w_crd_rsp``, ``w_crd_dat``
      - out
      - 1 each
-     - One credit of the class per cycle that is high.
+     - One credit of the class per cycle that is high. A pulse high in
+       cycle c pays for a flit from cycle c+1 on.
 
 A flit with ``w_valid`` low, or of type 0, carries nothing and is ignored.
 Flits that arrive while the core is in reset or in the bank clear are
@@ -239,7 +240,8 @@ A header flit that is not dropped whole sets the pending count to the sum of
 the data flits announced by all its slots with a data opcode, accepted or
 not. Each data flit then decrements the count. A data flit owed to an
 accepted message is numbered and queued. A data flit owed to a dropped
-message is dropped without a report.
+message is dropped without a report, unless it finds the data copy at zero
+(see Credits).
 
 Data numbering
 ~~~~~~~~~~~~~~
@@ -249,7 +251,7 @@ reset and wrapping at 256. Dropped flits take no number, so the number of a
 payload equals the count of ``e_dat`` beats before it since reset, modulo
 256. Data credits return in number order (see Credits), so at most 128
 numbers are held by payloads or messages that have not both left, and a
-header can name at most three numbers beyond them. A number is therefore
+header flit can name at most nine numbers beyond them. A number is therefore
 never given again while the agents may still hold its earlier owner. A home
 write carries in ``e_home_msg`` the number of its first data flit. A
 response beat carries the number of the first data flit that follows the
@@ -287,6 +289,9 @@ message is legal or not:
 
 Messages of a flit take credits in slot order. A message that finds its
 class's copy at zero is dropped, reported with code 8, and returns nothing.
+A data flit that finds the data copy at zero is dropped, reported with code
+8 alone, and returns no credit, whether it is owed to an accepted message,
+to a dropped one or to none.
 For a response-bearing flit without a response credit, every response slot
 is dropped and one code 8 report names the first response slot. A header
 flit dropped whole takes what credits it finds and returns them at once.
@@ -313,9 +318,10 @@ taken. Until the next core reset the block then works as follows.
 - Data credits still return in number order, one for each data flit that
   found a credit. The credit of number n returns once its payload has left
   on ``e_dat`` and a message carrying n has left on ``e_home`` or ``e_rsp``
-  since the credit of n last returned. Either of two messages that carry n
-  releases it, so a credit can return before the message that announced its
-  payload has left.
+  since the credit of n last returned. A message carrying n that leaves
+  while the credit of n returns may count for that return or for the next.
+  Either of two messages that carry n releases it, so a credit can return
+  before the message that announced its payload has left.
 - Once every message and payload has left, the decoder's data copy is back
   at 128.
 
@@ -370,7 +376,7 @@ held no accepted response. Bits 127:120 hold the data number defined above.
    * - 15:8
      - tag
    * - 17:16
-     - data flits
+     - data flits, the field as received, for every opcode
    * - 21:18
      - response status from the message
    * - 24:22
@@ -471,7 +477,8 @@ check that fails gives the result:
    * - 3
      - the response's class differs from the expected class
    * - 4
-     - the response's data flits exceed the remaining data flits
+     - the data flits of a data response (zero for opcodes 10, 13 and 14)
+       exceed the remaining data flits
    * - 0
      - passed
 
@@ -533,9 +540,10 @@ Error report
      - low eight bits of ``ERR_COUNT`` including this report
 
 For a whole-flit error the node, tag and opcode are zero and the class is 3
-for data and type 3 flits, 0 for a header flit. Codes 1 to 8 come from the
-decoder in flit order and slot order. Codes 9 to 12 come from the response
-beat, in beat order and lane order. The two streams are each in order, but
+for data and type 3 flits, 0 for a header flit. A reserved opcode (code 1)
+is reported with class 0. Codes 1 to 8 come from the decoder in flit order
+and slot order. Codes 9 to 12 come from the response beat, in beat order and
+lane order. The two streams are each in order, but
 the order between them is free. Reports wait in a 16-entry queue. A report
 that finds the queue full is lost and counted in ``ERR_LOST``. A report whose
 check group is disabled in ``CHECK_EN`` is neither sent, logged nor counted,
@@ -553,7 +561,8 @@ cycle. Within that cycle the reports that take a queue entry are counted
 first, in order, and the masked reports after them, in order. Bits 7:0 of a
 sent report, and ``ERR_FIRST``, follow this counting order. A report that
 finds the queue full is not counted in ``ERR_COUNT``, and does not delay the
-counting of the masked reports behind it.
+counting of the masked reports behind it. A lost report sets no
+``ERR_STATUS`` bit and does not enter ``ERR_FIRST``.
 
 The mask acts on a report as it is counted. Reports already waiting in the
 queue when a bit is set are still sent, and clearing a bit affects only
@@ -591,7 +600,7 @@ Between frames the ring carries idle bytes (bit 7 low, sent as zero).
    * - 4
      - read response, with the data
    * - 5
-     - write response
+     - write response, data zero
    * - 6
      - the register is in the core, and the core is in reset or in the bank
        clear. Nothing was written, and the data is zero.
@@ -635,13 +644,17 @@ the core, and each side samples the other through a two-flop synchronizer.
 
 A ring register is therefore answered in 4 ring cycles, and a core register
 or a write of ``CHECK_EN`` in at most 9. The bound of 9 also holds for the
-answers given during a core reset or the bank clear.
+answers given during a core reset or the bank clear. A core-register request
+that waits for its answer within 4 ring cycles after the fall of ``rst_n``,
+or after the end of the bank clear, may be answered as in either state.
 
 The ring unit sends its own copy of ``CHECK_EN`` to the core through the
-same handshake after a core reset and after a ring reset (see Resets). A
-request whose last byte falls within 20 ring cycles of the end of the bank
-clear, or of the release of ``ring_rst_n``, can wait up to 6 ring cycles for
-that transfer, and is answered in at most 15.
+same handshake after a core reset and after a ring reset (see Resets). Only
+core registers and writes of ``CHECK_EN`` wait for that transfer. The others
+are answered in 4 ring cycles. Such a request whose last byte falls within 20
+ring cycles of the end of the bank clear, or of the release of
+``ring_rst_n``, can wait up to 6 ring cycles for that transfer, and is
+answered in at most 15.
 
 Registers
 ~~~~~~~~~
@@ -704,13 +717,14 @@ Registers
      - core
      - read
      - 0
-     - non-null flits taken, wraps
+     - non-null flits outside reset and the clear, dropped ones included,
+       wraps
    * - 0x15
      - ``RSP_COUNT``
      - core
      - read
      - 0
-     - responses checked, wraps
+     - accepted responses checked at their bank, wraps
    * - 0x16
      - ``ERR_MASK``
      - core
@@ -754,9 +768,15 @@ Meeting requests
    * - A ring access during a core reset
      - A core register is answered with kind 6 and is not written. A ring
        register is read or written as usual.
+   * - A write of ``CHECK_EN``
+     - Reports counted between its last byte and its answer may see the old
+       or the new value, and later reports see the new one.
    * - A write of ``CHECK_EN`` during a core reset
      - Written in the ring domain. The core copy takes it when the core
        leaves reset.
+   * - A clearing write of ``ERR_STATUS``, ``ERR_FIRST``, ``ERR_COUNT`` or
+       ``ERR_LOST`` in the cycle a report is counted
+     - The order is free.
    * - A write of ``ERR_MASK`` in the cycle a report of that code is counted
      - The order is free: that report, and a report counted in the next
        core cycle, may see the old or the new value of the bit. Reports
@@ -785,3 +805,5 @@ A ring reset alone (``ring_rst_n``) returns ``CHECK_EN`` and ``SCRATCH`` to
 their reset values, and sends ``CHECK_EN`` to the core once it ends. The core
 keeps running, and ``n_ring_out`` carries idle bytes during the reset. A
 request or response frame passing through the unit at that moment is lost.
+A request already taken may still be made in the core. Its response is
+lost.
