@@ -121,11 +121,14 @@ module fld_depth_tb;
 
   // BENCHES
   initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "depth";
     bench_depth2 = new(pins_depth2, "depth2", 2, 0);
     bench_depth6 = new(pins_depth6, "depth6", 6, 0);
     fork
-      bench_depth2.run_depth();
-      bench_depth6.run_depth();
+      bench_depth2.run_skid(test);
+      bench_depth6.run_skid(test);
     join
     bench_depth2.end_simulation(bench_depth2.model.errors + bench_depth6.model.errors);
   end

@@ -71,6 +71,13 @@ interface fld_tb_pins;
   initial forever @(s_alloc_entry_drive) s_alloc_entry = s_alloc_entry_drive;
   initial forever @(n_ring_in_drive) n_ring_in = n_ring_in_drive;
 
+  // Delays under a nanosecond for the bench class. Some simulators give a
+  // class in the compilation unit a time precision of 1 ns, and would round
+  // them to whole nanoseconds there.
+  task automatic delay(realtime ns);
+    #(ns);
+  endtask
+
   // DESIGN OUTPUTS
   logic [19:0]  scan_out;
   logic         scan_ring_out;
@@ -125,6 +132,8 @@ class fld_bench;
   bit         rate_window = 0;
   longint     rate_cycles = 0;
   longint     rate_flits = 0;
+  longint     rate_first = -1;     // cycles of the first and last flit in the window
+  longint     rate_last = -1;
 
   // South queue
   bit [10:0]  alloc_index_q [$];
@@ -177,6 +186,13 @@ class fld_bench;
   bit [31:0]  ring_scratch = 32'h0;
   longint     clear_end_ring_cycle = -1000;
   longint     ring_release_cycle = -1000;
+
+  // outputs sampled from the fall of a reset
+  int         reset_samples [2];       // 20 ps after the fall of rst_n, first clk edge
+  int         reset_high [2][3];       // s_alloc_ready, an East valid, a credit
+  bit         ring_fell = 0;
+  int         ring_falls = 0;
+  int         ring_falls_busy = 0;     // n_ring_out not idle while ring_rst_n was low
 
   // credit proximity check for violations
   longint last_pulse [4];
@@ -329,11 +345,13 @@ class fld_bench;
     end
   endfunction
 
-  // East handshakes in the first edge of a reset are still checked, then
-  // every expectation is dropped.
+  // No port transfers at the first edge of a reset, which finds rst_n already
+  // low, so the model takes nothing there and drops every expectation.
   function void monitor_reset();
     if (!pins.rst_n) begin
       if (reset_edges == 0) begin
+        if (outputs_live)
+          check_reset_outputs(1, "at the first clk edge after rst_n fell");
         model.reset_core(ring_check_en[3:0]);
         clear_transmit_side();
         core_up = 0;
@@ -362,6 +380,80 @@ class fld_bench;
                                     pins.w_crd_dat, pins.n_err_report[31]}))
       fail("control output unknown after reset");
   endfunction
+
+  // No port may transfer from the fall of rst_n on, so s_alloc_ready, every
+  // East valid and every credit output must be low.
+  function void check_reset_outputs(int sample, string when);
+    string high;
+    bit    seen [3];
+    high = "";
+    if (pins.s_alloc_ready)
+      high = {high, " s_alloc_ready"};
+    if (pins.e_home_valid)
+      high = {high, " e_home_valid"};
+    if (pins.e_snp_valid)
+      high = {high, " e_snp_valid"};
+    if (pins.e_rsp_valid)
+      high = {high, " e_rsp_valid"};
+    if (pins.e_dat_valid)
+      high = {high, " e_dat_valid"};
+    if (pins.w_crd_home)
+      high = {high, " w_crd_home"};
+    if (pins.w_crd_snp)
+      high = {high, " w_crd_snp"};
+    if (pins.w_crd_rsp)
+      high = {high, " w_crd_rsp"};
+    if (pins.w_crd_dat)
+      high = {high, " w_crd_dat"};
+    seen[0] = pins.s_alloc_ready;
+    seen[1] = pins.e_home_valid || pins.e_snp_valid || pins.e_rsp_valid || pins.e_dat_valid;
+    seen[2] = any_credit();
+    reset_samples[sample]++;
+    for (int k = 0; k < 3; k++)
+      if (seen[k])
+        reset_high[sample][k]++;
+    if (high != "")
+      fail($sformatf("%s high %s", high.substr(1, high.len() - 1), when));
+  endfunction
+
+  // RESET WATCH
+  // A reset can fall anywhere in a cycle, so the outputs are also sampled
+  // between edges. A ring reset shorter than a ring cycle may hold no edge at
+  // all, and it resets the ring master's own frame state as well.
+  task watch_resets();
+    fork
+      forever begin
+        @(negedge pins.rst_n);
+        pins.delay(0.02);
+        if (outputs_live && !pins.rst_n)
+          check_reset_outputs(0, "20 ps after rst_n fell");
+      end
+      forever begin
+        realtime fall;
+        bit      busy;
+        @(negedge pins.ring_rst_n);
+        fall = $realtime;
+        ring_fell = 1;
+        ring_rx_count = 0;
+        ring_tx_q.delete();
+        busy = 0;
+        pins.delay(0.02);
+        while (!pins.ring_rst_n) begin
+          if (ring_live && pins.n_ring_out != 0 && !busy) begin
+            busy = 1;
+            fail($sformatf("n_ring_out %h %0.2f ns after ring_rst_n fell, idle bytes during the ring reset",
+                           pins.n_ring_out, $realtime - fall));
+          end
+          @(pins.n_ring_out or pins.ring_rst_n);
+        end
+        if (ring_live) begin
+          ring_falls++;
+          if (busy)
+            ring_falls_busy++;
+        end
+      end
+    join_none
+  endtask
 
   function void monitor_east();
     bit         valid [4];
@@ -393,6 +485,8 @@ class fld_bench;
           $display("%0d east %0d %h", cycle, c, msg[c]);
     if (trace && pins.n_err_report[31])
       $display("%0d report %h", cycle, pins.n_err_report);
+    if (!pins.rst_n)
+      return;
     if (valid[CLASS_HOME] && ready[CLASS_HOME])
       model.observe_home(pins.e_home_msg, cycle);
     if (valid[CLASS_SNOOP] && ready[CLASS_SNOOP])
@@ -513,8 +607,12 @@ class fld_bench;
       $display("%0d west type %0d mode %0d flit %h", cycle, flit_type, mode, flit);
     pop_west();
     flits_sent++;
-    if (rate_window && flit_type != FLIT_NULL)
+    if (rate_window && flit_type != FLIT_NULL) begin
       rate_flits++;
+      if (rate_first < 0)
+        rate_first = cycle;
+      rate_last = cycle;
+    end
   endfunction
 
   function void pop_west();
@@ -573,9 +671,10 @@ class fld_bench;
       ring_reset_edges++;
       ring_rx_count = 0;
     end else begin
-      if (ring_reset_edges > 0)
+      if (ring_reset_edges > 0 || ring_fell)
         ring_release_cycle = ring_cycle;
       ring_reset_edges = 0;
+      ring_fell = 0;
     end
     if (!ring_live)
       return;
@@ -985,6 +1084,7 @@ class fld_bench;
 
   // RESETS
   task start_up();
+    watch_resets();
     pins.rst_n_drive = 1'b0;
     pins.ring_rst_n_drive = 1'b0;
     repeat (4)
@@ -1700,8 +1800,10 @@ class fld_bench;
     west_push(SEND_LEGAL, FLIT_RESERVED, random_flit());
     push_nulls(4);
     wait_quiet();
-    setup_persistent();
     set_check_enable(4'hF);
+    watchdog_cycles += 30000;
+    resets_in_traffic(20);
+    setup_persistent();
     alloc_auto = 1;
     push_legal(300, 5);
     drain_transactions();
@@ -1740,6 +1842,81 @@ class fld_bench;
         ring_done = 1;
       end
     join_none
+  endtask
+
+  // RESETS AT RANDOM POINTS OF TRAFFIC
+  // rst_n falls inside a cycle while an allocation is offered and every
+  // channel flows. Half of the resets fall 300 ps after an edge, the others
+  // anywhere at least 60 ps from an edge. The watch and monitor_reset sample
+  // the outputs 20 ps after the fall and at the next edge.
+  task resets_in_traffic(int count);
+    realtime period;
+    realtime start;
+    int      samples [2];
+    int      high [2][3];
+    string   text;
+    string   names [3] = '{"s_alloc_ready", "an East valid", "a credit"};
+    samples = reset_samples;
+    high = reset_high;
+    @(posedge pins.clk);
+    start = $realtime;
+    @(posedge pins.clk);
+    period = $realtime - start;
+    for (int k = 0; k < count; k++) begin
+      realtime offset;
+      int      waited;
+      offset = k % 2 == 0 ? 0.3 : $urandom_range(int'(period * 1000.0) - 60, 60) / 1000.0;
+      setup_persistent();
+      alloc_auto = 1;
+      alloc_gap_pct = 0;
+      set_ready(READY_HIGH);
+      background_done = 0;
+      fork
+        begin
+          push_legal(100000, 0);
+          background_done = 1;
+        end
+      join_none
+      repeat ($urandom_range(400, 40))
+        @(posedge pins.clk);
+
+      // the fall, in a cycle that starts with an allocation on the South port
+      waited = 0;
+      do begin
+        @(posedge pins.clk);
+        pins.delay(offset);
+        if (++waited > 2000)
+          fail_now("bench: no allocation offered for a reset in traffic");
+      end while (!pins.s_alloc_valid);
+      pins.rst_n_drive = 1'b0;
+      traffic_stop = 1;
+      alloc_auto = 0;
+      west_mode_q.delete();
+      west_type_q.delete();
+      west_flit_q.delete();
+      wait (background_done);
+      traffic_stop = 0;
+      west_mode_q.delete();
+      west_type_q.delete();
+      west_flit_q.delete();
+      repeat ($urandom_range(12, 2))
+        @(posedge pins.clk);
+      pins.delay($urandom_range(int'(period * 1000.0) - 60, 60) / 1000.0);
+      pins.rst_n_drive = 1'b1;
+      wait_core_up();
+    end
+    text = $sformatf("reset_core: %0d resets in traffic, high 20 ps after the fall / at the first edge:",
+                     reset_samples[1] - samples[1]);
+    foreach (names[k]) begin
+      if (k > 0)
+        text = {text, ","};
+      text = {text, $sformatf(" %s in %0d / %0d", names[k], reset_high[0][k] - high[0][k],
+                              reset_high[1][k] - high[1][k])};
+    end
+    $display("%s", text);
+    if (reset_samples[0] - samples[0] != count || reset_samples[1] - samples[1] != count)
+      fail($sformatf("bench: %0d resets in traffic but %0d and %0d samples", count, reset_samples[0] - samples[0],
+                     reset_samples[1] - samples[1]));
   endtask
 
   // RING RESET
@@ -1809,6 +1986,7 @@ class fld_bench;
       ring_read(REG_SCRATCH, 32'h0);
     end
     wait (background_done);
+    ring_cuts();
     drain_transactions();
     wait_quiet();
     model.check_enable = 4'hF;
@@ -1822,6 +2000,84 @@ class fld_bench;
     push_nulls(3);
     wait_quiet();
     check_core_registers();
+  endtask
+
+  // RESPONSE FRAMES CUT BY A RING RESET
+  // ring_rst_n falls inside the ring cycle of each byte of a response frame,
+  // once for less than a ring cycle and once for three ring cycles, while the
+  // core carries traffic. The watch checks n_ring_out from the fall on.
+  task ring_cuts();
+    int falls;
+    int busy;
+    falls = ring_falls;
+    busy = ring_falls_busy;
+    background_done = 0;
+    fork
+      begin
+        push_legal(100000, 5);
+        background_done = 1;
+      end
+    join_none
+    for (int index = 0; index < 6; index++) begin
+      ring_cut(REG_ID, index, 0.8 + 0.6 * index);
+      ring_cut(REG_ID, index, 15.0);
+    end
+
+    // Byte 1 of the ID response is its address, zero like an idle byte, so
+    // that cut is made once more in a SCRATCH response.
+    ring_cut(REG_SCRATCH, 1, 1.9);
+    ring_cut(REG_SCRATCH, 1, 15.0);
+    traffic_stop = 1;
+    wait (background_done);
+    traffic_stop = 0;
+    $display("reset_ring: %0d response frames cut, n_ring_out not idle during the ring reset in %0d",
+             ring_falls - falls, ring_falls_busy - busy);
+    if (ring_falls - falls != 14)
+      fail($sformatf("bench: %0d ring resets watched, 14 made", ring_falls - falls));
+  endtask
+
+  task ring_cut(bit [7:0] addr, int index, realtime hold);
+    bit [47:0] frame;
+    realtime   offset;
+    int        waited;
+    ring_write(REG_SCRATCH, 32'h3CA50000 | index);
+    ring_write(REG_CHECK_EN, 32'h5);
+    frame = {addr == REG_ID ? ID_VALUE : ring_scratch, addr, 1'b1, KIND_READ_DATA, 4'd0};
+    ring_tx_q.push_back({1'b1, KIND_READ, 4'd0});
+    ring_tx_q.push_back(addr);
+    for (int k = 0; k < 4; k++)
+      ring_tx_q.push_back(8'h00);
+
+    // the ring cycle of the byte, sampled 0.5 ns after its edge
+    waited = 0;
+    do begin
+      @(posedge pins.ring_clk);
+      pins.delay(0.5);
+      if (++waited > 40)
+        fail_now($sformatf("ring: no response from %h to cut", addr));
+    end while (pins.n_ring_out != frame[7:0]);
+    repeat (index) begin
+      @(posedge pins.ring_clk);
+      pins.delay(0.5);
+    end
+    if (pins.n_ring_out != frame[8 * index +: 8])
+      fail($sformatf("ring: byte %0d of the response from %h is %h, expected %h", index, addr, pins.n_ring_out,
+                     frame[8 * index +: 8]));
+    offset = 0.6 + 0.7 * index + (hold > 5.0 ? 0.3 : 0.0);
+    pins.delay(offset - 0.5);
+    pins.ring_rst_n_drive = 1'b0;
+    pins.delay(hold);
+    pins.ring_rst_n_drive = 1'b1;
+    ring_check_en = CHECK_EN_RESET;
+    ring_scratch = 0;
+
+    // six idle bytes and more from the ring master, then the reset values
+    repeat (8)
+      @(posedge pins.ring_clk);
+    ring_rx_q.delete();
+    ring_read(REG_SCRATCH, 32'h0);
+    ring_read(REG_CHECK_EN, CHECK_EN_RESET);
+    ring_read(REG_ID, ID_VALUE);
   endtask
 
   // LATENCY (R4)
@@ -2544,6 +2800,108 @@ class fld_bench;
     finish_run();
   endtask
 
+  task run_skid(string name);
+    if (name == "depth")
+      run_depth();
+    else
+      run_spread(name);
+  endtask
+
+  // RESPONSES ON RANDOM NODES
+  // Every entry of every bank is allocated first. Then three-response flits
+  // to random entries go out in every cycle that the credits allow, and the
+  // flit rate counts from the first of them to the last.
+  task run_spread(string name);
+    trace = $test$plusargs("trace");
+    start_up();
+    alloc_gap_pct = 0;
+    set_ready(READY_HIGH);
+    case (name)
+      "spread_clear": spread_clear();
+      "spread_keep": spread_keep(0);
+      "spread_write": spread_keep(1);
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+    finish_run();
+  endtask
+
+  // Completions, each to its own entry, which it clears.
+  task spread_clear();
+    int keys [$];
+    alloc_every_entry(2'd0);
+    for (int key = 0; key < NODES * TAGS; key++)
+      keys.push_back(key);
+    keys.shuffle();
+    rate_begin();
+    for (int k = 0; k < 680; k++)
+      west_push(SEND_LEGAL, FLIT_HEADER, header(completion(keys[3 * k]), completion(keys[3 * k + 1]),
+                                                completion(keys[3 * k + 2])));
+    west_wait(0);
+    rate_end("spread_clear");
+    wait_quiet();
+    for (int k = 0; k < 3 * 680; k++)
+      if (model.errors == 0 && (!model.entries.exists(keys[k]) || model.entries[keys[k]].state.size() != 1 ||
+                                model.entries[keys[k]].state[0] != 0))
+        fail($sformatf("bench: entry of node %0d tag %0d not cleared by its completion", keys[k] >> 8,
+                       keys[k] & 255));
+    check_core_registers();
+  endtask
+
+  // Completions to random entries with a remainder of 1, which they keep. A
+  // quarter of the flits may carry a one-flit home write in slot 0 instead.
+  task spread_keep(bit writes);
+    alloc_every_entry(2'd1);
+    rate_begin();
+    for (int k = 0; k < 8000; k++) begin
+      bit [87:0] first;
+      west_wait(8);
+      if (writes && $urandom_range(3) == 0)
+        first = home_request(OP_WR_BACK, 3'($urandom), 8'($urandom), 2'd1);
+      else
+        first = random_completion();
+      push_message(header(first, random_completion(), random_completion()));
+    end
+    west_wait(0);
+    rate_end(writes ? "spread_write" : "spread_keep");
+    wait_quiet();
+    check_core_registers();
+  endtask
+
+  function bit [87:0] completion(int key);
+    return response(OP_CMP, 3'(key >> 8), 8'(key), 2'd0);
+  endfunction
+
+  function bit [87:0] random_completion();
+    return completion($urandom_range(NODES * TAGS - 1));
+  endfunction
+
+  task alloc_every_entry(bit [1:0] remaining);
+    for (int key = 0; key < NODES * TAGS; key++)
+      alloc_push(11'(key), random_entry(2'd0, remaining));
+    wait_allocs();
+  endtask
+
+  function void rate_begin();
+    rate_cycles = 0;
+    rate_flits = 0;
+    rate_first = -1;
+    rate_last = -1;
+    rate_window = 1;
+  endfunction
+
+  function void rate_end(string name);
+    longint cycles;
+    real    rate;
+    rate_window = 0;
+    cycles = rate_last - rate_first + 1;
+    rate = 100.0 * rate_flits / (cycles > 0 ? cycles : 1);
+    $display("%s at depth %0d: %0d flits in %0d cycles", name, model.skid_depth, rate_flits, cycles);
+    $display("FIGURE depth%0d_%s_flit_rate_pct %0.2f", model.skid_depth, name, rate);
+    if (rate < 99.0)
+      fail($sformatf("%s: %0d flits took %0d cycles at depth %0d, a flit rate of %0.2f%%, under 99%%", name,
+                     rate_flits, cycles, model.skid_depth, rate));
+  endfunction
+
   function new(virtual fld_tb_pins pins, string name = "fld", int skid_depth = 4, bit standalone = 1);
     this.pins = pins;
     this.standalone = standalone;
@@ -2584,6 +2942,46 @@ module fld_tb;
     forever #2.5 pins.ring_clk = ~pins.ring_clk;
   end
 
+  // DESIGN OUTPUTS
+  // The outputs reach the pins through nets and a copy process each, like the
+  // inputs. Some outputs follow the reset ports at once, and Verilator does
+  // not settle an assign that both reads and writes the pins interface.
+  wire [19:0]  dut_scan_out;
+  wire         dut_scan_ring_out;
+  wire         dut_w_crd_home;
+  wire         dut_w_crd_snp;
+  wire         dut_w_crd_rsp;
+  wire         dut_w_crd_dat;
+  wire         dut_e_home_valid;
+  wire [127:0] dut_e_home_msg;
+  wire         dut_e_snp_valid;
+  wire [127:0] dut_e_snp_msg;
+  wire         dut_e_rsp_valid;
+  wire [127:0] dut_e_rsp_msg;
+  wire         dut_e_dat_valid;
+  wire [191:0] dut_e_dat_msg;
+  wire         dut_s_alloc_ready;
+  wire [31:0]  dut_n_err_report;
+  wire [7:0]   dut_n_ring_out;
+
+  initial begin pins.scan_out = dut_scan_out; forever @(dut_scan_out) pins.scan_out = dut_scan_out; end
+  initial begin pins.scan_ring_out = dut_scan_ring_out; forever @(dut_scan_ring_out) pins.scan_ring_out = dut_scan_ring_out; end
+  initial begin pins.w_crd_home = dut_w_crd_home; forever @(dut_w_crd_home) pins.w_crd_home = dut_w_crd_home; end
+  initial begin pins.w_crd_snp = dut_w_crd_snp; forever @(dut_w_crd_snp) pins.w_crd_snp = dut_w_crd_snp; end
+  initial begin pins.w_crd_rsp = dut_w_crd_rsp; forever @(dut_w_crd_rsp) pins.w_crd_rsp = dut_w_crd_rsp; end
+  initial begin pins.w_crd_dat = dut_w_crd_dat; forever @(dut_w_crd_dat) pins.w_crd_dat = dut_w_crd_dat; end
+  initial begin pins.e_home_valid = dut_e_home_valid; forever @(dut_e_home_valid) pins.e_home_valid = dut_e_home_valid; end
+  initial begin pins.e_home_msg = dut_e_home_msg; forever @(dut_e_home_msg) pins.e_home_msg = dut_e_home_msg; end
+  initial begin pins.e_snp_valid = dut_e_snp_valid; forever @(dut_e_snp_valid) pins.e_snp_valid = dut_e_snp_valid; end
+  initial begin pins.e_snp_msg = dut_e_snp_msg; forever @(dut_e_snp_msg) pins.e_snp_msg = dut_e_snp_msg; end
+  initial begin pins.e_rsp_valid = dut_e_rsp_valid; forever @(dut_e_rsp_valid) pins.e_rsp_valid = dut_e_rsp_valid; end
+  initial begin pins.e_rsp_msg = dut_e_rsp_msg; forever @(dut_e_rsp_msg) pins.e_rsp_msg = dut_e_rsp_msg; end
+  initial begin pins.e_dat_valid = dut_e_dat_valid; forever @(dut_e_dat_valid) pins.e_dat_valid = dut_e_dat_valid; end
+  initial begin pins.e_dat_msg = dut_e_dat_msg; forever @(dut_e_dat_msg) pins.e_dat_msg = dut_e_dat_msg; end
+  initial begin pins.s_alloc_ready = dut_s_alloc_ready; forever @(dut_s_alloc_ready) pins.s_alloc_ready = dut_s_alloc_ready; end
+  initial begin pins.n_err_report = dut_n_err_report; forever @(dut_n_err_report) pins.n_err_report = dut_n_err_report; end
+  initial begin pins.n_ring_out = dut_n_ring_out; forever @(dut_n_ring_out) pins.n_ring_out = dut_n_ring_out; end
+
   fld_top dut (
     .clk           (pins.clk),
     .rst_n         (pins.rst_n),
@@ -2592,35 +2990,35 @@ module fld_tb;
     .test_mode     (pins.test_mode),
     .scan_en       (pins.scan_en),
     .scan_in       (pins.scan_in),
-    .scan_out      (pins.scan_out),
+    .scan_out      (dut_scan_out),
     .scan_ring_in  (pins.scan_ring_in),
-    .scan_ring_out (pins.scan_ring_out),
+    .scan_ring_out (dut_scan_ring_out),
     .w_valid       (pins.w_valid),
     .w_type        (pins.w_type),
     .w_flit        (pins.w_flit),
-    .w_crd_home    (pins.w_crd_home),
-    .w_crd_snp     (pins.w_crd_snp),
-    .w_crd_rsp     (pins.w_crd_rsp),
-    .w_crd_dat     (pins.w_crd_dat),
-    .e_home_valid  (pins.e_home_valid),
+    .w_crd_home    (dut_w_crd_home),
+    .w_crd_snp     (dut_w_crd_snp),
+    .w_crd_rsp     (dut_w_crd_rsp),
+    .w_crd_dat     (dut_w_crd_dat),
+    .e_home_valid  (dut_e_home_valid),
     .e_home_ready  (pins.e_home_ready),
-    .e_home_msg    (pins.e_home_msg),
-    .e_snp_valid   (pins.e_snp_valid),
+    .e_home_msg    (dut_e_home_msg),
+    .e_snp_valid   (dut_e_snp_valid),
     .e_snp_ready   (pins.e_snp_ready),
-    .e_snp_msg     (pins.e_snp_msg),
-    .e_rsp_valid   (pins.e_rsp_valid),
+    .e_snp_msg     (dut_e_snp_msg),
+    .e_rsp_valid   (dut_e_rsp_valid),
     .e_rsp_ready   (pins.e_rsp_ready),
-    .e_rsp_msg     (pins.e_rsp_msg),
-    .e_dat_valid   (pins.e_dat_valid),
+    .e_rsp_msg     (dut_e_rsp_msg),
+    .e_dat_valid   (dut_e_dat_valid),
     .e_dat_ready   (pins.e_dat_ready),
-    .e_dat_msg     (pins.e_dat_msg),
+    .e_dat_msg     (dut_e_dat_msg),
     .s_alloc_valid (pins.s_alloc_valid),
     .s_alloc_index (pins.s_alloc_index),
     .s_alloc_entry (pins.s_alloc_entry),
-    .s_alloc_ready (pins.s_alloc_ready),
-    .n_err_report  (pins.n_err_report),
+    .s_alloc_ready (dut_s_alloc_ready),
+    .n_err_report  (dut_n_err_report),
     .n_ring_in     (pins.n_ring_in),
-    .n_ring_out    (pins.n_ring_out)
+    .n_ring_out    (dut_n_ring_out)
   );
 
   // BENCH
