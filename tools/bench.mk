@@ -18,6 +18,23 @@ depth-bench: $(BENCH_CELL_MODELS) $(BENCH_FILES) tb/fld_tb.sv tb/fld_model.sv
 	  --top fld_depth_tb +test=depth +period_ns=1.0 2>&1 | tee $(BENCH_DIR)/depth.log
 	test "$$(tail -n 1 $(BENCH_DIR)/depth.log)" = "BENCH PASS"
 
+# RATE BENCH
+# Three-response flits to random nodes at skid depths 2 and 6, one simulation
+# a run. Without --timescale Poppy rounds the delays inside the bench's
+# classes to whole nanoseconds.
+RATE_RUNS := spread_clear spread_keep spread_write
+RATE_TARGETS := $(addprefix rate-bench-,$(RATE_RUNS))
+
+.PHONY: rate-bench $(RATE_TARGETS)
+
+rate-bench: $(RATE_TARGETS)
+
+$(RATE_TARGETS): rate-bench-%: $(BENCH_CELL_MODELS) $(BENCH_FILES) tb/fld_tb.sv tb/fld_model.sv
+	poppy sim -nospecify --timescale 1ns/1ps --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) \
+	  -v $(KIT_SEQ_MODEL) -v $(BENCH_CELL_MODELS) $(BENCH_FILES) --top fld_depth_tb --seed $(BENCH_SEED) \
+	  +test=$* +period_ns=$(CLK_PERIOD_NS) 2>&1 | tee $(BENCH_DIR)/$*.log
+	test "$$(tail -n 1 $(BENCH_DIR)/$*.log)" = "BENCH PASS"
+
 # FOUR-STATE BENCH
 # The sign-off bench runs in two states, where an unknown read word of a macro
 # becomes a value. Here every run of design.json runs in the simulator, so that
