@@ -249,8 +249,9 @@ can be asserted at any time. ``test_mode`` bypasses both reset synchronizers
 and must be low in operation.
 
 An asserted ``rst_n`` resets the core at once. ``s_alloc_ready``, every
-credit output and every East valid are low from the first ``clk`` edge after
-it falls. After ``rst_n`` rises, the sequence counts rising ``clk`` edges from
+credit output, every East valid and bit 31 of ``n_err_report`` are low from
+the fall of ``rst_n``, and ``n_ring_out`` carries idle bytes from the fall of
+``ring_rst_n``. After ``rst_n`` rises, the sequence counts rising ``clk`` edges from
 the first one after the release.
 
 .. list-table:: Core reset release

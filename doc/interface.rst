@@ -407,7 +407,7 @@ and no allocation or earlier response waiting at the banks.
    * - two of them on one bank
      - 8
    * - three on one bank
-     - 9 (10 at a skid depth of 2)
+     - 9
 
 The limit is 10 at every bank.
 
@@ -436,8 +436,13 @@ South port (allocation)
    * - ``s_alloc_ready``
      - out
      - 1
-     - Registered. Low in reset, during the bank clear and while two or fewer
-       entries of the four-entry allocation FIFO are free.
+     - Registered, and low from the fall of ``rst_n``. Low in reset, during
+       the bank clear and while two or fewer entries of the four-entry
+       allocation FIFO are free.
+
+An allocation is written within 17 cycles of its transfer. A response to its
+own entry, between read and write-back, holds it and every later allocation
+until that write-back.
 
 Tracking entry
 ~~~~~~~~~~~~~~
@@ -798,12 +803,15 @@ clears the banks, sets the data number and pending count to zero and
 restarts the credits from zero, with the 128 returns after the clear. The
 core registers, ``ERR_MASK`` among them, return to their reset values. The
 ring registers keep their values, and the ring unit sends ``CHECK_EN`` to the
-core again during the clear. ``s_alloc_ready``, every East valid and every
-credit output are low from the reset until the clear ends.
+core again during the clear. ``s_alloc_ready``, every East valid, every
+credit output and bit 31 of ``n_err_report`` are low from the fall of
+``rst_n`` until the clear ends, so no transfer takes place at the edge after
+the fall.
 
 A ring reset alone (``ring_rst_n``) returns ``CHECK_EN`` and ``SCRATCH`` to
 their reset values, and sends ``CHECK_EN`` to the core once it ends. The core
-keeps running, and ``n_ring_out`` carries idle bytes during the reset. A
+keeps running, and ``n_ring_out`` carries idle bytes from the fall of
+``ring_rst_n`` until the reset ends. A
 request or response frame passing through the unit at that moment is lost.
 A request already taken may still be made in the core. Its response is
 lost.

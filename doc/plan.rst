@@ -60,8 +60,8 @@ Home, snoop and data messages go D, queue bypass register, East output
 register, and are valid on the East port in cycle 5. A flit's responses are
 valid in cycle 7 when they sit on different banks, in cycle 8 when two share
 a bank and in cycle 9 when three do. At a skid depth of 2 the third of three
-responses on one bank waits one more cycle for a skid entry, and leaves in
-cycle 10.
+responses on one bank takes the entry that the first frees as it is read,
+one cycle later, and still leaves in cycle 9.
 
 Units
 -----
@@ -86,8 +86,8 @@ announced data count and response fields of each slot.
 ``fld_decoder`` (D) holds the pending data count, the nine-bit keep mask,
 the data number counter and the four credit copies. Each of these is a loop
 of one register, updated in one cycle from U and from the credit pulses
-(``crd_pulse[3:0]``, the registered ``w_crd_*`` outputs). It writes, each
-registered at edge 3:
+(``crd_pulse[3:0]``, the credit registers behind the ``w_crd_*`` pins). It
+writes, each registered at edge 3:
 
 .. list-table::
    :header-rows: 1
@@ -127,15 +127,28 @@ Response queue and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``fld_rsp_queue`` holds 128 entries in two ``fakeregfile_128x64`` macros,
-with a head register. When the queue is empty the D register is dispatched
-directly. The head is dispatched slot by slot in slot order: a slot goes when
-its bank has a free skid entry, counted by a room counter per bank that
-starts at ``SKID_DEPTH``, falls by one per slot sent and rises on the bank's
-``skid_pop`` pulse. A mask records the slots already sent. When a flit starts
-dispatch, its order record is written (``oq_write``, ``oq_record``: valid
-mask 3, bank of each slot 3 x 3, data number 8, 20 bits in all), provided the
-order queue has room (``oq_ready``). When the last accepted slot leaves,
-``rsp_credit_return`` pulses.
+with a head and a second register behind them. When the queue is empty the D
+register is dispatched directly. A slot of the head goes when its bank has
+room for it and for the remaining slots before it on the same bank, whatever
+the other banks hold, and a mask records the slots already sent. Once the
+head has started, the second flit may send its slots on the lanes of the
+head's sent slots, to banks on which the head has nothing left, so that one
+full bank does not hold the others. Each bank's slots therefore stay in flit
+and slot order. When a flit starts dispatch, its order record is written
+(``oq_write``, ``oq_record``: valid mask 3, bank of each slot 3 x 3, data
+number 8, 20 bits in all), provided the order queue has room (``oq_ready``).
+The head and the second flit never start in one cycle. When the head's last
+accepted slot leaves, the head is popped and ``rsp_credit_return`` pulses.
+
+The room per bank is kept as the bank's free skid entries, exactly, because
+the bank reports each read in its cycle (``skid_pop``). A bank also tells
+dispatch one cycle ahead that it can read whatever arrives
+(``read_next_ok``): its result queue will have room, its write-back buffer
+will not be full, the clear is over and no allocation waits. If an entry will
+then be waiting, both sides set a read promise for the next cycle, and
+dispatch may send one slot more than the free entries, into the entry that
+the promised read frees. The promised read goes ahead of an allocation that
+arrives in its cycle, and that allocation waits one cycle.
 
 Dispatch drives ``x_valid[2:0]``, ``x_bank[8:0]`` and ``x_resp[53:0]`` (each
 slot's {status 4, data flits 2, tag 8, opcode 4}). ``fld_xbar`` turns them
@@ -149,7 +162,10 @@ Tracking banks
 ``SKID_DEPTH`` entries with three write ports (X), the read stage R, the
 check stage C with forwarding, a three-entry write-back buffer and a
 four-entry result queue. A read starts only when a result entry is reserved.
-The port goes, in priority order, to a full write-back buffer, the clear, an
+Only an entry that changes is written back (a passing response that clears
+the entry or takes data flits from it), so a response that fails or leaves
+the entry as it was takes one cycle of the port. The port goes, in priority
+order, to a full write-back buffer, the clear, a promised read, an
 allocation, a read, then any other write-back. An allocation waits while a
 response to the same entry is between its read and its write-back.
 
@@ -167,7 +183,11 @@ response to the same entry is between its read and its write-back.
    * - ``skid_pop``
      - out
      - 1
-     - registered, one skid entry freed
+     - a skid entry is read in this cycle
+   * - ``read_next_ok``
+     - out
+     - 1
+     - the bank can read in the next cycle
    * - ``alloc_valid``, ``alloc_tag``, ``alloc_entry``
      - in
      - 1, 8, 64
@@ -200,6 +220,27 @@ response to the same entry is between its read and its write-back.
 ``fld_alloc`` registers the South pins, holds the four-entry allocation
 FIFO, drives the registered ``s_alloc_ready`` and runs the clear sequencer
 (``clear``, ``clear_addr``).
+
+The transmit side may send a response to an entry right behind its
+allocation, so the interface bounds the time from an allocation's transfer
+to its write at the bank. We derive it from the FIFO and the port priority,
+leaving out the wait behind a response to the same entry, which the
+interface states apart:
+
+- The pin register takes the allocation at its transfer edge and the FIFO at
+  the next one. An allocation at the FIFO head is written at the edge after
+  the cycle in which its bank's port takes it, so one with nothing ahead is
+  written two edges after its transfer.
+- ``s_alloc_ready`` keeps two FIFO entries free, so at most three
+  allocations are ahead of it, and the FIFO serves them in order.
+- At the head, an allocation waits for a promised read (one cycle, since a
+  waiting allocation stops the next promise) or for a full write-back
+  buffer. A full buffer blocks new reads, and only the two responses already
+  in R and C can refill it, so it stays full for at most three cycles, and a
+  promise never meets a full buffer. The clear is over, since
+  ``s_alloc_ready`` stays low through it.
+- Each allocation therefore spends at most four cycles at the head, and the
+  bound is 1 + 4 x 4 = 17 cycles from the transfer edge to the write edge.
 
 Queues, merge and East port
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,6 +358,16 @@ synchronizer of its own domain. These four flops are the only ones with an
 asynchronous reset. Logic behind them uses a synchronous reset, so that every
 other flop has a scan equivalent. In ``test_mode`` the synchronizers pass
 the reset ports straight through, so that scan controls the resets.
+
+A synchronous reset clears a port register only at the next edge, so the
+pins that start a transfer or mark a report are gated by the reset port
+itself: ``s_alloc_ready``, the four East valids, the four credit pulses and
+bit 31 of ``n_err_report`` by ``rst_n``, and ``n_ring_out`` by
+``ring_rst_n``. They go low as the port falls, and no transfer takes place
+at the next edge. Only the pins see the ports. The logic behind them, the
+credit counters and the East buffers among it, samples the synchronized
+reset alone, so no unsynchronized path reaches a flop. The constraints give
+the gate the share of a cycle that each output's budget leaves.
 
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

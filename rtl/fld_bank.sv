@@ -11,6 +11,7 @@ module fld_bank
   input  logic [2:0]   x_write,
   input  logic [53:0]  x_resp,
   output logic         skid_pop,
+  output logic         read_next_ok,
 
   input  logic         alloc_valid,
   input  logic [7:0]   alloc_tag,
@@ -52,6 +53,7 @@ module fld_bank
 
   // PORT ARBITRATION
   logic        alloc_hazard;
+  logic        read_promised;   // dispatch counts on a read this cycle
   logic        read_room;
   logic        read_possible;
   logic        alloc_go;
@@ -76,6 +78,7 @@ module fld_bank
   logic [63:0] c_entry;       // entry as read
   logic        c_update;      // passed with a remainder left
   logic        c_zero;        // passed and used the remainder up
+  logic        c_write;       // the entry changed and is written back
   logic [1:0]  c_remain;
   logic [63:0] c_result_entry;
 
@@ -84,6 +87,8 @@ module fld_bank
   logic [2:0][7:0]  wb_tag;
   logic [2:0][63:0] wb_entry;
   logic [2:0]       wb_valid;
+  logic [2:0]       wb_push;
+  logic [2:0]       wb_valid_next;
   logic [2:0]       wb_read;
   logic [2:0]       wb_write;
   logic [2:0][2:0]  wb_age;     // newest, second and oldest entry, one hot
@@ -171,14 +176,15 @@ module fld_bank
       skid_count <= '0;
       skid_read <= SKID_DEPTH'(1);
       skid_write <= SKID_DEPTH'(1);
-      skid_pop <= 1'b0;
     end else begin
       skid_count <= skid_count - COUNT_W'(read_go) + COUNT_W'(slot_total);
       skid_read <= read_go ? skid_read_step : skid_read;
       skid_write <= skid_write_step[slot_total];
-      skid_pop <= read_go;
     end
   end
+
+  // Dispatch frees the entry in the cycle of the read.
+  assign skid_pop = read_go;
 
   // PORT ARBITRATION
   // An allocation must not pass a response to its entry that has read but not
@@ -196,10 +202,28 @@ module fld_bank
   assign wb_full = wb_valid == 3'b111;
   assign read_room = ({1'b0, res_count} + {3'b000, r_valid}) < 4'd4;
   assign read_possible = skid_count != '0 && read_room && !wb_full && !clear;
-  assign alloc_go = alloc_valid && !alloc_hazard && !wb_full && !clear;
+  assign alloc_go = alloc_valid && !alloc_hazard && !wb_full && !clear && !read_promised;
   assign read_go = read_possible && !alloc_go;
   assign write_back_go = wb_any && (wb_full || !(clear || read_possible || alloc_go));
   assign alloc_take = alloc_go;
+
+  // READ PROMISE
+  // Dispatch may send one slot more than the free entries when the bank is
+  // sure to read in that cycle. The bank is sure when an entry will wait, the
+  // result queue has room even without a pop, the write-back buffer will not
+  // be full, the clear is over and no allocation is waiting. A promised read
+  // then goes ahead of an allocation that arrives in its cycle, which waits
+  // one cycle. Dispatch keeps the same register from read_next_ok.
+  assign read_next_ok = ({1'b0, res_count} + {3'b000, r_valid} + {3'b000, read_go}) < (4'd4 + {2'b00, res_pop})
+                        && wb_valid_next != 3'b111 && !clear && !alloc_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_promised <= 1'b0;
+    end else begin
+      read_promised <= read_next_ok && (skid_count - COUNT_W'(read_go) + COUNT_W'(slot_total)) != '0;
+    end
+  end
 
   // SRAM PORT
   // All but the allocation is settled from registers. The allocation compare
@@ -370,6 +394,7 @@ module fld_bank
       c_entry <= entry_read;
       c_update <= pass && remain != 2'd0;
       c_zero <= pass && remain == 2'd0;
+      c_write <= pass && (remain == 2'd0 || r_data_count != 2'd0);
       c_remain <= remain;
     end
   end
@@ -389,14 +414,19 @@ module fld_bank
   end
 
   // WRITE-BACK BUFFER
+  // Only an entry that changed is written back, so a response that fails or
+  // leaves the remainder as it was takes one cycle of the port.
+  assign wb_push = (c_valid && c_write) ? wb_write : 3'b000;
+  assign wb_valid_next = (wb_valid & ~(write_back_go ? wb_read : 3'b000)) | wb_push;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       wb_valid <= 3'b000;
       wb_read <= 3'b001;
       wb_write <= 3'b001;
     end else begin
-      wb_valid <= (wb_valid & ~(write_back_go ? wb_read : 3'b000)) | (c_valid ? wb_write : 3'b000);
-      if (c_valid) begin
+      wb_valid <= wb_valid_next;
+      if (c_valid && c_write) begin
         wb_write <= {wb_write[1:0], wb_write[2]};
       end
       if (write_back_go) begin
@@ -407,7 +437,7 @@ module fld_bank
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 3; j++) begin
-      if (c_valid && wb_write[j]) begin
+      if (wb_push[j]) begin
         wb_tag[j] <= c_tag;
         wb_entry[j] <= c_result_entry;
       end

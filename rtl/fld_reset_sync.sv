@@ -3,7 +3,8 @@ module fld_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic port_rst_n        // for the port gates alone
 );
 
   logic [1:0] stages;
@@ -32,6 +33,17 @@ module fld_reset_sync (
     .B1 (test_mode_n),
     .B2 (stages[1]),
     .Y  (rst_n)
+  );
+
+  // The port gates take a copy of their own, so that the fall reaches the
+  // pins through a short net and not through the reset tree.
+  (* keep *)
+  AO22x1_ASAP7_75t_L u_port_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (test_mode_n),
+    .B2 (stages[1]),
+    .Y  (port_rst_n)
   );
 
 endmodule

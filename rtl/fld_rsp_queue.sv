@@ -10,6 +10,7 @@ module fld_rsp_queue
   input  logic        d_rsp_valid,
   input  logic [73:0] d_rsp_entry,
   input  logic [7:0]  skid_pop,
+  input  logic [7:0]  read_next_ok,
   input  logic        oq_ready,
   output logic [2:0]  x_valid,
   output logic [8:0]  x_bank,
@@ -34,11 +35,15 @@ module fld_rsp_queue
   logic [SLOTS-1:0]    head_sent;
   logic                second_valid;
   logic [QENTRY_W-1:0] second_entry;
+  logic [SLOTS-1:0]    second_sent;
   logic                read_pending;
   logic [ADDR_W:0]     stored;             // entries in the macros, not yet read
   logic [ADDR_W-1:0]   write_pointer;
   logic [ADDR_W-1:0]   read_pointer;
   logic [ROOM_W-1:0]   room [NODES];        // free skid entries per bank
+  logic [NODES-1:0]    avail_one;           // room with a promised read
+  logic [NODES-1:0]    avail_two;
+  logic [NODES-1:0]    avail_three;
   logic [QENTRY_W-1:0] read_entry;
 
   assign busy = head_valid || read_pending || (stored != '0);
@@ -75,12 +80,10 @@ module fld_rsp_queue
   end
 
   // SLOT DISPATCH
-  // A slot goes when every remaining slot up to it fits, each needing room for itself and for
-  // the remaining slots before it on the same bank. The three grants are formed side by side
-  // rather than slot after slot, to keep the path to the skid buffers short.
-  logic [NODES-1:0] room_one;
-  logic [NODES-1:0] room_two;
-  logic [NODES-1:0] room_three;
+  // A slot goes when its bank has room for it and for the remaining slots
+  // before it on the same bank, whatever the other banks hold. The three
+  // grants are formed side by side rather than slot after slot, to keep the
+  // path to the skid buffers short.
   logic             starting;
   logic             allowed;
   logic [SLOTS-1:0] remaining;
@@ -89,59 +92,114 @@ module fld_rsp_queue
   logic             finished;
 
   always_comb begin
-    for (int b = 0; b < NODES; b++) begin
-      room_one[b] = room[b] >= ROOM_W'(1);
-      room_two[b] = room[b] >= ROOM_W'(2);
-      room_three[b] = room[b] >= ROOM_W'(3);
-    end
-
     starting = source_sent == 3'b000;
     allowed = source_valid && (!starting || oq_ready);
     remaining = lane_valid & ~source_sent;
 
-    fits[0] = !remaining[0] || room_one[bank[0]];
+    fits[0] = !remaining[0] || avail_one[bank[0]];
     if (remaining[0] && (bank[0] == bank[1]))
-      fits[1] = !remaining[1] || room_two[bank[1]];
+      fits[1] = !remaining[1] || avail_two[bank[1]];
     else
-      fits[1] = !remaining[1] || room_one[bank[1]];
+      fits[1] = !remaining[1] || avail_one[bank[1]];
     case ({remaining[0] && (bank[0] == bank[2]), remaining[1] && (bank[1] == bank[2])})
-      2'b00: fits[2] = !remaining[2] || room_one[bank[2]];
-      2'b11: fits[2] = !remaining[2] || room_three[bank[2]];
-      default: fits[2] = !remaining[2] || room_two[bank[2]];
+      2'b00: fits[2] = !remaining[2] || avail_one[bank[2]];
+      2'b11: fits[2] = !remaining[2] || avail_three[bank[2]];
+      default: fits[2] = !remaining[2] || avail_two[bank[2]];
     endcase
 
-    go[0] = allowed && remaining[0] && fits[0];
-    go[1] = allowed && remaining[1] && fits[0] && fits[1];
-    go[2] = allowed && remaining[2] && fits[0] && fits[1] && fits[2];
+    go = {SLOTS{allowed}} & remaining & fits;
     finished = allowed && (fits == 3'b111);
   end
 
+  // SECOND FLIT
+  // Once the head has started, the flit behind it may use the lanes of the
+  // head's sent slots, on banks where the head has nothing left to send, so
+  // that a slot waiting for one bank does not hold the others. Its order
+  // record follows the head's.
+  logic [SLOTS-1:0] second_lane_valid;
+  logic [2:0]       second_bank [SLOTS];
+  logic             second_starting;
+  logic             second_allowed;
+  logic [SLOTS-1:0] second_remaining;
+  logic [SLOTS-1:0] second_blocked;     // the head has a slot left on its bank
+  logic [SLOTS-1:0] second_fits;
+  logic [SLOTS-1:0] second_go;
+
   always_comb begin
-    x_valid = go;
     for (int k = 0; k < SLOTS; k++) begin
-      x_bank[3*k +: 3] = bank[k];
-      x_resp[18*k +: 18] = {source_entry[LANE_W*k + 8 +: 14], source_entry[LANE_W*k + 1 +: 4]};
+      second_lane_valid[k] = second_entry[LANE_W*k];
+      second_bank[k] = second_entry[LANE_W*k + 5 +: 3];
+    end
+
+    second_starting = second_sent == 3'b000;
+    second_allowed = head_valid && second_valid && (head_sent != 3'b000) && (!second_starting || oq_ready);
+    second_remaining = second_lane_valid & ~second_sent;
+
+    for (int k = 0; k < SLOTS; k++) begin
+      second_blocked[k] = 1'b0;
+      for (int j = 0; j < SLOTS; j++) begin
+        second_blocked[k] = second_blocked[k] || (remaining[j] && (bank[j] == second_bank[k]));
+      end
+    end
+
+    second_fits[0] = avail_one[second_bank[0]];
+    if (second_remaining[0] && (second_bank[0] == second_bank[1]))
+      second_fits[1] = avail_two[second_bank[1]] && !remaining[0];
+    else
+      second_fits[1] = avail_one[second_bank[1]];
+    case ({second_remaining[0] && (second_bank[0] == second_bank[2]),
+           second_remaining[1] && (second_bank[1] == second_bank[2])})
+      2'b00: second_fits[2] = avail_one[second_bank[2]];
+      2'b11: second_fits[2] = avail_three[second_bank[2]] && !remaining[0] && !remaining[1];
+      2'b01: second_fits[2] = avail_two[second_bank[2]] && !remaining[1];
+      default: second_fits[2] = avail_two[second_bank[2]] && !remaining[0];
+    endcase
+
+    second_go = {SLOTS{second_allowed}} & second_remaining & ~remaining & ~second_blocked & second_fits;
+  end
+
+  // LANES
+  // Lane k carries slot k of the head while that slot remains, and else slot k
+  // of the second flit. The selects come from registers.
+  always_comb begin
+    x_valid = go | second_go;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (remaining[k]) begin
+        x_bank[3*k +: 3] = bank[k];
+        x_resp[18*k +: 18] = {source_entry[LANE_W*k + 8 +: 14], source_entry[LANE_W*k + 1 +: 4]};
+      end else begin
+        x_bank[3*k +: 3] = second_bank[k];
+        x_resp[18*k +: 18] = {second_entry[LANE_W*k + 8 +: 14], second_entry[LANE_W*k + 1 +: 4]};
+      end
     end
   end
 
   // ORDER RECORD
-  assign oq_write = starting && (go != 3'b000);
-  assign oq_record = {source_entry[3*LANE_W +: DNUM_W], bank[2], bank[1], bank[0], lane_valid};
+  // The head and the second flit never start in one cycle.
+  assign oq_write = (starting && (go != 3'b000)) || (second_starting && (second_go != 3'b000));
+  assign oq_record = starting ? {source_entry[3*LANE_W +: DNUM_W], bank[2], bank[1], bank[0], lane_valid}
+                              : {second_entry[3*LANE_W +: DNUM_W], second_bank[2], second_bank[1], second_bank[0],
+                                 second_lane_valid};
 
   // ROOM COUNTERS
+  // room follows the bank's skid count exactly, since the bank reports each
+  // read in its cycle. The promise is formed as the bank forms its own, so
+  // both sides agree on the extra slot.
   logic [1:0] sent_to [NODES];
 
   always_comb begin
     for (int b = 0; b < NODES; b++) begin
       sent_to[b] = 2'd0;
       for (int k = 0; k < SLOTS; k++) begin
-        sent_to[b] = sent_to[b] + {1'b0, go[k] && (bank[k] == 3'(b))};
+        sent_to[b] = sent_to[b] + {1'b0, x_valid[k] && (x_bank[3*k +: 3] == 3'(b))};
       end
     end
   end
 
   // The dispatch count arrives late, so it only selects among results formed from the counter.
   logic [ROOM_W-1:0] room_next [NODES];
+  logic [NODES-1:0]  promised_next;
+  logic [ROOM_W:0]   avail_next [NODES];
 
   always_comb begin
     for (int b = 0; b < NODES; b++) begin
@@ -151,15 +209,24 @@ module fld_rsp_queue
         2'd2: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(2);
         default: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(3);
       endcase
+      promised_next[b] = read_next_ok[b] && (room_next[b] != ROOM_W'(SKID_DEPTH));
+      avail_next[b] = {1'b0, room_next[b]} + {{ROOM_W{1'b0}}, promised_next[b]};
     end
   end
 
   always_ff @(posedge queue_clk) begin
     for (int b = 0; b < NODES; b++) begin
-      if (reset)
+      if (reset) begin
         room[b] <= ROOM_W'(SKID_DEPTH);
-      else
+        avail_one[b] <= 1'b1;
+        avail_two[b] <= 1'b1;
+        avail_three[b] <= SKID_DEPTH >= 3;
+      end else begin
         room[b] <= room_next[b];
+        avail_one[b] <= avail_next[b] >= (ROOM_W+1)'(1);
+        avail_two[b] <= avail_next[b] >= (ROOM_W+1)'(2);
+        avail_three[b] <= avail_next[b] >= (ROOM_W+1)'(3);
+      end
     end
   end
 
@@ -196,13 +263,16 @@ module fld_rsp_queue
       head_valid <= 1'b0;
       head_sent <= 3'b000;
       second_valid <= 1'b0;
+      second_sent <= 3'b000;
     end else if (head_valid && !head_pop) begin
       head_sent <= head_sent | go;
+      second_sent <= second_valid ? (second_sent | second_go) : 3'b000;
       if (!second_valid)
         second_valid <= arrival_valid;
     end else if (head_valid && second_valid) begin
-      head_sent <= 3'b000;
+      head_sent <= second_sent | second_go;
       second_valid <= arrival_valid;
+      second_sent <= 3'b000;
     end else begin
       head_valid <= arrival_valid;
       head_sent <= arrival_sent;

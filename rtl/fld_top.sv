@@ -64,6 +64,8 @@ module fld_top
   // RESETS
   logic core_rst_n;
   logic ring_rst_n_sync;
+  logic core_port_rst_n;
+  logic ring_port_rst_n;
   logic reset;
   logic ring_reset;
 
@@ -71,14 +73,16 @@ module fld_top
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
-    .rst_n       (core_rst_n)
+    .rst_n       (core_rst_n),
+    .port_rst_n  (core_port_rst_n)
   );
 
   fld_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .async_rst_n (ring_rst_n),
     .test_mode   (test_mode),
-    .rst_n       (ring_rst_n_sync)
+    .rst_n       (ring_rst_n_sync),
+    .port_rst_n  (ring_port_rst_n)
   );
 
   assign reset = ~core_rst_n;
@@ -168,11 +172,6 @@ module fld_top
   logic              d_flit_taken;
   logic [3:0]        crd_pulse;
 
-  assign crd_pulse[MC_HOME] = w_crd_home;
-  assign crd_pulse[MC_SNP] = w_crd_snp;
-  assign crd_pulse[MC_RSP] = w_crd_rsp;
-  assign crd_pulse[MC_DATA] = w_crd_dat;
-
   fld_decoder u_decoder (
     .clk              (clk),
     .reset            (reset),
@@ -215,6 +214,7 @@ module fld_top
 
   // RESPONSE QUEUE AND CROSSBAR
   logic [7:0]  skid_pop;
+  logic [7:0]  read_next_ok;
   logic        oq_ready;
   logic [2:0]  x_valid;
   logic [8:0]  x_bank;
@@ -236,6 +236,7 @@ module fld_top
     .d_rsp_valid       (d_rsp_valid),
     .d_rsp_entry       (d_rsp_entry),
     .skid_pop          (skid_pop),
+    .read_next_ok      (read_next_ok),
     .oq_ready          (oq_ready),
     .x_valid           (x_valid),
     .x_bank            (x_bank),
@@ -257,6 +258,7 @@ module fld_top
   logic [7:0]  alloc_tag;
   logic [63:0] alloc_entry;
   logic [7:0]  alloc_take;
+  logic        alloc_ready;
 
   fld_alloc u_alloc (
     .clk           (clk),
@@ -265,7 +267,7 @@ module fld_top
     .s_alloc_valid (s_alloc_valid),
     .s_alloc_index (s_alloc_index),
     .s_alloc_entry (s_alloc_entry),
-    .s_alloc_ready (s_alloc_ready),
+    .s_alloc_ready (alloc_ready),
     .alloc_valid   (alloc_valid),
     .alloc_tag     (alloc_tag),
     .alloc_entry   (alloc_entry),
@@ -305,21 +307,22 @@ module fld_top
       .BANK       (b),
       .SKID_DEPTH (SKID_DEPTH)
     ) u_bank (
-      .clk         (pair_clk[b / 2]),
-      .reset       (reset),
-      .x_write     (x_write[3*b +: 3]),
-      .x_resp      (x_resp),
-      .skid_pop    (skid_pop[b]),
-      .alloc_valid (alloc_valid[b]),
-      .alloc_tag   (alloc_tag),
-      .alloc_entry (alloc_entry),
-      .alloc_take  (alloc_take[b]),
-      .clear       (clear),
-      .clear_addr  (clear_addr),
-      .res_count   (res_count[b]),
-      .res_data    (res_data[b]),
-      .res_pop     (res_pop[b]),
-      .busy        (bank_busy[b])
+      .clk          (pair_clk[b / 2]),
+      .reset        (reset),
+      .x_write      (x_write[3*b +: 3]),
+      .x_resp       (x_resp),
+      .skid_pop     (skid_pop[b]),
+      .read_next_ok (read_next_ok[b]),
+      .alloc_valid  (alloc_valid[b]),
+      .alloc_tag    (alloc_tag),
+      .alloc_entry  (alloc_entry),
+      .alloc_take   (alloc_take[b]),
+      .clear        (clear),
+      .clear_addr   (clear_addr),
+      .res_count    (res_count[b]),
+      .res_data     (res_data[b]),
+      .res_pop      (res_pop[b]),
+      .busy         (bank_busy[b])
     );
   end
 
@@ -328,6 +331,9 @@ module fld_top
   logic [55:0]  snp_msg;
   logic         home_pop;
   logic         snp_pop;
+  logic         home_valid;
+  logic         snp_valid;
+  logic         dat_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic         dat_pop;           // data credits retire from the East handshakes
   /* verilator lint_on UNUSEDSIGNAL */
@@ -341,7 +347,7 @@ module fld_top
     .scan_en (scan_en),
     .d_valid (d_home_valid),
     .d_msg   (d_home_msg),
-    .e_valid (e_home_valid),
+    .e_valid (home_valid),
     .e_ready (e_home_ready),
     .e_msg   (home_msg),
     .pop     (home_pop)
@@ -356,7 +362,7 @@ module fld_top
     .scan_en (scan_en),
     .d_valid (d_snp_valid),
     .d_msg   (d_snp_msg),
-    .e_valid (e_snp_valid),
+    .e_valid (snp_valid),
     .e_ready (e_snp_ready),
     .e_msg   (snp_msg),
     .pop     (snp_pop)
@@ -371,7 +377,7 @@ module fld_top
     .scan_en (scan_en),
     .d_valid (d_dat_valid),
     .d_msg   (d_dat_payload),
-    .e_valid (e_dat_valid),
+    .e_valid (dat_valid),
     .e_ready (e_dat_ready),
     .e_msg   (e_dat_msg),
     .pop     (dat_pop)
@@ -384,6 +390,7 @@ module fld_top
   logic              oq_head_valid;
   logic [19:0]       oq_head;
   logic              oq_pop;
+  logic              rsp_valid;
   logic [2:0]        m_err_valid;
   logic [3*EV_W-1:0] m_err_event;
   logic [1:0]        m_rsp_checked;
@@ -410,7 +417,7 @@ module fld_top
     .res_count     (res_count),
     .res_data      (res_data),
     .res_pop       (res_pop),
-    .e_rsp_valid   (e_rsp_valid),
+    .e_rsp_valid   (rsp_valid),
     .e_rsp_ready   (e_rsp_ready),
     .e_rsp_msg     (e_rsp_msg),
     .m_err_valid   (m_err_valid),
@@ -431,18 +438,18 @@ module fld_top
     .home_pop          (home_pop),
     .snp_pop           (snp_pop),
     .rsp_credit_return (rsp_credit_return),
-    .e_home_valid      (e_home_valid),
+    .e_home_valid      (home_valid),
     .e_home_ready      (e_home_ready),
     .e_home_msg        (e_home_msg),
-    .e_rsp_valid       (e_rsp_valid),
+    .e_rsp_valid       (rsp_valid),
     .e_rsp_ready       (e_rsp_ready),
     .e_rsp_msg         (e_rsp_msg),
-    .e_dat_valid       (e_dat_valid),
+    .e_dat_valid       (dat_valid),
     .e_dat_ready       (e_dat_ready),
-    .w_crd_home        (w_crd_home),
-    .w_crd_snp         (w_crd_snp),
-    .w_crd_rsp         (w_crd_rsp),
-    .w_crd_dat         (w_crd_dat)
+    .w_crd_home        (crd_pulse[MC_HOME]),
+    .w_crd_snp         (crd_pulse[MC_SNP]),
+    .w_crd_rsp         (crd_pulse[MC_RSP]),
+    .w_crd_dat         (crd_pulse[MC_DATA])
   );
 
   // ERROR REPORT AND CORE REGISTERS
@@ -451,6 +458,7 @@ module fld_top
   logic [31:0] err_first;
   logic [31:0] err_count;
   logic [31:0] err_lost;
+  logic [31:0] err_report;
   logic [12:1] err_status_clear;
   logic        err_first_clear;
   logic        err_count_clear;
@@ -473,7 +481,7 @@ module fld_top
     .err_first        (err_first),
     .err_count        (err_count),
     .err_lost         (err_lost),
-    .n_err_report     (n_err_report)
+    .n_err_report     (err_report)
   );
 
   logic        hs_req;
@@ -510,11 +518,13 @@ module fld_top
   );
 
   // RING UNIT
+  logic [7:0] ring_out;
+
   fld_ring u_ring (
     .ring_clk    (ring_clk),
     .ring_reset  (ring_reset),
     .n_ring_in   (n_ring_in),
-    .n_ring_out  (n_ring_out),
+    .n_ring_out  (ring_out),
     .hs_req      (hs_req),
     .hs_write    (hs_write),
     .hs_addr     (hs_addr),
@@ -523,5 +533,22 @@ module fld_top
     .hs_rdata    (hs_rdata),
     .core_active (core_active)
   );
+
+  // PORT GATES
+  // A reset clears the port registers only at the next edge of its clock, so
+  // the pins that start a transfer or mark a report are gated by the
+  // synchronizer, whose output falls with the reset port and rises only
+  // after the registers are clear.
+  assign s_alloc_ready = alloc_ready & core_port_rst_n;
+  assign e_home_valid = home_valid & core_port_rst_n;
+  assign e_snp_valid = snp_valid & core_port_rst_n;
+  assign e_rsp_valid = rsp_valid & core_port_rst_n;
+  assign e_dat_valid = dat_valid & core_port_rst_n;
+  assign w_crd_home = crd_pulse[MC_HOME] & core_port_rst_n;
+  assign w_crd_snp = crd_pulse[MC_SNP] & core_port_rst_n;
+  assign w_crd_rsp = crd_pulse[MC_RSP] & core_port_rst_n;
+  assign w_crd_dat = crd_pulse[MC_DATA] & core_port_rst_n;
+  assign n_err_report = {err_report[31] & core_port_rst_n, err_report[30:0]};
+  assign n_ring_out = ring_out & {8{ring_port_rst_n}};
 
 endmodule

@@ -666,8 +666,6 @@ package fld_model;
           if (bank_load[node] > most)
             most = bank_load[node];
         beat.latency = 6 + most;
-        if (most == 3 && skid_depth == 2)
-          beat.latency = 10;
         rsp_q.push_back(beat);
       end
       if (has_response && response_credit)

@@ -64,11 +64,29 @@ set_output_delay {*}$ring -max 500 [get_ports scan_ring_out]
 set_output_delay {*}$ring -min 0 [get_ports scan_ring_out]
 
 # RESETS
-# rst_n only clears the core reset synchronizer, which times its release to clk.
+# rst_n clears the core reset synchronizer, which times its release to clk and
+# gates the port outputs that start a transfer. From the fall of rst_n the
+# gate must close within the share of a cycle that the output's budget leaves,
+# as a port register would.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 # The assertion of rst_n is asynchronous and has no hold relation.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n only clears the ring reset synchronizer, which times its release to ring_clk.
+# The synchronizer's release opens the port gates in a cycle in which the port
+# registers are still clear, so that edge carries no value to the pins. The
+# bench checks these outputs low from the fall of rst_n to the end of the
+# clear.
+set_false_path -from [get_cells {u_core_reset_sync.stages*}] \
+  -to [get_ports {s_alloc_ready e_home_valid e_snp_valid e_rsp_valid e_dat_valid w_crd_* n_err_report[31]}]
+# ring_rst_n clears the ring reset synchronizer, which times its release to
+# ring_clk, and gates n_ring_out.
 set_max_delay 909 -ignore_clock_latency -from [get_ports ring_rst_n]
+# The gate of n_ring_out is left untimed from ring_rst_n, whose assertion is
+# asynchronous: the ring's neighbours share the ring reset, so the next unit is
+# in reset itself when it samples the idle bytes.
+set_false_path -from [get_ports ring_rst_n] -to [get_ports n_ring_out*]
 # The assertion of ring_rst_n is asynchronous and has no hold relation.
 set_false_path -hold -from [get_ports ring_rst_n]
+# The ring synchronizer's release opens the gate of n_ring_out while the ring
+# unit's output register is still clear. The bench checks idle bytes on
+# n_ring_out from the fall of ring_rst_n until the unit leaves reset.
+set_false_path -from [get_cells {u_ring_reset_sync.stages*}] -to [get_ports n_ring_out*]
