@@ -63,9 +63,38 @@ function:
 early: $(BUILD)/fld/3_place.def
 	signoff run $(CONFIG) --early $(BUILD)/fld/3_place.def --out $(BUILD)/ci/early
 
-ci: function eco-function depth-bench four-state-bench four-state-bench-bad data-count-mutant data-count-mutant-bad place equivalence early check-floorplan own-checks own-checks-bad \
+ci: function eco-function depth-bench rate-bench-listed rate-bench-listed-bad four-state-bench four-state-bench-bad data-count-mutant data-count-mutant-bad place equivalence early check-floorplan own-checks own-checks-bad \
   fast-function fast-place fast-check-floorplan fast-equivalence fast-early fast-clock-arrival \
   compact-function compact-place compact-check-floorplan compact-equivalence compact-early
+
+# RATE BENCH WITH ITS LISTED MISSES
+# Every rate run is run and printed. A run that fails passes here only while
+# the pending list names it under its target's name, and a listed run that
+# passes fails here until its row is removed. Without the list the failing
+# run must fail the rule.
+RATE_PENDING ?= tb/pending
+
+.PHONY: rate-bench-listed rate-bench-listed-bad
+
+rate-bench-listed:
+	mkdir -p $(BENCH_DIR)
+	status=0; \
+	for run in $(RATE_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$run > $(BENCH_DIR)/$$run.make.log 2>&1; then \
+	    if grep -q "^$$run " $(RATE_PENDING); then echo "$$run passes but is listed in $(RATE_PENDING)"; status=1; \
+	    else echo "$$run passed"; fi; \
+	  elif grep -q "^$$run " $(RATE_PENDING); then \
+	    echo "$$run failed, listed in $(RATE_PENDING): $$(grep -m 1 '^FAIL' $(BENCH_DIR)/$$run.make.log)"; \
+	  else \
+	    echo "$$run failed: $$(grep -m 1 -E '^FAIL|[Ee]rror' $(BENCH_DIR)/$$run.make.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+rate-bench-listed-bad:
+	! $(MAKE) --no-print-directory rate-bench-listed RATE_PENDING=/dev/null > $(BENCH_DIR)/rate_listed_bad.log 2>&1 || \
+	  { cat $(BENCH_DIR)/rate_listed_bad.log; exit 1; }
+	grep -F 'rate-bench-spread_keep failed: FAIL depth2' $(BENCH_DIR)/rate_listed_bad.log
 
 # ECO SOURCES
 # Release 1.1 is the frozen RTL and testbench with the patches of eco/ applied
