@@ -62,10 +62,10 @@ set_output_delay {*}$ring -max 500 [get_ports scan_ring_out]
 set_output_delay {*}$ring -min 0 [get_ports scan_ring_out]
 
 # RESETS
-# rst_n clears the core reset synchronizer, which times its release to clk and
-# gates the port outputs that start a transfer. From the fall of rst_n the
-# gate must close within the share of a cycle that the output's budget leaves,
-# as a port register would.
+# rst_n clears the core reset synchronizer, which times its release to clk.
+# Its fall also reaches the gated port outputs, through the synchronizer's
+# asynchronous clear and a short net of their own, which timing does not
+# carry as a path.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The assertion of rst_n is asynchronous and has no hold relation.
 set_false_path -hold -from [get_ports rst_n]
@@ -76,12 +76,8 @@ set_false_path -hold -from [get_ports rst_n]
 set_false_path -from [get_cells {u_core_reset_sync.stages*}] \
   -to [get_ports {s_alloc_ready e_home_valid e_snp_valid e_rsp_valid e_dat_valid w_crd_* n_err_report[31]}]
 # ring_rst_n clears the ring reset synchronizer, which times its release to
-# ring_clk, and gates n_ring_out.
+# ring_clk. Its fall reaches the gate of n_ring_out in the same way.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n]
-# The gate of n_ring_out is left untimed from ring_rst_n, whose assertion is
-# asynchronous: the ring's neighbours share the ring reset, so the next unit is
-# in reset itself when it samples the idle bytes.
-set_false_path -from [get_ports ring_rst_n] -to [get_ports n_ring_out*]
 # The assertion of ring_rst_n is asynchronous and has no hold relation.
 set_false_path -hold -from [get_ports ring_rst_n]
 # The ring synchronizer's release opens the gate of n_ring_out while the ring

@@ -50,9 +50,10 @@ Clocks and resets
      - Ring scan chain, on ``ring_clk``.
 
 A transfer on a valid/ready pair takes place at a rising edge where both are
-high. Every output is driven from a register, and every input is registered
-at the pin, except that the East ready inputs steer a two-entry output buffer
-directly.
+high. Every output is driven from a register, through a reset gate for
+``s_alloc_ready``, the East valids, the credit outputs, bit 31 of
+``n_err_report`` and ``n_ring_out``. Every input is registered at the pin,
+except that the East ready inputs steer a two-entry output buffer directly.
 
 West port (link layer)
 ----------------------
@@ -279,8 +280,9 @@ message is legal or not:
      - when the message leaves on ``e_snp``, or at once when it is dropped
    * - response
      - a header flit with one or more response opcodes (one credit)
-     - when the flit's last accepted response is dispatched to its bank, or
-       at once when none is accepted
+     - when the flit's last accepted response has been dispatched to its
+       bank and every earlier flit's responses have been, or at once when
+       none is accepted
    * - data
      - each data flit
      - in number order, once its payload has left on ``e_dat`` and the
@@ -804,9 +806,10 @@ restarts the credits from zero, with the 128 returns after the clear. The
 core registers, ``ERR_MASK`` among them, return to their reset values. The
 ring registers keep their values, and the ring unit sends ``CHECK_EN`` to the
 core again during the clear. ``s_alloc_ready``, every East valid, every
-credit output and bit 31 of ``n_err_report`` are low from the fall of
-``rst_n`` until the clear ends, so no transfer takes place at the edge after
-the fall.
+credit output and bit 31 of ``n_err_report`` go low with the fall of
+``rst_n``, after the output's delay as for a register, and stay low until
+the clear ends. No transfer takes place at an edge that follows the fall by
+more than that delay.
 
 A ring reset alone (``ring_rst_n``) returns ``CHECK_EN`` and ``SCRATCH`` to
 their reset values, and sends ``CHECK_EN`` to the core once it ends. The core

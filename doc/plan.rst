@@ -132,13 +132,17 @@ register is dispatched directly. A slot of the head goes when its bank has
 room for it and for the remaining slots before it on the same bank, whatever
 the other banks hold, and a mask records the slots already sent. Once the
 head has started, the second flit may send its slots on the lanes of the
-head's sent slots, to banks on which the head has nothing left, so that one
-full bank does not hold the others. Each bank's slots therefore stay in flit
-and slot order. When a flit starts dispatch, its order record is written
+head's sent slots, to banks on which the head had nothing left at the start
+of the cycle, so that one full bank does not hold the others. A slot of the
+second flit follows the same rule as the head's and goes only together with
+or after the second flit's earlier slots on its bank, so each bank's slots
+stay in flit and slot order and only one flit sends to a bank in a cycle. When a flit starts dispatch, its order record is written
 (``oq_write``, ``oq_record``: valid mask 3, bank of each slot 3 x 3, data
 number 8, 20 bits in all), provided the order queue has room (``oq_ready``).
-The head and the second flit never start in one cycle. When the head's last
-accepted slot leaves, the head is popped and ``rsp_credit_return`` pulses.
+The head and the second flit never start in one cycle. The head is popped,
+and ``rsp_credit_return`` pulses, in the cycle in which it has no slot left
+to send: when its last slot leaves, or in its first cycle as the head if it
+sent every slot as the second flit.
 
 The room per bank is kept as the bank's free skid entries, exactly, because
 the bank reports each read in its cycle (``skid_pop``). A bank also tells
@@ -360,14 +364,17 @@ other flop has a scan equivalent. In ``test_mode`` the synchronizers pass
 the reset ports straight through, so that scan controls the resets.
 
 A synchronous reset clears a port register only at the next edge, so the
-pins that start a transfer or mark a report are gated by the reset port
-itself: ``s_alloc_ready``, the four East valids, the four credit pulses and
-bit 31 of ``n_err_report`` by ``rst_n``, and ``n_ring_out`` by
-``ring_rst_n``. They go low as the port falls, and no transfer takes place
-at the next edge. Only the pins see the ports. The logic behind them, the
-credit counters and the East buffers among it, samples the synchronized
-reset alone, so no unsynchronized path reaches a flop. The constraints give
-the gate the share of a cycle that each output's budget leaves.
+pins that start a transfer or mark a report are gated by the output of
+their domain's reset synchronizer: ``s_alloc_ready``, the four East valids,
+the four credit pulses and bit 31 of ``n_err_report`` in the core, and
+``n_ring_out`` in the ring unit. That output falls with the reset port,
+through the synchronizer's asynchronous clear, and rises only two edges
+after the port, when the registers are clear, so a pulse shorter than a
+cycle cannot bring an old value back. Each synchronizer drives the gates
+from a copy of its bypass cell, so the fall reaches the pins over a short
+net of its own rather than the reset tree. These gates are the only logic
+between a port register and its pin. The logic behind them samples the
+synchronized reset as before.
 
 Clock gating and idle power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -54,6 +54,7 @@ module fld_bank
   // PORT ARBITRATION
   logic        alloc_hazard;
   logic        read_promised;   // dispatch counts on a read this cycle
+  logic        alloc_waited;    // the allocation at the head waited last cycle
   logic        read_room;
   logic        read_possible;
   logic        alloc_go;
@@ -201,7 +202,11 @@ module fld_bank
   assign wb_any = wb_valid != 3'b000;
   assign wb_full = wb_valid == 3'b111;
   assign read_room = ({1'b0, res_count} + {3'b000, r_valid}) < 4'd4;
-  assign read_possible = skid_count != '0 && read_room && !wb_full && !clear;
+  // Responses that leave their entries as they were refill no write-back
+  // buffer, so a stream of them would hold off a write-back, and with it an
+  // allocation to that entry, for as long as it lasts. Once an allocation has
+  // waited a cycle, the buffer goes ahead of reads.
+  assign read_possible = skid_count != '0 && read_room && !wb_full && !clear && !(alloc_waited && wb_any);
   assign alloc_go = alloc_valid && !alloc_hazard && !wb_full && !clear && !read_promised;
   assign read_go = read_possible && !alloc_go;
   assign write_back_go = wb_any && (wb_full || !(clear || read_possible || alloc_go));
@@ -216,6 +221,14 @@ module fld_bank
   // one cycle. Dispatch keeps the same register from read_next_ok.
   assign read_next_ok = ({1'b0, res_count} + {3'b000, r_valid} + {3'b000, read_go}) < (4'd4 + {2'b00, res_pop})
                         && wb_valid_next != 3'b111 && !clear && !alloc_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_waited <= 1'b0;
+    end else begin
+      alloc_waited <= alloc_valid && !alloc_go;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
