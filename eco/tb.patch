@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-23 01:34:07.692165015 +0000
-+++ b/tb/README.rst	2026-12-23 01:34:07.695240389 +0000
+--- a/tb/README.rst	2026-12-23 02:04:41.264448356 +0000
++++ b/tb/README.rst	2026-12-23 02:04:41.267006412 +0000
 @@ -63,8 +63,20 @@
  as it is driven. The model then expects, per East channel, the ordered
  messages, and per report stream the ordered reports: codes 1 to 8 in flit
@@ -24,7 +24,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Payloads are paired with headers as the agents pair them, by number, where
  the number of a payload is the count of ``e_dat`` beats before it, modulo
-@@ -153,11 +165,16 @@
+@@ -158,11 +170,16 @@
         during it (kind 6 for core registers), a ``CHECK_EN`` write in it,
         flits into the reset and the clear, every bank cleared, then a
         reset while data is owed and a header in the first cycle after.
@@ -43,7 +43,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``latency``
       - Flits into an idle block: home, snoop, data, and one, two and three
-@@ -195,7 +212,12 @@
+@@ -200,7 +217,12 @@
         on with their hop count, every report code, clearing, each check
         group disabled, beat and decoder reports in the same cycle (five
         without code 1 after ``ERR_STATUS`` is cleared), a report flood into
@@ -57,7 +57,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
       -
     * - ``workload``
       - Sustained legal traffic over all nodes, then 2,000 cycles of null
-@@ -273,6 +295,16 @@
+@@ -281,6 +303,16 @@
    kind 6, because the ring unit sees the core through a synchronizer. The
    read after it must be answered by the core.
  - Latencies are compared with the specification's table exactly.
@@ -74,7 +74,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Not checked
  -----------
-@@ -288,6 +320,8 @@
+@@ -296,6 +328,8 @@
  - Ring frames of kinds 0 and 3, and non-zero idle bytes on ``n_ring_in``.
  - ``CHECK_EN`` changes while reports are in flight. Every change is made at
    quiescence.
@@ -83,7 +83,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  - Data pairing after a data credit violation, which the specification does
    not guarantee until the next core reset.
  - The answer time of a request cut by a ring reset.
-@@ -298,11 +332,11 @@
+@@ -306,11 +340,11 @@
  These mutants of the sign-off mutant check survive every run, because
  none of them changes anything at the ports that the specification defines.
  
@@ -96,11 +96,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +- ``rtl/fld_core_regs.sv:66``, ``|rsp_checked`` held high in the enable of
    the core register clock gate. While the true enable is low, every flop
    behind the gate loads the value it already holds, so only power changes.
- - ``rtl/fld_bank.sv:235``, ``alloc_go`` held high in the SRAM write enable
+ - ``rtl/fld_bank.sv:218``, ``wb_valid_next != 3'b111`` held at 0 in bank
 diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
---- a/tb/fld_model.sv	2026-12-23 01:34:07.692283417 +0000
-+++ b/tb/fld_model.sv	2026-12-23 01:34:07.695323805 +0000
-@@ -73,8 +73,10 @@
+--- a/tb/fld_model.sv	2026-12-23 02:04:41.264587626 +0000
++++ b/tb/fld_model.sv	2026-12-23 02:04:41.267093265 +0000
+@@ -74,8 +74,10 @@
    localparam bit [7:0] REG_ERR_LOST = 8'h13;
    localparam bit [7:0] REG_FLIT_COUNT = 8'h14;
    localparam bit [7:0] REG_RSP_COUNT = 8'h15;
@@ -112,7 +112,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
  
    // RING FRAME KINDS
    localparam bit [2:0] KIND_READ = 3'd1;
-@@ -124,7 +126,7 @@
+@@ -125,7 +127,7 @@
    endfunction
  
    function automatic int answer_limit(bit [2:0] kind, bit [7:0] addr, bit near_reset);
@@ -121,7 +121,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
        return ANSWER_RING;
      return near_reset ? ANSWER_CORE + ANSWER_RESEND : ANSWER_CORE;
    endfunction
-@@ -209,6 +211,15 @@
+@@ -210,6 +212,15 @@
      bit [22:0] fields;
      bit [22:0] mask;
      longint    west_cycle;
@@ -137,7 +137,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
    endclass
  
    class east_item;
-@@ -233,6 +244,7 @@
+@@ -234,6 +245,7 @@
      int        data_count;
      int        latency;
      bit [3:0]  check_enable;
@@ -145,7 +145,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
    endclass
  
    class owed_flit;
-@@ -290,10 +302,12 @@
+@@ -291,10 +303,12 @@
      longint retired;
      longint agent_payload [int];
  
@@ -160,7 +160,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
      bit         allow_loss;
      longint     reports_lost;
  
-@@ -301,6 +315,8 @@
+@@ -302,6 +316,8 @@
      longint     err_count;
      bit [31:0]  err_status;
      bit [31:0]  err_first;
@@ -169,7 +169,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
      longint     last_report;
  
      // counters
-@@ -378,11 +394,14 @@
+@@ -379,11 +395,14 @@
        data_q.delete();
        decoder_q.delete();
        beat_q.delete();
@@ -185,7 +185,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
        last_report = 0;
        flit_count = 0;
        rsp_count = 0;
-@@ -430,6 +449,8 @@
+@@ -431,6 +450,8 @@
        if (code == ERR_RESERVED)
          item.mask[16:15] = 2'b00;
        item.west_cycle = cycle;
@@ -194,7 +194,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
        decoder_q.push_back(item);
      endfunction
  
-@@ -638,6 +659,7 @@
+@@ -639,6 +660,7 @@
        beat.owner = beat_id;
        beat.data_count = 0;
        beat.check_enable = check_enable;
@@ -202,7 +202,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
        for (int node = 0; node < NODES; node++)
          bank_load[node] = 0;
        for (int slot = 0; slot < 3; slot++) begin
-@@ -905,9 +927,12 @@
+@@ -906,9 +928,12 @@
                                        beat.key[lane][7:0], beat.opcode[lane]);
            item.mask = '1;
            item.west_cycle = beat.west_cycle;
@@ -215,7 +215,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
        check_latency("response", beat.latency, beat.west_cycle, cycle);
        begin
          bit [7:0] number;
-@@ -919,30 +944,27 @@
+@@ -920,30 +945,27 @@
            end
        end
        numbers_left(longint'(beat.number), beat.data_count, cycle);
@@ -258,7 +258,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
      endfunction
  
      function string report_text(bit [22:0] fields);
-@@ -950,58 +972,198 @@
+@@ -951,58 +973,198 @@
                         fields[16:15], fields[14:12], fields[11:4], fields[3:0]);
      endfunction
  
@@ -489,7 +489,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
      endfunction
  
      function bit credits_home();
-@@ -1014,7 +1176,7 @@
+@@ -1015,7 +1177,7 @@
      function string pending_text();
        return {$sformatf("home %0d snoop %0d response %0d data %0d, reports %0d/%0d/%0d, ", home_q.size(),
                          snoop_q.size(), rsp_q.size(), data_q.size(), decoder_q.size(), beat_q.size(),
@@ -498,7 +498,7 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
                $sformatf("credits %0d %0d %0d %0d of %0d %0d %0d %0d", pulses[0], pulses[1], pulses[2],
                          pulses[3], CREDITS + due[0], CREDITS + due[1], CREDITS + due[2], CREDITS + due[3])};
      endfunction
-@@ -1026,6 +1188,7 @@
+@@ -1027,6 +1189,7 @@
          fail($sformatf("East messages missing: %s", pending_text()), cycle);
        if (!reports_empty())
          fail($sformatf("reports missing: %s", pending_text()), cycle);
@@ -507,8 +507,8 @@ diff -ruN a/tb/fld_model.sv b/tb/fld_model.sv
          if (copy[c] != CREDITS || pulses[c] != CREDITS + due[c])
            fail($sformatf("credit class %0d: link layer holds %0d, expected %0d (%0d returns of %0d)",
 diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
---- a/tb/fld_tb.sv	2026-12-23 01:34:07.692343980 +0000
-+++ b/tb/fld_tb.sv	2026-12-23 01:34:07.695437088 +0000
+--- a/tb/fld_tb.sv	2026-12-23 02:04:41.264648009 +0000
++++ b/tb/fld_tb.sv	2026-12-23 02:04:41.267210394 +0000
 @@ -129,6 +129,7 @@
    int         west_mode_q [$];
    bit         null_noise = 0;
@@ -517,7 +517,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    bit         rate_window = 0;
    longint     rate_cycles = 0;
    longint     rate_flits = 0;
-@@ -603,6 +604,7 @@
+@@ -605,6 +606,7 @@
      pins.w_type_drive <= flit_type;
      pins.w_flit_drive <= flit;
      model.take_flit(flit_type, flit, cycle);
@@ -525,7 +525,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      if (trace)
        $display("%0d west type %0d mode %0d flit %h", cycle, flit_type, mode, flit);
      pop_west();
-@@ -805,13 +807,31 @@
+@@ -807,13 +809,31 @@
  
    task check_core_registers();
      ring_read(REG_ERR_STATUS, model.err_status);
@@ -558,7 +558,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    // TRANSMIT SIDE
    function void clear_transmit_side();
      txn_entry.delete();
-@@ -1070,7 +1090,7 @@
+@@ -1072,7 +1092,7 @@
      while (stable < 24) begin
        @(posedge pins.clk);
        if (west_mode_q.size() == 0 && alloc_index_q.size() == 0 && model.east_empty() && model.credits_home()
@@ -567,7 +567,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
          stable++;
        else
          stable = 0;
-@@ -1132,6 +1152,7 @@
+@@ -1134,6 +1154,7 @@
      trace = $test$plusargs("trace");
      case (test)
        "latency": watchdog_cycles = 10000;
@@ -575,7 +575,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
        "credit", "rsp_heavy", "reset_core", "reset_ring", "datanum", "illegal": watchdog_cycles = 20000;
        "data_count": watchdog_cycles = 30000;
        default: watchdog_cycles = 40000;
-@@ -1809,6 +1830,7 @@
+@@ -1852,6 +1873,7 @@
      drain_transactions();
      wait_quiet();
      check_core_registers();
@@ -583,7 +583,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    endtask
  
    task west_pop_last(int count);
-@@ -1822,15 +1844,15 @@
+@@ -1865,15 +1887,15 @@
    // A ring read of a core register right after the clear may still meet
    // the synchronized reset, so kind 6 is accepted once. The next read must
    // be answered by the core.
@@ -603,7 +603,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    endtask
  
    // A ring read left running while the test goes on.
-@@ -1925,6 +1947,7 @@
+@@ -1968,6 +1990,7 @@
      setup_persistent();
      ring_write(REG_SCRATCH, 32'h12345678);
      set_check_enable(4'h3);
@@ -611,7 +611,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      alloc_auto = 1;
      set_ready(READY_RANDOM, 70);
      background_done = 0;
-@@ -1963,6 +1986,7 @@
+@@ -2006,6 +2029,7 @@
      ring_read(REG_SCRATCH, 32'h0);
      ring_read(REG_CHECK_EN, CHECK_EN_RESET);
      ring_read(REG_ID, ID_VALUE);
@@ -619,7 +619,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      ring_write(REG_SCRATCH, 32'hCAFE0001);
      ring_read(REG_SCRATCH, 32'hCAFE0001);
  
-@@ -2501,7 +2525,7 @@
+@@ -2544,7 +2568,7 @@
      bit [31:0] seen;
      bit [47:0] frame;
      bit        got;
@@ -628,7 +628,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      bit [31:0] patterns [4] = '{32'hFFFFFFFF, 32'h80808080, 32'h00000080, 32'hA5A55A5A};
  
      // idle bytes with bit 7 low but other bits set, which the unit sends on
-@@ -2512,6 +2536,7 @@
+@@ -2555,6 +2579,7 @@
      ring_read(REG_ID, ID_VALUE);
      ring_read(REG_CHECK_EN, CHECK_EN_RESET);
      ring_read(REG_SCRATCH, 32'h0);
@@ -636,7 +636,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      check_core_registers();
  
      // Idle gaps of 0 to 6 ring cycles put the requests at every offset from
-@@ -2544,6 +2569,11 @@
+@@ -2587,6 +2612,11 @@
      ring_read(REG_ID, ID_VALUE);
      ring_expect(KIND_WRITE, REG_FLIT_COUNT, 32'h1234, KIND_WRITE_DONE, 0, 32'h0, seen);
      ring_expect(KIND_WRITE, REG_RSP_COUNT, 32'h1234, KIND_WRITE_DONE, 0, 32'h0, seen);
@@ -648,7 +648,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      check_core_registers();
  
      // frames that pass: requests with a hop count, and responses
-@@ -2570,7 +2600,7 @@
+@@ -2613,7 +2643,7 @@
      ring_write(REG_ERR_STATUS, 32'h0);
      ring_read(REG_ERR_STATUS, model.err_status);
      ring_write(REG_ERR_FIRST, 32'h0);
@@ -657,7 +657,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
      ring_read(REG_ERR_FIRST, 32'h0);
      ring_write(REG_ERR_COUNT, 32'h5);
      model.clear_err_count();
-@@ -2653,6 +2683,12 @@
+@@ -2696,6 +2726,12 @@
      ring_write(REG_ERR_LOST, 32'h0);
      model.reports_lost = 0;
      ring_read(REG_ERR_LOST, 32'h0);
@@ -670,7 +670,7 @@ diff -ruN a/tb/fld_tb.sv b/tb/fld_tb.sv
    endtask
  
    // A completion to an entry written with the valid bit low (result 2).
-@@ -2718,6 +2754,267 @@
+@@ -2761,6 +2797,267 @@
      ready_mode[CLASS_HOME] = READY_HIGH;
    endtask
  

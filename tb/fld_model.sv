@@ -14,6 +14,7 @@ package fld_model;
   // is taken as written before the response reads its entry. Closer ones
   // may land on either side of it.
   localparam int ALLOC_SETTLE = 32;
+  localparam int ALLOC_BOUND = 17;     // cycles from transfer to write
 
   // MESSAGE CLASSES
   localparam int CLASS_HOME = 0;

@@ -140,6 +140,7 @@ class fld_bench;
   bit [63:0]  alloc_entry_q [$];
   int         alloc_gap_pct = 0;
   longint     allocs_done = 0;
+  longint     alloc_last_cycle = -1;
 
   // East readiness
   localparam int READY_HIGH = 0;
@@ -536,6 +537,7 @@ class fld_bench;
     if (pins.s_alloc_valid && pins.s_alloc_ready) begin
       model.observe_alloc(pins.s_alloc_index, pins.s_alloc_entry, cycle);
       allocs_done++;
+      alloc_last_cycle = cycle;
       alloc_accepted(int'(pins.s_alloc_index), cycle);
       if (alloc_index_q.size() > 0) begin
         void'(alloc_index_q.pop_front());
@@ -1534,6 +1536,7 @@ class fld_bench;
     alloc_during_rmw();
     alloc_behind_busy_entry();
     same_entry_responses();
+    alloc_during_read_stream();
     wait_quiet();
     check_core_registers();
   endtask
@@ -1678,6 +1681,46 @@ class fld_bench;
                             response(OP_CMP, 3'(node), 8'd190, 2'd0)));
       wait_quiet();
     end
+  endtask
+
+  // An entry cleared at the head of a long stream of reads on its bank, and
+  // allocated again while the stream runs. Only the clear is written back,
+  // and that write-back must not wait for the stream, or the allocation
+  // behind it misses the bound.
+  task alloc_during_read_stream();
+    bit [10:0] key;
+    longint    allocs_before;
+    longint    stream_end;
+    bit        answered;
+
+    key = 11'((3 << 8) | 196);
+    alloc_push(key, random_entry(2'd0, 2'd0));
+    wait_allocs();
+    west_wait(0);
+    model.alloc_settle = ALLOC_BOUND;
+
+    // Two responses a flit, so the bank reads in every cycle. A flit of
+    // three to one bank leaves an idle cycle in which the write-back fits.
+    west_push(SEND_LEGAL, FLIT_HEADER, header(response(OP_CMP, 3'd3, key[7:0], 2'd0), pass_response(3),
+                                              empty_slot()));
+    stream_end = cycle + 64;
+    allocs_before = allocs_done;
+    answered = 0;
+    for (int step = 0; cycle < stream_end || !answered; step++) begin
+      if (step == 3)
+        alloc_push(key, random_entry(2'd2, 2'd0));
+      if (!answered && allocs_done > allocs_before && cycle - alloc_last_cycle >= ALLOC_BOUND) begin
+        west_push(SEND_LEGAL, FLIT_HEADER, header(response(OP_SNP_RSP_I, 3'd3, key[7:0], 2'd0), pass_response(3),
+                                                  empty_slot()));
+        answered = 1;
+      end else
+        west_push(SEND_LEGAL, FLIT_HEADER, header(pass_response(3), pass_response(3), empty_slot()));
+      west_wait(1);
+      if (step > 400)
+        fail_now("read stream: the allocation was not accepted");
+    end
+    wait_quiet();
+    model.alloc_settle = ALLOC_SETTLE;
   endtask
 
   // CORE RESET
