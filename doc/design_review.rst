@@ -148,8 +148,10 @@ Second reading
      - serious
      - A four-entry result queue per bank, from which the merge takes all
        of a flit's results in one cycle; a read starts only with a result
-       entry reserved.
-     - ``workload`` and ``rsp_heavy`` with random nodes
+       entry reserved. Release 1.4 adds F3.
+     - ``spread_clear``, ``spread_keep`` and ``spread_write`` in
+       ``fld_depth_tb`` at depths 2 and 6 (``make rate-bench``), with
+       ``spread_keep`` at depth 2 a listed miss (F3)
    * - S6
      - After a reset of one domain alone, the core's check enables differed
        from the ring register.
@@ -332,3 +334,107 @@ the derivative, and no requirement was eased.
      - Each channel has its own figure in the plan, and R1's minimum is
        replaced for the derivative by the density rule of G2.
      - as G2
+
+Release 1.4
+-----------
+
+The release mends two faults that every level carried (F1 to F3). The
+changed parts of the plan (dispatch, write-back, port gates and the
+allocation bound) were then read with only the requirements, the plan and
+the interface note at hand, and the rows F4 to F8 are that reading's
+findings. It found the allocation bound of 17 cycles conservative (its worst
+case spends four cycles at the head), and worked a promise meeting an
+allocation or the clear, a core reset during a promise, a full write-back
+buffer, three responses to one bank at depth 2 and per-class order without
+a fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``rst_n`` falls 300 ps after an edge while an allocation is offered
+       with ``s_alloc_ready`` high and ``e_home_valid`` and ``e_home_ready``
+       are high. At the next edge both ports transfer, and the allocation
+       is lost, because the port registers clear only at that edge.
+     - serious
+     - The pins that start a transfer or mark a report are gated by a copy
+       of the reset synchronizer's output, which falls with ``rst_n`` and
+       rises only when the registers are clear.
+     - every run (outputs sampled 20 ps after each fall and at the next
+       edge), ``reset_core`` (20 resets inside a cycle of traffic)
+   * - F2
+     - ``ring_rst_n`` falls while a byte of an ``ID`` response is on
+       ``n_ring_out``, and the next unit samples that byte at the next
+       ``ring_clk`` edge.
+     - serious
+     - ``n_ring_out`` is gated in the same way by the ring synchronizer.
+     - every run (``n_ring_out`` watched while ``ring_rst_n`` is low),
+       ``reset_ring`` (each byte of a frame cut, short and long)
+   * - F3
+     - Three completions a flit to random entries: 680 flits took 838 to
+       863 cycles at depth 2, and 8,000 flits that keep their entries ran
+       at 0.66 (depth 2) and 0.94 (depth 6) flits per cycle. Every response
+       was written back, the room counter freed an entry three cycles after
+       its slot left, a slot waited for the other banks' room, and the head
+       flit held every other bank.
+     - serious
+     - Only changed entries are written back, room follows the skid buffer
+       exactly with a read promise one cycle ahead, each slot waits only
+       for its own bank, and the flit behind the head uses the free lanes.
+       At depth 2 three responses to one bank, or two right behind two,
+       still cost the head a cycle.
+     - ``spread_clear``, ``spread_keep`` and ``spread_write`` at depths 2
+       and 6; ``spread_keep`` at depth 2 stays a listed miss (97.48%)
+   * - F4
+     - A response clears entry (3,5), an allocation of (3,5) waits on its
+       write-back, and bank 3 gets one response a cycle that leaves its
+       entry as it was. No read refills the write-back buffer, so the
+       write-back never gets the port, and every allocation behind waits
+       as long as the stream lasts.
+     - serious
+     - Once an allocation has waited a cycle, the write-back buffer goes
+       ahead of reads.
+     - ``alloc`` (a response to the entry allocated again, sent more than
+       17 cycles after the allocation during such a stream)
+   * - F5
+     - The plan still gated the pins with the reset ports. A pulse shorter
+       than a cycle reopens the gate over the old register value, so a
+       transfer, a credit or a byte of a cut frame gets through.
+     - serious
+     - The plan gives the synchronizer copy that the RTL uses, released two
+       edges after the port.
+     - ``reset_ring`` (cuts shorter than a ring cycle); every run's checks
+       from the fall of each reset
+   * - F6
+     - The plan's rule for the second flit named only the head's slots, so
+       a later slot of the second flit could pass an earlier one on the
+       same bank while that one waits for its lane.
+     - serious
+     - A slot of the second flit goes only with or after its flit's earlier
+       slots on its bank, on banks where the head had nothing left at the
+       start of the cycle.
+     - ``spread_clear``, ``spread_keep``, ``spread_write`` and
+       ``rsp_heavy`` (every response checked in order by the model)
+   * - F7
+     - A second flit that sent all its slots before the head did had no
+       "last slot leaves" event, and its response credit came a cycle after
+       its last dispatch.
+     - minor
+     - The head is popped in the cycle it has nothing left to send, and
+       the interface returns a response credit once the flit's responses
+       and every earlier flit's have been dispatched.
+     - credit conservation at the end of every run, ``spread_`` runs
+   * - F8
+     - ``rst_n`` falling 50 ps before an edge cannot stop a transfer at that
+       edge, and "every output is driven from a register" no longer held.
+     - minor
+     - The interface gives the gated outputs low after the output's delay,
+       as for a register, and names the reset gates.
+     - ``reset_core`` (falls 300 ps after an edge and at random points at
+       least 60 ps from an edge)

@@ -444,7 +444,8 @@ South port (allocation)
 
 An allocation is written within 17 cycles of its transfer. A response to its
 own entry, between read and write-back, holds it and every later allocation
-until that write-back.
+until that write-back, which reads of other entries delay by at most three
+cycles once an allocation waits.
 
 Tracking entry
 ~~~~~~~~~~~~~~
