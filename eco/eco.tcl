@@ -354,7 +354,10 @@ legalize_new_cells
 
 # CLOCK CONNECTIONS
 # The leaves below a gate are the nets of its buffer tree that drive no
-# further buffer. Each clock pin joins the leaf whose driver is nearest.
+# further buffer. Each clock pin joins the nearest leaf that still has room,
+# so that no leaf carries more clock pins than the most loaded leaf of its
+# gate as the tree builder left it. Nearest alone put 22 new flops on one
+# leaf of the error report's gate and took its slew over the limit.
 proc output_nets {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -396,24 +399,42 @@ proc driver_pin {net} {
 }
 
 set clock_lines {}
+set clock_loads [dict create]
+set clock_room [dict create]
+foreach edit $clock_edits {
+  set gate_name [lindex $edit 2]
+  if {[dict exists $clock_room $gate_name]} continue
+  set most 0
+  foreach leaf [clock_leaves [find_object Inst $gate_name]] {
+    set loads [expr {[llength [$leaf getITerms]] - 1}]
+    dict set clock_loads [$leaf getName] $loads
+    set most [expr {max($most, $loads)}]
+  }
+  dict set clock_room $gate_name $most
+}
 foreach edit $clock_edits {
   lassign $edit inst_name pin gate_name
   set iterm [find_pin $inst_name $pin]
   lassign [$iterm getAvgXY] found x y
   set best ""
-  foreach leaf [clock_leaves [find_object Inst $gate_name]] {
-    lassign [[driver_pin $leaf] getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+  foreach full {0 1} {
+    foreach leaf [clock_leaves [find_object Inst $gate_name]] {
+      if {!$full && [dict get $clock_loads [$leaf getName]] >= [dict get $clock_room $gate_name]} continue
+      lassign [[driver_pin $leaf] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
     }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
     error "clock gate $gate_name has no leaf net"
   }
   disconnect_pin $iterm
   $iterm connect $best
+  dict incr clock_loads [$best getName]
   lappend clock_lines [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin [$best getName] \
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
