@@ -27,6 +27,9 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+# The port gates are held open, as in the views and in operation, so that the
+# shift sessions do not time rst_n through them to the outputs.
+set_case_analysis 1 [get_pins {u_core_reset_sync.u_port_bypass/Y u_ring_reset_sync.u_port_bypass/Y}]
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $::env(SPEF_FILE)

@@ -10,6 +10,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The view writer keeps no false path, so it would give the gated port
+# outputs the reset synchronizers' release as their clock-to-output arcs. The
+# views hold those gates open, as they are in operation, and so do the
+# timing sessions that they are compared with.
+set_case_analysis 1 [get_pins {u_core_reset_sync.u_port_bypass/Y u_ring_reset_sync.u_port_bypass/Y}]
+
 # TIMING VIEW
 # The readers expect each library to be named after its file.
 set liberty $::env(VIEW_LIBERTY)
