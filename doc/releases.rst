@@ -3,10 +3,81 @@ Release notes
 
 Maceio-FLD is released at four levels: ``fld`` (1.0), ``fld_eco`` (1.1),
 ``fld_fast`` (1.2) and ``fld_compact`` (1.3, rebuilt in 1.3.1); release
-1.3.2 changed the bench of all four. Every release is signed off
-from a clean checkout by ``make signoff``, which rebuilds the earlier levels
-before it builds the new one. The figures of each level are in the README
+1.3.2 changed the bench of all four, and release 1.4 mended the function of
+all four and rebuilt every layout. Every release is signed off from a clean
+checkout by ``make signoff``, which builds all four levels. The layouts of
+1.0 to 1.3.2 build from commit 67e990a. The figures of each level are in the README
 (Targets and results) and in ``runs/signoff.csv``.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two faults of the function that every level carried, so
+all four layouts are built anew from the mended RTL and signed off again.
+The locked limits, the constraints' budgets, the flow's settings and the
+floorplans are those of 1.3.1. A clean checkout ran the sign-off of all
+four levels (record r23), with the ECO's clock connections changed once
+during the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r23
+     - e836fbb, ``eco/eco.tcl`` of 08ddb45
+     - clean checkout, ``make signoff`` of all four levels (recorded)
+
+What changed:
+
+- Port outputs at a reset. ``s_alloc_ready``, the East valids, the credit
+  pulses, bit 31 of ``n_err_report`` and ``n_ring_out`` go low with the
+  fall of their domain's reset, through a gate driven by a copy of the
+  reset synchronizer's output, so no port transfers at the edge after the
+  fall and a pulse shorter than a cycle cannot bring an old value back. The
+  integration notes and the interface say so.
+- Flit rate with responses on random nodes. Only entries that change are
+  written back, dispatch's room follows the skid buffers exactly with a
+  read promise one cycle ahead, each slot waits only for its own bank, and
+  the flit behind the head uses the free lanes. Once an allocation has
+  waited a cycle, the write-back buffer goes ahead of reads. At skid depth 2
+  three responses to one bank now leave in cycle 9.
+- Bench: every reset is checked from its fall, ``reset_core`` adds 20
+  resets inside a cycle of traffic, ``reset_ring`` cuts each byte of a
+  response frame, ``alloc`` answers an entry allocated during a stream of
+  reads after the 17-cycle bound, and the depth bench has the three
+  ``spread_`` runs (``make rate-bench``, in CI as ``make
+  rate-bench-listed``).
+- Interface: the allocation bound (17 cycles, derived in the plan), the
+  gated outputs, the response credit's return, the latency at depth 2, and
+  the fifteen corrections of the interface and integration notes.
+- Design review: F1 to F8.
+- The ECO joins each new clock pin to the nearest leaf with room, since
+  nearest alone took one leaf of the error report over the slew limit.
+- The hand-off views and their timing sessions hold the port gates open.
+
+Figures (r23), for ``fld``, ``fld_eco``, ``fld_fast`` and ``fld_compact``:
+
+- setup slack +41.8, +41.2, +32.5, +16.4 ps, hold slack +8.5, +7.3, +8.8, +9.4 ps;
+- workload power 135.6, 135.8, 148.5, 135.9 mW, 2.5 to 4.2 mW below 1.3.2,
+  since unchanged entries are no longer written back;
+- bench 12 of 12, gate-level simulation 24 of 24, mutants 29 of 30 and 17
+  of 20 at every level.
+
+What stays open:
+
+- ``spread_keep`` at skid depth 2 runs at 97.48% against 99%, listed in
+  ``tb/pending`` (99.66% at depth 6, which every level builds).
+- The fall of a reset reaches the gated outputs through the synchronizer's
+  asynchronous clear, which timing does not carry.
+- The hand-off views of 1.4 fail their reader check on the gated outputs
+  (record r23).
+- The ``alloc`` step added after r23 ran in the bench, not in r23's
+  sign-off.
+- Four mutants survive at every level (Testbench, Surviving mutants).
+- Every item of 1.3.2 below stays open, except that the hand-off views now
+  follow the new layouts.
 
 Release 1.3.2
 -------------

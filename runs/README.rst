@@ -260,6 +260,18 @@ um2).
      - 0
      - 7,699 (compact)
      - ``r22_bench_data_count.rst``
+   * - r23
+     - e836fbb, ``eco/eco.tcl`` of 08ddb45
+     - release 1.4: all four levels built anew from the mended RTL from a
+       clean checkout, whole sign-off of all four (recorded); ``fld_eco``
+       failed clock slew once (63.2 ps) and passed with the ECO's leaf rule
+     - +16.4 (compact), +32.5 (grade), +41.2 (1.1), +41.8 (1.0)
+     - 0
+     - +9.4 (compact), +8.8 (grade), +7.3 (1.1), +8.5 (1.0)
+     - 0
+     - 0
+     - see record
+     - ``r23_release_1_4.rst``
 
 RTL freeze
 ----------

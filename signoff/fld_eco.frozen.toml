@@ -1,632 +1,640 @@
 # Written by eco/patch.py (make signoff/fld_eco.frozen.toml): the cells that the
-# logic difference removes (625) and the flops that it adds (50).
+# logic difference removes (633) and the flops that it adds (50).
 [frozen]
 except = [
-  "_44472_",
-  "_44485_",
-  "_44486_",
-  "_44487_",
-  "_44812_",
-  "_46446_",
-  "_46447_",
-  "_46653_",
-  "_46654_",
-  "_46655_",
-  "_46656_",
-  "_46658_",
-  "_46663_",
-  "_46666_",
-  "_46668_",
-  "_46669_",
-  "_46671_",
-  "_46672_",
-  "_46674_",
-  "_46675_",
-  "_46677_",
-  "_46678_",
-  "_46680_",
-  "_46681_",
-  "_46683_",
-  "_46684_",
-  "_46686_",
-  "_46687_",
-  "_46689_",
-  "_46690_",
-  "_46692_",
-  "_46693_",
-  "_46695_",
-  "_46696_",
-  "_46698_",
-  "_46699_",
-  "_46701_",
-  "_46702_",
-  "_46704_",
-  "_46705_",
-  "_46707_",
-  "_46708_",
-  "_46710_",
-  "_46711_",
-  "_46713_",
-  "_46714_",
-  "_46716_",
-  "_46717_",
-  "_46719_",
-  "_46720_",
-  "_46731_",
-  "_46732_",
-  "_46734_",
-  "_46735_",
-  "_46737_",
-  "_46738_",
-  "_46740_",
-  "_46741_",
-  "_46759_",
-  "_46768_",
-  "_46779_",
-  "_46780_",
-  "_46781_",
-  "_46782_",
-  "_46786_",
-  "_46788_",
-  "_46792_",
-  "_46797_",
-  "_46798_",
-  "_46799_",
-  "_46809_",
-  "_46810_",
-  "_46811_",
-  "_46812_",
-  "_46813_",
-  "_46816_",
-  "_46833_",
-  "_46834_",
-  "_46836_",
-  "_46837_",
-  "_46839_",
-  "_46840_",
-  "_46841_",
-  "_46842_",
-  "_46845_",
-  "_46846_",
-  "_46850_",
-  "_46853_",
-  "_46856_",
-  "_46858_",
-  "_46863_",
-  "_46864_",
-  "_46865_",
-  "_46867_",
-  "_46870_",
-  "_46871_",
-  "_46872_",
-  "_46873_",
-  "_46876_",
-  "_46877_",
-  "_46878_",
+  "_40334_",
+  "_44745_",
+  "_44747_",
+  "_44758_",
+  "_44759_",
+  "_45582_",
   "_46889_",
   "_46890_",
-  "_46893_",
-  "_46894_",
-  "_46895_",
-  "_46896_",
-  "_46897_",
-  "_46901_",
-  "_46902_",
-  "_46903_",
-  "_46904_",
-  "_46910_",
-  "_46911_",
-  "_46914_",
-  "_46926_",
-  "_46932_",
-  "_46933_",
-  "_46940_",
-  "_46942_",
-  "_46943_",
-  "_46944_",
-  "_46948_",
-  "_46950_",
-  "_46951_",
-  "_46953_",
-  "_46955_",
-  "_46961_",
-  "_46962_",
-  "_46963_",
-  "_46964_",
-  "_46966_",
-  "_46970_",
-  "_46971_",
-  "_46972_",
-  "_46973_",
-  "_46974_",
-  "_46975_",
-  "_46976_",
-  "_46978_",
-  "_46979_",
-  "_46981_",
-  "_46982_",
-  "_46984_",
-  "_46985_",
-  "_46986_",
-  "_46987_",
-  "_46991_",
-  "_46992_",
-  "_46993_",
-  "_46995_",
-  "_46996_",
-  "_46998_",
-  "_46999_",
-  "_47000_",
-  "_47002_",
-  "_47003_",
-  "_47005_",
-  "_47006_",
-  "_47008_",
-  "_47009_",
-  "_47010_",
-  "_47011_",
-  "_47012_",
-  "_47013_",
-  "_47014_",
-  "_47016_",
-  "_47017_",
-  "_47018_",
-  "_47019_",
-  "_47020_",
-  "_47024_",
-  "_47025_",
-  "_47026_",
-  "_47027_",
-  "_47030_",
-  "_47039_",
-  "_47040_",
-  "_47041_",
-  "_47042_",
-  "_47043_",
-  "_47044_",
-  "_47045_",
-  "_47046_",
-  "_47047_",
-  "_47048_",
-  "_47049_",
-  "_47050_",
-  "_47051_",
-  "_47052_",
-  "_47053_",
-  "_47054_",
-  "_47057_",
-  "_47058_",
-  "_47066_",
-  "_47067_",
-  "_47069_",
-  "_47070_",
-  "_47071_",
-  "_47072_",
-  "_47073_",
-  "_47074_",
-  "_47075_",
-  "_47076_",
   "_47077_",
   "_47078_",
-  "_47079_",
-  "_47080_",
-  "_47081_",
-  "_47082_",
-  "_47649_",
-  "_47659_",
-  "_47665_",
-  "_47666_",
-  "_47667_",
-  "_47677_",
-  "_47687_",
-  "_47688_",
-  "_47690_",
-  "_47691_",
-  "_47692_",
-  "_47693_",
-  "_47694_",
-  "_47695_",
-  "_47696_",
-  "_47697_",
-  "_47698_",
-  "_47699_",
-  "_47700_",
-  "_47701_",
-  "_47702_",
-  "_47703_",
-  "_47704_",
-  "_47705_",
-  "_47706_",
-  "_47707_",
-  "_47708_",
-  "_47709_",
-  "_47710_",
-  "_47711_",
-  "_47712_",
-  "_47713_",
-  "_47714_",
-  "_47715_",
-  "_47716_",
-  "_47717_",
-  "_47718_",
-  "_47719_",
-  "_47720_",
-  "_47721_",
-  "_47722_",
-  "_47723_",
-  "_47724_",
-  "_47725_",
-  "_47726_",
-  "_47727_",
-  "_47728_",
-  "_47729_",
-  "_47730_",
-  "_47731_",
-  "_47732_",
-  "_47733_",
-  "_47734_",
-  "_47735_",
-  "_47736_",
-  "_47737_",
-  "_47738_",
-  "_47739_",
-  "_47740_",
-  "_47741_",
-  "_47742_",
-  "_47743_",
-  "_47744_",
-  "_47745_",
-  "_47746_",
-  "_47747_",
-  "_47748_",
-  "_47749_",
-  "_47750_",
-  "_47751_",
-  "_47752_",
-  "_47753_",
-  "_47754_",
-  "_47755_",
-  "_47789_",
-  "_47791_",
-  "_47793_",
-  "_47794_",
-  "_47796_",
-  "_47797_",
-  "_47798_",
-  "_47799_",
-  "_47800_",
-  "_47801_",
-  "_47802_",
-  "_47803_",
-  "_47804_",
-  "_47805_",
-  "_47806_",
-  "_47807_",
-  "_51004_",
-  "_51007_",
-  "_56859_",
-  "_56860_",
-  "_56861_",
-  "_56863_",
-  "_56865_",
-  "_56867_",
-  "_56869_",
-  "_56871_",
-  "_56873_",
-  "_56875_",
-  "_56877_",
-  "_56879_",
-  "_56881_",
-  "_56883_",
-  "_56885_",
-  "_56887_",
-  "_56889_",
-  "_56890_",
-  "_56891_",
-  "_56892_",
-  "_56893_",
-  "_56894_",
-  "_56896_",
-  "_56897_",
-  "_56899_",
-  "_56901_",
-  "_56903_",
-  "_56905_",
-  "_56907_",
-  "_56909_",
-  "_56911_",
-  "_56913_",
-  "_56915_",
-  "_56917_",
-  "_56919_",
-  "_56921_",
-  "_56923_",
-  "_56925_",
-  "_56926_",
-  "_56927_",
-  "_56928_",
-  "_56929_",
-  "_56931_",
-  "_56932_",
-  "_56933_",
-  "_56934_",
-  "_56936_",
-  "_56938_",
-  "_56940_",
-  "_56942_",
-  "_56943_",
-  "_56944_",
-  "_56945_",
-  "_56946_",
-  "_56947_",
-  "_56949_",
-  "_56951_",
-  "_56953_",
-  "_56955_",
-  "_56957_",
-  "_56959_",
-  "_56961_",
-  "_56962_",
-  "_56963_",
-  "_56965_",
-  "_56970_",
-  "_56972_",
-  "_56973_",
-  "_56974_",
-  "_56975_",
-  "_56976_",
-  "_56977_",
-  "_56978_",
-  "_56979_",
-  "_56980_",
-  "_56981_",
-  "_56982_",
-  "_56983_",
-  "_56984_",
-  "_56985_",
-  "_56986_",
-  "_56987_",
-  "_56988_",
-  "_56989_",
-  "_56990_",
-  "_56991_",
-  "_56992_",
-  "_56993_",
-  "_56994_",
-  "_56995_",
-  "_56996_",
-  "_56997_",
-  "_56998_",
-  "_56999_",
-  "_57000_",
-  "_57001_",
-  "_57002_",
-  "_57003_",
-  "_57004_",
-  "_57005_",
-  "_57006_",
-  "_57007_",
-  "_57008_",
-  "_57009_",
-  "_57010_",
-  "_57011_",
-  "_57012_",
-  "_57013_",
-  "_57014_",
-  "_57015_",
-  "_57016_",
-  "_57017_",
-  "_57018_",
-  "_57019_",
-  "_57020_",
-  "_57021_",
-  "_57027_",
-  "_57028_",
-  "_57029_",
-  "_57030_",
-  "_57031_",
-  "_57032_",
-  "_57033_",
-  "_57034_",
-  "_57035_",
-  "_57036_",
-  "_57037_",
-  "_57038_",
-  "_57039_",
-  "_57040_",
-  "_57041_",
-  "_57042_",
-  "_57043_",
-  "_57044_",
-  "_57045_",
-  "_57046_",
-  "_57047_",
-  "_57048_",
-  "_57049_",
-  "_57050_",
-  "_57051_",
-  "_57052_",
-  "_57053_",
-  "_57054_",
-  "_57055_",
-  "_57056_",
-  "_57057_",
-  "_57058_",
-  "_57059_",
-  "_57060_",
-  "_57061_",
-  "_57062_",
-  "_57063_",
-  "_57064_",
-  "_57065_",
-  "_57066_",
-  "_57067_",
-  "_57068_",
-  "_57069_",
-  "_57070_",
-  "_57071_",
-  "_57072_",
-  "_57073_",
-  "_57074_",
-  "_57075_",
-  "_57076_",
-  "_57077_",
-  "_57078_",
-  "_57079_",
-  "_57080_",
-  "_57081_",
-  "_57082_",
-  "_57083_",
-  "_57084_",
-  "_57085_",
-  "_57086_",
-  "_57087_",
-  "_57088_",
-  "_57089_",
-  "_57090_",
-  "_57091_",
-  "_57092_",
-  "_57093_",
-  "_60207_",
-  "_60215_",
-  "_60216_",
-  "_60217_",
-  "_60218_",
-  "_60219_",
-  "_60225_",
-  "_60336_",
-  "_60337_",
-  "_60338_",
-  "_60339_",
-  "_60340_",
-  "_60341_",
-  "_60342_",
-  "_60343_",
-  "_60344_",
-  "_60345_",
-  "_60346_",
-  "_60347_",
-  "_60348_",
-  "_60349_",
-  "_60350_",
-  "_60351_",
-  "_60352_",
-  "_60353_",
-  "_60354_",
-  "_60355_",
-  "_60356_",
-  "_60357_",
-  "_60358_",
-  "_60359_",
-  "_60360_",
-  "_60361_",
-  "_60362_",
-  "_60363_",
-  "_60364_",
-  "_60365_",
-  "_60366_",
-  "_60367_",
-  "_60368_",
-  "_60369_",
-  "_60370_",
-  "_60371_",
-  "_60372_",
-  "_60373_",
-  "_60374_",
-  "_60375_",
-  "_60376_",
-  "_60377_",
-  "_60378_",
-  "_60379_",
-  "_60380_",
-  "_60389_",
-  "_60390_",
-  "_60391_",
-  "_60392_",
-  "_60393_",
-  "_60394_",
-  "_60395_",
-  "_60396_",
-  "_60397_",
-  "_60398_",
-  "_60399_",
-  "_60400_",
-  "_60401_",
-  "_60403_",
-  "_60404_",
-  "_60406_",
-  "_60407_",
-  "_60409_",
-  "_60410_",
-  "_60412_",
-  "_60413_",
-  "_60415_",
-  "_60416_",
-  "_60418_",
-  "_60419_",
-  "_60421_",
-  "_60422_",
-  "_60424_",
-  "_60425_",
-  "_60427_",
-  "hold12654",
-  "hold12840",
-  "hold12934",
-  "hold12985",
-  "hold13393",
-  "hold13422",
-  "hold13433",
+  "_47086_",
+  "_47087_",
+  "_47088_",
+  "_47090_",
+  "_47107_",
+  "_47109_",
+  "_47111_",
+  "_47113_",
+  "_47114_",
+  "_47118_",
+  "_47119_",
+  "_47120_",
+  "_47123_",
+  "_47124_",
+  "_47131_",
+  "_47132_",
+  "_47139_",
+  "_47140_",
+  "_47145_",
+  "_47149_",
+  "_47150_",
+  "_47152_",
+  "_47153_",
+  "_47154_",
+  "_47156_",
+  "_47157_",
+  "_47158_",
+  "_47162_",
+  "_47163_",
+  "_47165_",
+  "_47167_",
+  "_47168_",
+  "_47200_",
+  "_47201_",
+  "_47203_",
+  "_47204_",
+  "_47206_",
+  "_47208_",
+  "_47211_",
+  "_47215_",
+  "_47303_",
+  "_47318_",
+  "_47319_",
+  "_47320_",
+  "_47322_",
+  "_47326_",
+  "_47330_",
+  "_47335_",
+  "_47336_",
+  "_47338_",
+  "_47347_",
+  "_47348_",
+  "_47353_",
+  "_47354_",
+  "_47355_",
+  "_47358_",
+  "_47366_",
+  "_47367_",
+  "_47372_",
+  "_47373_",
+  "_47374_",
+  "_47375_",
+  "_47378_",
+  "_47379_",
+  "_47380_",
+  "_47381_",
+  "_47382_",
+  "_47383_",
+  "_47386_",
+  "_47389_",
+  "_47391_",
+  "_47396_",
+  "_47397_",
+  "_47398_",
+  "_47400_",
+  "_47403_",
+  "_47404_",
+  "_47405_",
+  "_47406_",
+  "_47409_",
+  "_47410_",
+  "_47411_",
+  "_47412_",
+  "_47413_",
+  "_47414_",
+  "_47417_",
+  "_47418_",
+  "_47419_",
+  "_47420_",
+  "_47423_",
+  "_47424_",
+  "_47425_",
+  "_47427_",
+  "_47430_",
+  "_47437_",
+  "_47438_",
+  "_47439_",
+  "_47440_",
+  "_47441_",
+  "_47444_",
+  "_47445_",
+  "_47448_",
+  "_47451_",
+  "_47452_",
+  "_47453_",
+  "_47456_",
+  "_47457_",
+  "_47458_",
+  "_47459_",
+  "_47460_",
+  "_47461_",
+  "_47462_",
+  "_47463_",
+  "_47464_",
+  "_47465_",
+  "_47469_",
+  "_47470_",
+  "_47471_",
+  "_47472_",
+  "_47473_",
+  "_47474_",
+  "_47475_",
+  "_47476_",
+  "_47477_",
+  "_47478_",
+  "_47479_",
+  "_47480_",
+  "_47481_",
+  "_47482_",
+  "_47483_",
+  "_47484_",
+  "_47485_",
+  "_47486_",
+  "_47487_",
+  "_47488_",
+  "_47489_",
+  "_47490_",
+  "_47492_",
+  "_47493_",
+  "_47562_",
+  "_47563_",
+  "_47564_",
+  "_47565_",
+  "_47566_",
+  "_47567_",
+  "_47568_",
+  "_47569_",
+  "_47570_",
+  "_47571_",
+  "_47581_",
+  "_47582_",
+  "_47583_",
+  "_47584_",
+  "_47585_",
+  "_47586_",
+  "_47587_",
+  "_47588_",
+  "_47589_",
+  "_47590_",
+  "_47591_",
+  "_47592_",
+  "_47594_",
+  "_47595_",
+  "_47596_",
+  "_47598_",
+  "_47600_",
+  "_47601_",
+  "_47603_",
+  "_47604_",
+  "_47605_",
+  "_47606_",
+  "_47607_",
+  "_47608_",
+  "_47609_",
+  "_47610_",
+  "_47612_",
+  "_47613_",
+  "_47614_",
+  "_47615_",
+  "_47616_",
+  "_47617_",
+  "_47618_",
+  "_47619_",
+  "_47620_",
+  "_47621_",
+  "_47622_",
+  "_47623_",
+  "_47624_",
+  "_47625_",
+  "_47626_",
+  "_47627_",
+  "_47629_",
+  "_47630_",
+  "_47631_",
+  "_47632_",
+  "_47633_",
+  "_47634_",
+  "_47635_",
+  "_47636_",
+  "_47639_",
+  "_47642_",
+  "_47643_",
+  "_47644_",
+  "_47645_",
+  "_48441_",
+  "_48451_",
+  "_48457_",
+  "_48459_",
+  "_48460_",
+  "_48467_",
+  "_48474_",
+  "_48475_",
+  "_48476_",
+  "_48477_",
+  "_48478_",
+  "_48479_",
+  "_48480_",
+  "_48481_",
+  "_48482_",
+  "_48483_",
+  "_48484_",
+  "_48485_",
+  "_48486_",
+  "_48487_",
+  "_48488_",
+  "_48489_",
+  "_48490_",
+  "_48491_",
+  "_48492_",
+  "_48493_",
+  "_48494_",
+  "_48495_",
+  "_48496_",
+  "_48497_",
+  "_48498_",
+  "_48499_",
+  "_48500_",
+  "_48501_",
+  "_48502_",
+  "_48503_",
+  "_48504_",
+  "_48505_",
+  "_48506_",
+  "_48507_",
+  "_48508_",
+  "_48509_",
+  "_48510_",
+  "_48511_",
+  "_48512_",
+  "_48513_",
+  "_48514_",
+  "_48515_",
+  "_48516_",
+  "_48517_",
+  "_48518_",
+  "_48519_",
+  "_48520_",
+  "_48521_",
+  "_48522_",
+  "_48523_",
+  "_48524_",
+  "_48525_",
+  "_48526_",
+  "_48527_",
+  "_48528_",
+  "_48529_",
+  "_48530_",
+  "_48531_",
+  "_48532_",
+  "_48533_",
+  "_48534_",
+  "_48535_",
+  "_48536_",
+  "_48537_",
+  "_48538_",
+  "_48539_",
+  "_48540_",
+  "_48541_",
+  "_48542_",
+  "_48543_",
+  "_48562_",
+  "_48563_",
+  "_48564_",
+  "_48565_",
+  "_48566_",
+  "_48567_",
+  "_48568_",
+  "_48569_",
+  "_48571_",
+  "_48572_",
+  "_48573_",
+  "_48574_",
+  "_48575_",
+  "_48576_",
+  "_48577_",
+  "_48578_",
+  "_48579_",
+  "_48580_",
+  "_48581_",
+  "_48582_",
+  "_48583_",
+  "_57186_",
+  "_57187_",
+  "_57188_",
+  "_57189_",
+  "_57190_",
+  "_57191_",
+  "_57192_",
+  "_57193_",
+  "_57194_",
+  "_57195_",
+  "_57196_",
+  "_57197_",
+  "_57198_",
+  "_57199_",
+  "_57200_",
+  "_57201_",
+  "_57202_",
+  "_57203_",
+  "_57204_",
+  "_57205_",
+  "_57206_",
+  "_57207_",
+  "_57208_",
+  "_57209_",
+  "_57210_",
+  "_57211_",
+  "_57212_",
+  "_57213_",
+  "_57214_",
+  "_57215_",
+  "_57216_",
+  "_57217_",
+  "_57218_",
+  "_57219_",
+  "_57220_",
+  "_57221_",
+  "_57222_",
+  "_57223_",
+  "_57224_",
+  "_57225_",
+  "_57226_",
+  "_57227_",
+  "_57228_",
+  "_57229_",
+  "_57230_",
+  "_57231_",
+  "_57232_",
+  "_57233_",
+  "_57234_",
+  "_57235_",
+  "_57236_",
+  "_57237_",
+  "_57238_",
+  "_57239_",
+  "_57240_",
+  "_57241_",
+  "_57242_",
+  "_57243_",
+  "_57244_",
+  "_57245_",
+  "_57246_",
+  "_57247_",
+  "_57248_",
+  "_57249_",
+  "_57250_",
+  "_57251_",
+  "_57252_",
+  "_57253_",
+  "_57254_",
+  "_57255_",
+  "_57256_",
+  "_57257_",
+  "_57258_",
+  "_57259_",
+  "_57260_",
+  "_57261_",
+  "_57262_",
+  "_57263_",
+  "_57264_",
+  "_57265_",
+  "_57266_",
+  "_57267_",
+  "_57268_",
+  "_57269_",
+  "_57270_",
+  "_57271_",
+  "_57272_",
+  "_57273_",
+  "_57274_",
+  "_57275_",
+  "_57276_",
+  "_57277_",
+  "_57278_",
+  "_57279_",
+  "_57280_",
+  "_57281_",
+  "_57282_",
+  "_57283_",
+  "_57284_",
+  "_57285_",
+  "_57286_",
+  "_57287_",
+  "_57288_",
+  "_57289_",
+  "_57290_",
+  "_57291_",
+  "_57292_",
+  "_57293_",
+  "_57294_",
+  "_57295_",
+  "_57296_",
+  "_57297_",
+  "_57298_",
+  "_57299_",
+  "_57300_",
+  "_57301_",
+  "_57302_",
+  "_57303_",
+  "_57304_",
+  "_57305_",
+  "_57306_",
+  "_57307_",
+  "_57308_",
+  "_57309_",
+  "_57310_",
+  "_57311_",
+  "_57312_",
+  "_57313_",
+  "_57314_",
+  "_57315_",
+  "_57316_",
+  "_57317_",
+  "_57318_",
+  "_57319_",
+  "_57320_",
+  "_57321_",
+  "_57322_",
+  "_57323_",
+  "_57324_",
+  "_57325_",
+  "_57326_",
+  "_57327_",
+  "_57328_",
+  "_57329_",
+  "_57330_",
+  "_57331_",
+  "_57332_",
+  "_57333_",
+  "_57334_",
+  "_57335_",
+  "_57336_",
+  "_57337_",
+  "_57338_",
+  "_57339_",
+  "_57340_",
+  "_57341_",
+  "_57342_",
+  "_57343_",
+  "_57344_",
+  "_57345_",
+  "_57346_",
+  "_57347_",
+  "_57348_",
+  "_57349_",
+  "_57350_",
+  "_57351_",
+  "_57352_",
+  "_57353_",
+  "_57354_",
+  "_57355_",
+  "_57356_",
+  "_57357_",
+  "_57358_",
+  "_57359_",
+  "_57360_",
+  "_57361_",
+  "_57362_",
+  "_57363_",
+  "_57364_",
+  "_57365_",
+  "_57366_",
+  "_57367_",
+  "_57368_",
+  "_57369_",
+  "_57370_",
+  "_57371_",
+  "_57372_",
+  "_57373_",
+  "_57374_",
+  "_57375_",
+  "_57376_",
+  "_57377_",
+  "_57378_",
+  "_57379_",
+  "_57380_",
+  "_57381_",
+  "_57382_",
+  "_57383_",
+  "_57384_",
+  "_60626_",
+  "_60634_",
+  "_60635_",
+  "_60636_",
+  "_60637_",
+  "_60638_",
+  "_60646_",
+  "_60794_",
+  "_60796_",
+  "_60797_",
+  "_60798_",
+  "_60800_",
+  "_60801_",
+  "_60802_",
+  "_60803_",
+  "_60804_",
+  "_60805_",
+  "_60807_",
+  "_60808_",
+  "_60809_",
+  "_60810_",
+  "_60811_",
+  "_60812_",
+  "_60815_",
+  "_60816_",
+  "_60817_",
+  "_60818_",
+  "_60819_",
+  "_60820_",
+  "_60821_",
+  "_60822_",
+  "_60823_",
+  "_60824_",
+  "_60825_",
+  "_60826_",
+  "_60827_",
+  "_60828_",
+  "_60829_",
+  "_60830_",
+  "_60831_",
+  "_60832_",
+  "_60833_",
+  "_60834_",
+  "_60835_",
+  "_60836_",
+  "_60837_",
+  "_60838_",
+  "_60839_",
+  "_60840_",
+  "_60841_",
+  "_60842_",
+  "_60843_",
+  "_60844_",
+  "_60857_",
+  "_60858_",
+  "_60859_",
+  "_60860_",
+  "_60861_",
+  "_60862_",
+  "_60863_",
+  "_60864_",
+  "_60865_",
+  "_60866_",
+  "_60867_",
+  "_60868_",
+  "_60869_",
+  "_60871_",
+  "_60872_",
+  "_60874_",
+  "_60875_",
+  "_60877_",
+  "_60878_",
+  "_60880_",
+  "_60881_",
+  "_60883_",
+  "_60884_",
+  "_60886_",
+  "_60887_",
+  "_60889_",
+  "_60890_",
+  "_60892_",
+  "_60893_",
+  "_60895_",
+  "hold12719",
+  "hold12776",
+  "hold12793",
+  "hold12801",
+  "hold12808",
+  "hold12817",
+  "hold12829",
+  "hold12847",
+  "hold13090",
+  "hold13110",
+  "hold13118",
+  "hold13372",
+  "hold13373",
+  "hold13380",
+  "hold13390",
+  "hold13391",
+  "hold13434",
+  "hold13439",
+  "hold13441",
   "hold13443",
-  "hold13465",
-  "rebuffer1530",
-  "rebuffer1647",
-  "rebuffer1648",
-  "rebuffer1700",
-  "rebuffer1709",
-  "rebuffer1729",
-  "rebuffer2459",
-  "rebuffer2460",
-  "rebuffer2461",
-  "rebuffer2462",
-  "rebuffer2859",
-  "rebuffer2860",
-  "rebuffer3195",
-  "rebuffer3196",
-  "rebuffer3197",
-  "rebuffer3198",
-  "rebuffer3199",
-  "rebuffer3200",
-  "rebuffer3761",
-  "rebuffer5858",
-  "rebuffer5872",
-  "rebuffer6000",
-  "remap6379",
-  "remap6380",
-  "remap6381",
-  "remap6477",
-  "remap6478",
-  "remap6479",
-  "remap6563",
-  "remap6564",
-  "remap6565",
-  "remap6566",
-  "remap6626",
-  "remap6627",
-  "remap6673",
-  "remap6674",
-  "remap6790",
-  "remap6791",
-  "remap6867",
-  "remap6868",
-  "remap6869",
-  "remap6917",
-  "remap6918",
-  "remap6919",
-  "remap6920",
-  "remap6921",
-  "remap6922",
-  "remap6937",
-  "remap6938",
+  "hold13445",
+  "hold13446",
+  "hold13447",
+  "hold13452",
+  "hold13473",
+  "hold13478",
+  "hold13497",
+  "rebuffer648",
+  "rebuffer650",
+  "rebuffer1592",
+  "rebuffer2986",
+  "rebuffer7438",
+  "rebuffer7441",
+  "rebuffer7540",
+  "rebuffer7541",
+  "rebuffer7542",
+  "rebuffer7543",
+  "rebuffer7566",
+  "rebuffer7567",
+  "rebuffer7642",
   "u_core_regs.err_mask[1]$_DFFE_PP_",
   "u_core_regs.err_mask[2]$_DFFE_PP_",
   "u_core_regs.err_mask[3]$_DFFE_PP_",
