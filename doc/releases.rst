@@ -71,8 +71,9 @@ What stays open:
   ``tb/pending`` (99.66% at depth 6, which every level builds).
 - The fall of a reset reaches the gated outputs through the synchronizer's
   asynchronous clear, which timing does not carry.
-- The hand-off views of 1.4 fail their reader check on the gated outputs
-  (record r23).
+- The hand-off views of ``fld_fast`` and ``fld_compact`` pass their reader
+  checks. Those of ``fld_eco`` fail on ``n_ring_out``, 7.6 ps apart from
+  its timing session (record r23).
 - The ``alloc`` step added after r23 ran in the bench, not in r23's
   sign-off.
 - Four mutants survive at every level (Testbench, Surviving mutants).

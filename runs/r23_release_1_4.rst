@@ -170,9 +170,13 @@ Open and unchecked
 
 - ``spread_keep`` at depth 2 is a listed miss (97.48%).
 - The fall-to-pin delay of the port gates is not timed.
-- The hand-off views were written, and their reader check failed on the
-  gated outputs (``n_ring_out`` 240.0 against 247.6 ps in its timing
-  session at SS), so the 1.4 views are not accepted (``make handoff``).
+- ``make -j 3 fast-handoff`` and ``compact-handoff`` wrote and read back
+  every view on this build. ``make -j 3 handoff`` (``fld_eco``) first failed
+  on every gated output, because the view writer keeps no false path
+  (``e_home_valid`` 684.7 ps late against 561.0 ps in its session at SS);
+  with the gates held open in the views and sessions (commit d4312a4) it
+  still fails on ``n_ring_out[0]``, 240.0 against 247.6 ps, over the 5 ps
+  allowed.
 - The ``alloc`` step added after this run (commit 34d8127) ran on the RTL of
   every level in the bench, not in this sign-off.
 - No release run (``--release``) was made for 1.4.
