@@ -17,7 +17,8 @@ all four layouts are built anew from the mended RTL and signed off again.
 The locked limits, the constraints' budgets, the flow's settings and the
 floorplans are those of 1.3.1. A clean checkout ran the sign-off of all
 four levels (record r23), with the ECO's clock connections changed once
-during the run.
+during the run. Continuous integration (``.ci/run`` on a clean clone with
+an empty home folder) passed in 13 minutes at commit ef17aa7.
 
 .. list-table::
    :header-rows: 1
