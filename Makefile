@@ -70,8 +70,7 @@ ci: function eco-function depth-bench rate-bench-listed rate-bench-listed-bad fo
 # RATE BENCH WITH ITS LISTED MISSES
 # Every rate run is run and printed. A run that fails passes here only while
 # the pending list names it under its target's name, and a listed run that
-# passes fails here until its row is removed. Without the list the failing
-# run must fail the rule.
+# passes fails here until its row is removed.
 RATE_PENDING ?= tb/pending
 
 .PHONY: rate-bench-listed rate-bench-listed-bad
@@ -91,10 +90,14 @@ rate-bench-listed:
 	done; \
 	exit $$status
 
+# The bad input lists spread_clear, which passes, so the rule must fail.
 rate-bench-listed-bad:
-	! $(MAKE) --no-print-directory rate-bench-listed RATE_PENDING=/dev/null > $(BENCH_DIR)/rate_listed_bad.log 2>&1 || \
+	mkdir -p $(BENCH_DIR)
+	echo 'rate-bench-spread_clear    listed while it passes' > $(BENCH_DIR)/rate_pending_bad
+	! $(MAKE) --no-print-directory rate-bench-listed RATE_PENDING=$(BENCH_DIR)/rate_pending_bad \
+	  RATE_TARGETS=rate-bench-spread_clear > $(BENCH_DIR)/rate_listed_bad.log 2>&1 || \
 	  { cat $(BENCH_DIR)/rate_listed_bad.log; exit 1; }
-	grep -F 'rate-bench-spread_keep failed: FAIL depth2' $(BENCH_DIR)/rate_listed_bad.log
+	grep -F 'rate-bench-spread_clear passes but is listed in $(BENCH_DIR)/rate_pending_bad' $(BENCH_DIR)/rate_listed_bad.log
 
 # ECO SOURCES
 # Release 1.1 is the frozen RTL and testbench with the patches of eco/ applied

@@ -144,6 +144,18 @@ and ``rsp_credit_return`` pulses, in the cycle in which it has no slot left
 to send: when its last slot leaves, or in its first cycle as the head if it
 sent every slot as the second flit.
 
+A head with one slot left whose bank has no room leaves that slot in the
+retry register and is popped as if the slot had gone, provided the retry
+register is empty or sends its own slot in that cycle. Without it, a flit of
+three responses to one bank at depth 2, or two right behind two, held the
+head for a cycle, and every lane lost that cycle for good, because the
+lanes, the pops and the merge each move one flit a cycle. The retry register
+sends on a fourth lane as soon as its bank has room. While it holds a slot,
+no other slot goes to that bank, so each bank still takes its slots in flit
+and slot order and the fourth lane never shares a cycle with another lane to
+its bank. The hold is folded into the registered room flags, so the grants of
+the three slot lanes are formed as before.
+
 The room per bank is kept as the bank's free skid entries, exactly, because
 the bank reports each read in its cycle (``skid_pop``). A bank also tells
 dispatch one cycle ahead that it can read whatever arrives
@@ -154,18 +166,25 @@ dispatch may send one slot more than the free entries, into the entry that
 the promised read frees. The promised read goes ahead of an allocation that
 arrives in its cycle, and that allocation waits one cycle.
 
-Dispatch drives ``x_valid[2:0]``, ``x_bank[8:0]`` and ``x_resp[53:0]`` (each
-slot's {status 4, data flits 2, tag 8, opcode 4}). ``fld_xbar`` turns them
-into ``x_write[23:0]``, three slot bits for each bank.
+Dispatch drives ``x_valid[3:0]``, ``x_bank[11:0]`` and ``x_resp[71:0]``
+(each lane's {status 4, data flits 2, tag 8, opcode 4}, lane 3 the retry
+register). ``fld_xbar`` turns them into ``x_write[31:0]``, four lane bits for
+each bank.
 
 Tracking banks
 ~~~~~~~~~~~~~~
 
 ``fld_bank`` (one per node, parameter ``BANK``) contains one
 ``fakeram_256x64`` behind ``fld_sram_sp256x64``, a skid buffer of
-``SKID_DEPTH`` entries with three write ports (X), the read stage R, the
+``SKID_DEPTH`` entries with four write ports (X), the read stage R, the
 check stage C with forwarding, a three-entry write-back buffer and a
-four-entry result queue. A read starts only when a result entry is reserved.
+five-entry result queue. A read starts only when a result entry is reserved.
+With four result entries the banks could not read far enough ahead of the
+merge. A bank that fell behind filled the others' result queues and then
+their skid buffers, dispatch stopped, and the merge later lost the cycle at
+every depth. The 128 response credits hide the first hundred or so of these
+cycles, which is why the depth bench runs ``spread_long`` as well as
+``spread_keep``. A fifth entry holds the rate at every depth from 2 to 6.
 Only an entry that changes is written back (a passing response that clears
 the entry or takes data flits from it), so a response that fails or leaves
 the entry as it was takes one cycle of the port. The port goes, in priority
@@ -182,8 +201,8 @@ response to the same entry is between its read and its write-back.
      - Meaning
    * - ``x_write``, ``x_resp``
      - in
-     - 3, 54
-     - slots for this bank this cycle
+     - 4, 72
+     - lanes for this bank this cycle
    * - ``skid_pop``
      - out
      - 1

@@ -8,8 +8,8 @@ module fld_bank
   input  logic         clk,
   input  logic         reset,
 
-  input  logic [2:0]   x_write,
-  input  logic [53:0]  x_resp,
+  input  logic [3:0]   x_write,
+  input  logic [71:0]  x_resp,
   output logic         skid_pop,
   output logic         read_next_ok,
 
@@ -31,6 +31,7 @@ module fld_bank
   localparam int COUNT_W = $clog2(SKID_DEPTH + 1);
   localparam int SLOT_W = 18;
   localparam int LANE_W = 40;
+  localparam int RES_DEPTH = 5;   // result queue entries
   localparam logic [2:0] NODE = 3'(BANK);
 
   // SLOT PAYLOAD FIELDS
@@ -46,7 +47,7 @@ module fld_bank
   logic [SKID_DEPTH-1:0]             skid_write;
   logic [3:0][SKID_DEPTH-1:0]        skid_write_step;   // write pointer advanced by 0 to 3
   logic [SKID_DEPTH-1:0]             skid_read_step;
-  logic [SKID_DEPTH-1:0][2:0]        slot_take;         // entry i takes slot k
+  logic [SKID_DEPTH-1:0][3:0]        slot_take;         // entry i takes lane k
   logic [1:0]                        slot_total;
   logic [COUNT_W-1:0]                skid_count;
   logic [SLOT_W-1:0]                 skid_head;
@@ -123,9 +124,9 @@ module fld_bank
   logic [LANE_W-1:0] lane;
 
   // RESULT QUEUE
-  logic [3:0][LANE_W-1:0] res_entry;   // head at entry 0
-  logic [3:0][LANE_W-1:0] res_shifted;
-  logic [3:0]             res_fill;    // entry takes the new result
+  logic [RES_DEPTH-1:0][LANE_W-1:0] res_entry;   // head at entry 0
+  logic [RES_DEPTH-1:0][LANE_W-1:0] res_shifted;
+  logic [RES_DEPTH-1:0]             res_fill;    // entry takes the new result
 
   // SKID WRITE AND POP
   always_comb begin
@@ -137,7 +138,7 @@ module fld_bank
     for (int i = 0; i < SKID_DEPTH; i++) begin
       skid_read_step[(i + 1) % SKID_DEPTH] = skid_read[i];
     end
-    slot_total = 2'(x_write[0]) + 2'(x_write[1]) + 2'(x_write[2]);
+    slot_total = 2'(x_write[0]) + 2'(x_write[1]) + 2'(x_write[2]) + 2'(x_write[3]);
   end
 
   // Each entry's place after the write pointer comes from registers, so the
@@ -150,6 +151,8 @@ module fld_bank
       slot_take[i][2] = x_write[2] && ((skid_write_step[0][i] && x_write[1:0] == 2'b00)
                                        || (skid_write_step[1][i] && (x_write[0] ^ x_write[1]))
                                        || (skid_write_step[2][i] && x_write[1:0] == 2'b11));
+      // The retry lane never shares a cycle with another lane to its bank.
+      slot_take[i][3] = x_write[3] && skid_write_step[0][i];
     end
   end
 
@@ -161,6 +164,8 @@ module fld_bank
         skid_entry[i] <= x_resp[SLOT_W +: SLOT_W];
       end else if (slot_take[i][2]) begin
         skid_entry[i] <= x_resp[2*SLOT_W +: SLOT_W];
+      end else if (slot_take[i][3]) begin
+        skid_entry[i] <= x_resp[3*SLOT_W +: SLOT_W];
       end
     end
   end
@@ -201,7 +206,7 @@ module fld_bank
 
   assign wb_any = wb_valid != 3'b000;
   assign wb_full = wb_valid == 3'b111;
-  assign read_room = ({1'b0, res_count} + {3'b000, r_valid}) < 4'd4;
+  assign read_room = ({1'b0, res_count} + {3'b000, r_valid}) < 4'(RES_DEPTH);
   // Responses that leave their entries as they were refill no write-back
   // buffer, so a stream of them would hold off a write-back, and with it an
   // allocation to that entry, for as long as it lasts. Once an allocation has
@@ -219,7 +224,7 @@ module fld_bank
   // be full, the clear is over and no allocation is waiting. A promised read
   // then goes ahead of an allocation that arrives in its cycle, which waits
   // one cycle. Dispatch keeps the same register from read_next_ok.
-  assign read_next_ok = ({1'b0, res_count} + {3'b000, r_valid} + {3'b000, read_go}) < (4'd4 + {2'b00, res_pop})
+  assign read_next_ok = ({1'b0, res_count} + {3'b000, r_valid} + {3'b000, read_go}) < (4'(RES_DEPTH) + {2'b00, res_pop})
                         && wb_valid_next != 3'b111 && !clear && !alloc_valid;
 
   always_ff @(posedge clk) begin
@@ -458,12 +463,15 @@ module fld_bank
   end
 
   // RESULT QUEUE
-  // The merge's pop arrives late. The place of the new result is decoded from
-  // the count for every pop value in advance, and the pop only selects.
+  // Five entries let the banks read far enough ahead of the merge that one
+  // bank which fell behind does not stop the others, so the merge finds each
+  // flit's results ready. The merge's pop arrives late. The place of the new
+  // result is decoded from the count for every pop value in advance, and the
+  // pop only selects.
   assign res_shifted = res_entry >> (LANE_W * res_pop);
 
   always_comb begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RES_DEPTH; i++) begin
       res_fill[i] = 1'b0;
       for (int p = 0; p < 4; p++) begin
         if (res_pop == 2'(p) && res_count == 3'(i + p)) begin
@@ -474,7 +482,7 @@ module fld_bank
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < RES_DEPTH; i++) begin
       if (res_fill[i]) begin
         res_entry[i] <= lane;
       end else begin

@@ -12,9 +12,9 @@ module fld_rsp_queue
   input  logic [7:0]  skid_pop,
   input  logic [7:0]  read_next_ok,
   input  logic        oq_ready,
-  output logic [2:0]  x_valid,
-  output logic [8:0]  x_bank,
-  output logic [53:0] x_resp,
+  output logic [3:0]  x_valid,
+  output logic [11:0] x_bank,
+  output logic [71:0] x_resp,
   output logic        oq_write,
   output logic [19:0] oq_record,
   output logic        rsp_credit_return,
@@ -41,12 +41,16 @@ module fld_rsp_queue
   logic [ADDR_W-1:0]   write_pointer;
   logic [ADDR_W-1:0]   read_pointer;
   logic [ROOM_W-1:0]   room [NODES];        // free skid entries per bank
-  logic [NODES-1:0]    avail_one;           // room with a promised read
+  logic [NODES-1:0]    avail_one;           // room with a promised read, none on the retry's bank
   logic [NODES-1:0]    avail_two;
   logic [NODES-1:0]    avail_three;
+  logic [NODES-1:0]    room_one;            // room with a promised read, for the retry register
+  logic                retry_valid;         // a slot that left its flit for the retry lane
+  logic [2:0]          retry_bank;
+  logic [17:0]         retry_resp;
   logic [QENTRY_W-1:0] read_entry;
 
-  assign busy = head_valid || read_pending || (stored != '0);
+  assign busy = head_valid || read_pending || (stored != '0) || retry_valid;
 
   // REGION CLOCK GATE
   logic queue_clk;
@@ -89,7 +93,21 @@ module fld_rsp_queue
   logic [SLOTS-1:0] remaining;
   logic [SLOTS-1:0] fits;
   logic [SLOTS-1:0] go;
+  logic [SLOTS-1:0] stuck;
+  logic             retry_go;
+  logic             retry_free;
+  logic             move;
   logic             finished;
+
+  // RETRY LANE
+  // A head with one slot left that finds no room leaves that slot in the
+  // retry register and goes, so that one full bank does not cost a cycle of
+  // every lane. The retry register goes on a fourth lane as soon as its bank
+  // has room, and while it holds a slot, no other slot goes to its bank,
+  // which keeps each bank's order. The hold is folded into the avail
+  // registers, so the grants below are unchanged.
+  assign retry_go = retry_valid && room_one[retry_bank];
+  assign retry_free = !retry_valid || retry_go;
 
   always_comb begin
     starting = source_sent == 3'b000;
@@ -108,7 +126,9 @@ module fld_rsp_queue
     endcase
 
     go = {SLOTS{allowed}} & remaining & fits;
-    finished = allowed && (fits == 3'b111);
+    stuck = remaining & ~fits;
+    move = allowed && retry_free && ((stuck == 3'b001) || (stuck == 3'b010) || (stuck == 3'b100));
+    finished = allowed && ((fits == 3'b111) || move);
   end
 
   // SECOND FLIT
@@ -160,9 +180,12 @@ module fld_rsp_queue
 
   // LANES
   // Lane k carries slot k of the head while that slot remains, and else slot k
-  // of the second flit. The selects come from registers.
+  // of the second flit. The selects come from registers. Lane 3 carries the
+  // retry register.
   always_comb begin
-    x_valid = go | second_go;
+    x_valid = {retry_go, go | second_go};
+    x_bank[9 +: 3] = retry_bank;
+    x_resp[54 +: 18] = retry_resp;
     for (int k = 0; k < SLOTS; k++) begin
       if (remaining[k]) begin
         x_bank[3*k +: 3] = bank[k];
@@ -176,7 +199,7 @@ module fld_rsp_queue
 
   // ORDER RECORD
   // The head and the second flit never start in one cycle.
-  assign oq_write = (starting && (go != 3'b000)) || (second_starting && (second_go != 3'b000));
+  assign oq_write = (starting && ((go != 3'b000) || move)) || (second_starting && (second_go != 3'b000));
   assign oq_record = starting ? {source_entry[3*LANE_W +: DNUM_W], bank[2], bank[1], bank[0], lane_valid}
                               : {second_entry[3*LANE_W +: DNUM_W], second_bank[2], second_bank[1], second_bank[0],
                                  second_lane_valid};
@@ -185,13 +208,13 @@ module fld_rsp_queue
   // room follows the bank's skid count exactly, since the bank reports each
   // read in its cycle. The promise is formed as the bank forms its own, so
   // both sides agree on the extra slot.
-  logic [1:0] sent_to [NODES];
+  logic [2:0] sent_to [NODES];
 
   always_comb begin
     for (int b = 0; b < NODES; b++) begin
-      sent_to[b] = 2'd0;
-      for (int k = 0; k < SLOTS; k++) begin
-        sent_to[b] = sent_to[b] + {1'b0, x_valid[k] && (x_bank[3*k +: 3] == 3'(b))};
+      sent_to[b] = 3'd0;
+      for (int k = 0; k < SLOTS + 1; k++) begin
+        sent_to[b] = sent_to[b] + {2'b00, x_valid[k] && (x_bank[3*k +: 3] == 3'(b))};
       end
     end
   end
@@ -204,9 +227,9 @@ module fld_rsp_queue
   always_comb begin
     for (int b = 0; b < NODES; b++) begin
       case (sent_to[b])
-        2'd0: room_next[b] = room[b] + ROOM_W'(skid_pop[b]);
-        2'd1: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(1);
-        2'd2: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(2);
+        3'd0: room_next[b] = room[b] + ROOM_W'(skid_pop[b]);
+        3'd1: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(1);
+        3'd2: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(2);
         default: room_next[b] = room[b] + ROOM_W'(skid_pop[b]) - ROOM_W'(3);
       endcase
       promised_next[b] = read_next_ok[b] && (room_next[b] != ROOM_W'(SKID_DEPTH));
@@ -214,18 +237,58 @@ module fld_rsp_queue
     end
   end
 
+  // RETRY REGISTER
+  // It takes the one stuck slot of a head that moves, and the bank it will
+  // hold in the next cycle is taken out of the avail registers.
+  logic             retry_valid_next;
+  logic [2:0]       stuck_bank;
+  logic [17:0]      stuck_resp;
+  logic [NODES-1:0] retry_hold_next;
+
+  always_comb begin
+    stuck_bank = '0;
+    stuck_resp = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      if (stuck[k]) begin
+        stuck_bank = bank[k];
+        stuck_resp = {source_entry[LANE_W*k + 8 +: 14], source_entry[LANE_W*k + 1 +: 4]};
+      end
+    end
+    retry_valid_next = move || (retry_valid && !retry_go);
+    for (int b = 0; b < NODES; b++) begin
+      retry_hold_next[b] = retry_valid_next && ((move ? stuck_bank : retry_bank) == 3'(b));
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (reset) begin
+      retry_valid <= 1'b0;
+    end else begin
+      retry_valid <= retry_valid_next;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    if (move) begin
+      retry_bank <= stuck_bank;
+      retry_resp <= stuck_resp;
+    end
+  end
+
   always_ff @(posedge queue_clk) begin
     for (int b = 0; b < NODES; b++) begin
       if (reset) begin
         room[b] <= ROOM_W'(SKID_DEPTH);
+        room_one[b] <= 1'b1;
         avail_one[b] <= 1'b1;
         avail_two[b] <= 1'b1;
         avail_three[b] <= SKID_DEPTH >= 3;
       end else begin
         room[b] <= room_next[b];
-        avail_one[b] <= avail_next[b] >= (ROOM_W+1)'(1);
-        avail_two[b] <= avail_next[b] >= (ROOM_W+1)'(2);
-        avail_three[b] <= avail_next[b] >= (ROOM_W+1)'(3);
+        room_one[b] <= avail_next[b] >= (ROOM_W+1)'(1);
+        avail_one[b] <= avail_next[b] >= (ROOM_W+1)'(1) && !retry_hold_next[b];
+        avail_two[b] <= avail_next[b] >= (ROOM_W+1)'(2) && !retry_hold_next[b];
+        avail_three[b] <= avail_next[b] >= (ROOM_W+1)'(3) && !retry_hold_next[b];
       end
     end
   end

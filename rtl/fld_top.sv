@@ -216,13 +216,13 @@ module fld_top
   logic [7:0]  skid_pop;
   logic [7:0]  read_next_ok;
   logic        oq_ready;
-  logic [2:0]  x_valid;
-  logic [8:0]  x_bank;
-  logic [53:0] x_resp;
+  logic [3:0]  x_valid;
+  logic [11:0] x_bank;
+  logic [71:0] x_resp;
   logic        oq_write;
   logic [19:0] oq_record;
   logic        rsp_credit_return;
-  logic [23:0] x_write;
+  logic [31:0] x_write;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        rsp_queue_busy;     // no consumer, the queue gates itself
   /* verilator lint_on UNUSEDSIGNAL */
@@ -290,7 +290,7 @@ module fld_top
 
     assign enable = reset | clear |
                     bank_busy[2*p] | bank_busy[2*p+1] |
-                    (|x_write[6*p +: 6]) |
+                    (|x_write[8*p +: 8]) |
                     alloc_valid[2*p] | alloc_valid[2*p+1] |
                     (|res_pop[2*p]) | (|res_pop[2*p+1]);
 
@@ -309,7 +309,7 @@ module fld_top
     ) u_bank (
       .clk          (pair_clk[b / 2]),
       .reset        (reset),
-      .x_write      (x_write[3*b +: 3]),
+      .x_write      (x_write[4*b +: 4]),
       .x_resp       (x_resp),
       .skid_pop     (skid_pop[b]),
       .read_next_ok (read_next_ok[b]),
