@@ -22,7 +22,7 @@ depth-bench: $(BENCH_CELL_MODELS) $(BENCH_FILES) tb/fld_tb.sv tb/fld_model.sv
 # Three-response flits to random nodes at skid depths 2 and 6, one simulation
 # a run. Without --timescale Poppy rounds the delays inside the bench's
 # classes to whole nanoseconds.
-RATE_RUNS := spread_clear spread_keep spread_write
+RATE_RUNS := spread_clear spread_keep spread_write spread_long
 RATE_TARGETS := $(addprefix rate-bench-,$(RATE_RUNS))
 
 .PHONY: rate-bench $(RATE_TARGETS)
