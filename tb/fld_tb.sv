@@ -2861,8 +2861,9 @@ class fld_bench;
     set_ready(READY_HIGH);
     case (name)
       "spread_clear": spread_clear();
-      "spread_keep": spread_keep(0);
-      "spread_write": spread_keep(1);
+      "spread_keep": spread_keep(name, 0, 8000);
+      "spread_write": spread_keep(name, 1, 8000);
+      "spread_long": spread_keep(name, 0, 40000);
       default: fail($sformatf("unknown test %s", name));
     endcase
     finish_run();
@@ -2892,10 +2893,13 @@ class fld_bench;
 
   // Completions to random entries with a remainder of 1, which they keep. A
   // quarter of the flits may carry a one-flit home write in slot 0 instead.
-  task spread_keep(bit writes);
+  // The link layer waits only once the 128 response credits are spent, so a
+  // design that returns them slower than one a cycle can still pass 8,000
+  // flits. spread_long sends 40,000 to measure the rate that it sustains.
+  task spread_keep(string name, bit writes, int count);
     alloc_every_entry(2'd1);
     rate_begin();
-    for (int k = 0; k < 8000; k++) begin
+    for (int k = 0; k < count; k++) begin
       bit [87:0] first;
       west_wait(8);
       if (writes && $urandom_range(3) == 0)
@@ -2905,7 +2909,7 @@ class fld_bench;
       push_message(header(first, random_completion(), random_completion()));
     end
     west_wait(0);
-    rate_end(writes ? "spread_write" : "spread_keep");
+    rate_end(name);
     wait_quiet();
     check_core_registers();
   endtask
