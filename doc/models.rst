@@ -61,7 +61,10 @@ flit or a message without a credit, the decoder returns a credit pulse, dispatch
 sends one response slot to a skid buffer, a bank checks a response, the merge
 sends a beat, an agent takes a message from its queue, a data credit retires,
 the transmit side allocates an entry, or a core reset occurs. Stage D is one
-atomic step, so each flit is decoded whole.
+atomic step, so each flit is decoded whole. Dispatch's retry register (Plan,
+Response queue and crossbar) is not in the model. Its bank order rests on the
+plan's hold rule and on the depth bench's spread runs, and it cannot wait
+forever, since every entry ahead of it in its bank is older and drains.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +91,7 @@ atomic step, so each flit is decoded whole.
      - 2 to 6
      - 2
    * - bank result queue
-     - 4
+     - 5
      - 3
    * - order queue
      - one record a flit
@@ -183,7 +186,7 @@ cycle. The SRAM powers up with any value and keeps its contents through reset.
      - 4 after the pin register
      - 4 after the pin register
    * - result queue
-     - 4
+     - 5
      - 4, a read only with a free slot reserved
    * - entry values
      - 64 bits
@@ -274,7 +277,8 @@ seeded faults below show what goes wrong without most of them.
    them itself, so this goes into the integration notes.
 #. A bank's result queue must hold all of one flit's responses to that bank
    (three), because the merge waits for the whole flit. The planned four is
-   enough. The order queue may have any size, since dispatch waits when it is
+   enough for that, and the design has five for the flit rate (Plan,
+   Tracking banks). The order queue may have any size, since dispatch waits when it is
    full.
 #. The outcome for a response and an allocation on one entry is set by their
    order at the bank's port. A response read while an allocation waits for that
