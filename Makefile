@@ -90,7 +90,10 @@ rate-bench-listed:
 	done; \
 	exit $$status
 
-# The bad input lists spread_clear, which passes, so the rule must fail.
+# Two bad inputs: a list that names spread_clear, which passes, and RTL with
+# four result entries, on which spread_long fails and is not listed.
+RATE_BAD_DIR := $(BUILD)/bench_rate_bad
+
 rate-bench-listed-bad:
 	mkdir -p $(BENCH_DIR)
 	echo 'rate-bench-spread_clear    listed while it passes' > $(BENCH_DIR)/rate_pending_bad
@@ -98,6 +101,14 @@ rate-bench-listed-bad:
 	  RATE_TARGETS=rate-bench-spread_clear > $(BENCH_DIR)/rate_listed_bad.log 2>&1 || \
 	  { cat $(BENCH_DIR)/rate_listed_bad.log; exit 1; }
 	grep -F 'rate-bench-spread_clear passes but is listed in $(BENCH_DIR)/rate_pending_bad' $(BENCH_DIR)/rate_listed_bad.log
+	rm -rf $(RATE_BAD_DIR)
+	mkdir -p $(RATE_BAD_DIR)
+	cp -r rtl $(RATE_BAD_DIR)/
+	patch -d $(RATE_BAD_DIR) -p1 --no-backup-if-mismatch --quiet < tests/cases/result_queue_four.patch
+	! $(MAKE) --no-print-directory rate-bench-listed RATE_PENDING=/dev/null RATE_TARGETS=rate-bench-spread_long \
+	  BENCH_DIR=$(RATE_BAD_DIR) RTL_FILES="$(addprefix $(RATE_BAD_DIR)/,$(RTL_FILES))" > $(RATE_BAD_DIR)/listed.log 2>&1 || \
+	  { cat $(RATE_BAD_DIR)/listed.log; exit 1; }
+	grep -F 'rate-bench-spread_long failed: FAIL depth6' $(RATE_BAD_DIR)/listed.log
 
 # ECO SOURCES
 # Release 1.1 is the frozen RTL and testbench with the patches of eco/ applied

@@ -282,8 +282,9 @@ message is legal or not:
      - a header flit with one or more response opcodes (one credit)
      - when the flit's last accepted response has left the response queue
        for its bank and every earlier flit's responses have, or at once when
-       none is accepted. A response that finds its bank full may leave for a
-       one-entry retry register in front of the banks.
+       none is accepted. A flit's last response that cannot go to its bank
+       at once may leave for a one-entry retry register in front of the
+       banks.
    * - data
      - each data flit
      - in number order, once its payload has left on ``e_dat`` and the

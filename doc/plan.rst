@@ -144,9 +144,11 @@ and ``rsp_credit_return`` pulses, in the cycle in which it has no slot left
 to send: when its last slot leaves, or in its first cycle as the head if it
 sent every slot as the second flit.
 
-A head with one slot left whose bank has no room leaves that slot in the
-retry register and is popped as if the slot had gone, provided the retry
-register is empty or sends its own slot in that cycle. Without it, a flit of
+A head with exactly one remaining slot that cannot go in the cycle, because
+its bank has no room or the retry register holds that bank, leaves the slot
+in the retry register and is popped as if the slot had gone, provided the
+retry register is empty or sends its own slot in that cycle. The other
+remaining slots go in the same cycle. Without it, a flit of
 three responses to one bank at depth 2, or two right behind two, held the
 head for a cycle, and every lane lost that cycle for good, because the
 lanes, the pops and the merge each move one flit a cycle. The retry register
