@@ -146,12 +146,12 @@ Second reading
      - With three responses to random nodes a flit held the merge for 1.36
        cycles on average, so the link ran at 0.74 flits per cycle.
      - serious
-     - A four-entry result queue per bank, from which the merge takes all
-       of a flit's results in one cycle; a read starts only with a result
-       entry reserved. Release 1.4 adds F3.
-     - ``spread_clear``, ``spread_keep`` and ``spread_write`` in
-       ``fld_depth_tb`` at depths 2 and 6 (``make rate-bench``), with
-       ``spread_keep`` at depth 2 a listed miss (F3)
+     - A result queue per bank, from which the merge takes all of a
+       flit's results in one cycle; a read starts only with a result entry
+       reserved. Release 1.4 adds F3, and release 1.4.1 F9 and F10.
+     - ``spread_clear``, ``spread_keep``, ``spread_write`` and
+       ``spread_long`` in ``fld_depth_tb`` at depths 2 and 6 (``make
+       rate-bench``)
    * - S6
      - After a reset of one domain alone, the core's check enables differed
        from the ring register.
@@ -387,10 +387,9 @@ a fault.
      - Only changed entries are written back, room follows the skid buffer
        exactly with a read promise one cycle ahead, each slot waits only
        for its own bank, and the flit behind the head uses the free lanes.
-       At depth 2 three responses to one bank, or two right behind two,
-       still cost the head a cycle.
+       F9 and F10 complete the fix.
      - ``spread_clear``, ``spread_keep`` and ``spread_write`` at depths 2
-       and 6; ``spread_keep`` at depth 2 stays a listed miss (97.48%)
+       and 6
    * - F4
      - A response clears entry (3,5), an allocation of (3,5) waits on its
        write-back, and bank 3 gets one response a cycle that leaves its
@@ -438,3 +437,46 @@ a fault.
        as for a register, and names the reset gates.
      - ``reset_core`` (falls 300 ps after an edge and at random points at
        least 60 ps from an edge)
+
+Release 1.4.1
+-------------
+
+The release completes the flit rate fix of F3 in every level (F9 and F10).
+The changed plan and RTL were then read for failing cases against the plan
+and the interface note, and the reading found none. It worked per-bank
+order (the head, the second flit, the D bypass, a move in the cycle of a
+retry send), the order record of a flit whose only dispatch is a move, skid
+overflow, deadlock, the response credit, a core reset with the retry
+register full, an allocation while it waits, the read promise with five
+result entries and the latency table, with an invariant checker at depths 2
+to 6 in scratch simulations that are not part of the bench. Two sentences of
+the plan and the interface on when a slot moves were made exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F9
+     - At depth 2, three responses to one bank in one flit (1 in 64 with
+       random nodes), or two right behind two, held the head flit for a
+       cycle. The lanes, the pops and the merge each move one flit a cycle,
+       so the cycle was lost: ``spread_keep`` ran at 97.48% at depth 2.
+     - serious
+     - A head with one slot left whose bank is full leaves it in a retry
+       register, which sends on a fourth lane while no other slot goes to
+       its bank.
+     - ``spread_keep`` and ``spread_long`` at depth 2
+   * - F10
+     - Over 40,000 flits of three responses to random nodes the rate fell
+       to 98.27% at depth 6 and 96.70% at depth 2. Behind a bank that fell
+       behind, the other banks' four result entries and then their skid
+       buffers filled, dispatch stopped, and the merge lost the cycle. The
+       128 response credits hid this over 8,000 flits.
+     - serious
+     - Five result entries per bank.
+     - ``spread_long`` at depths 2 and 6
