@@ -1,8 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
-source $flow_dir/floorplan_settings.tcl
-source $flow_dir/route_settings.tcl
 set scan_enable_split 0
 set scan_enable_keep 0
+source $flow_dir/floorplan_settings.tcl
+source $flow_dir/route_settings.tcl
 # A level's own settings follow and change what they name.
 if {[info exists ::env(FLD_SETTINGS)]} {
   if {[file exists $::env(FLD_SETTINGS)/floorplan_settings.tcl]} {

@@ -13,6 +13,13 @@ set port_clock_window 0                    ;# ps ahead of the port registers' me
 set port_clock_rounds 3
 set root_net_held 1                        ;# 0 lets the tree builder buffer the root net
 
+# SCAN ENABLE TREE
+# Both modes hold scan_en constant, so repair sees no slew on its tree. In
+# the first layout of release 1.4.1 repair rebuilt parts of it from x1
+# inverters, and 41 enable pins saw up to 347.5 ps at SS against the 320 ps
+# limit (run r24). The tree keeps the sizes that placement gave it.
+set scan_enable_keep 1
+
 # REPAIR
 # The extracted wires came out a few ps faster than the estimates on hold
 # paths, so hold is repaired to 10 ps.
