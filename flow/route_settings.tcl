@@ -14,10 +14,11 @@ set port_clock_rounds 3
 set root_net_held 1                        ;# 0 lets the tree builder buffer the root net
 
 # SCAN ENABLE TREE
-# Both modes hold scan_en constant, so repair sees no slew on its tree. In
-# the first layout of release 1.4.1 repair rebuilt parts of it from x1
-# inverters, and 41 enable pins saw up to 347.5 ps at SS against the 320 ps
-# limit (run r24). The tree keeps the sizes that placement gave it.
+# Both modes hold scan_en constant, so repair sees no slew on its tree and
+# may rebuild it from x1 cells. Enable pins then saw up to 347.5 ps at SS in
+# fld (run r24), 371.0 ps in the grade (run r25) and 0.67 ns in the
+# derivative (run r18), against the 320 ps limit. Every level keeps the tree
+# as placement sized it.
 set scan_enable_keep 1
 
 # REPAIR

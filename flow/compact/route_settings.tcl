@@ -1,9 +1,4 @@
 # CLOCK TREE, ROUTING AND FINISH OF THE COMPACT DERIVATIVE
-# In the first routed layout repair shrank an inverter of the scan_en tree
-# from x8 to x1 at the north edge, and 107 enable pins saw up to 0.67 ns of
-# slew at SS. The tree keeps the sizes that placement gave it.
-set scan_enable_keep 1
-
 # Pairs 1 and 3 have half of their registers west of their macros, about 300
 # each in the west band, so their trees span the die and reach the registers
 # up to 70 ps after those of the register file, the merge and the order

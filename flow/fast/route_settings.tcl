@@ -7,5 +7,4 @@ lappend dont_use *_ASAP7_75t_R
 # clock tree (run f01), above the 64 that the stage checks allow: wide nets
 # are split again behind buffers of their own after each repair.
 set scan_enable_split 1
-set scan_enable_keep 0                 ;# the grade splits, the tree is not kept
 set scan_enable_split_buffer BUFx4_ASAP7_75t_L
