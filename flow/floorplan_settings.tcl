@@ -20,6 +20,7 @@ set back_gap 0.5
 set east_channel 18.5
 set east_margin 0.0
 set east_channel_density 0
+set central_channel_density 0
 set rsp_queue_gap 18.5
 set band 10.0
 set band_min 5.0

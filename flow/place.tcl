@@ -84,6 +84,34 @@ if {$east_channel_density > 0} {
     [expr {double([tcl::mathfunc::min {*}$data_west]) / $dbu - $halo}] [expr {double([$core yMax]) / $dbu}]]]
 }
 
+# CENTRAL CHANNEL DENSITY
+# A level may cap the density of global placement between the north and
+# south bank rows, where the skid buffers, the crossbar and the merge sit, so
+# that repair still finds room there. The cap is lifted with the other.
+set central_channel_cap {}
+if {$central_channel_density > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set north {}
+  set south {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ "" / .} [$inst getName]]
+    if {[regexp {^gen_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$} $name -> bank]} {
+      if {$bank < 4} {
+        lappend north [$inst getBBox]
+      } else {
+        lappend south [$inst getBBox]
+      }
+    }
+  }
+  set x_min [tcl::mathfunc::min {*}[lmap box [concat $north $south] { $box xMin }]]
+  set x_max [tcl::mathfunc::max {*}[lmap box [concat $north $south] { $box xMax }]]
+  set y_min [tcl::mathfunc::max {*}[lmap box $south { $box yMax }]]
+  set y_max [tcl::mathfunc::min {*}[lmap box $north { $box yMin }]]
+  set central_channel_cap [create_blockage -max_density $central_channel_density -region [list \
+    [expr {double($x_min) / $dbu}] [expr {double($y_min) / $dbu + $halo}] \
+    [expr {double($x_max) / $dbu}] [expr {double($y_max) / $dbu - $halo}]]]
+}
+
 # FIRST GLOBAL PLACEMENT
 set density $place_density
 global_placement -timing_driven -density $density
@@ -92,8 +120,10 @@ source $flow_dir/scan_stitch.tcl
 
 # FINAL GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $density
-if {$east_channel_cap ne ""} {
-  odb::dbBlockage_destroy $east_channel_cap
+foreach cap [list $east_channel_cap $central_channel_cap] {
+  if {$cap ne ""} {
+    odb::dbBlockage_destroy $cap
+  }
 }
 
 # REPAIR AND LEGALIZATION

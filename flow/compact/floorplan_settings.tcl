@@ -19,3 +19,10 @@ set band_min 3.5
 # Its placement density is capped so that they find room. Widened by 1.2 um
 # instead, it drew more logic and routed at 69%.
 set east_channel_density 72
+
+# With the retry lane and the skid buffers' fourth write port, the central
+# channel placed at 66.7% and routed at 70.3% (run r26), over the 66% rule.
+# Its placement density is capped, which moves the overflow into the pair
+# channels: central 60.2% placed and 64.0% routed, pair channels 65.2% at
+# most (run r27).
+set central_channel_density 85
