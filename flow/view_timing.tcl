@@ -30,6 +30,29 @@ foreach clock [all_clocks] {
 # The port gates are held open, as in the views and in operation, so that the
 # shift sessions do not time rst_n through them to the outputs.
 set_case_analysis 1 [get_pins {u_core_reset_sync.u_port_bypass/Y u_ring_reset_sync.u_port_bypass/Y}]
+
+# The timer still gives a gate the slew of its held input, 127 to 174 ps
+# from the gates' reset tree at SS, which put n_ring_out[0] 7.1 ps behind its
+# view (run r26). The arcs from every input that the held nets reach through
+# buffers and inverters are disabled, as the view writer leaves them out.
+set held_nets [get_nets -of_objects [get_pins {u_core_reset_sync.u_port_bypass/Y u_ring_reset_sync.u_port_bypass/Y}]]
+while {[llength $held_nets] > 0} {
+  set next_nets {}
+  foreach net $held_nets {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+        lappend next_nets [get_nets -of_objects $outputs]
+        continue
+      }
+      foreach output $outputs {
+        set_disable_timing $cell -from [get_property $pin lib_pin_name] -to [get_property $output lib_pin_name]
+      }
+    }
+  }
+  set held_nets $next_nets
+}
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 read_spef $::env(SPEF_FILE)
