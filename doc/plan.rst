@@ -836,6 +836,13 @@ are:
 
 Global routing ends with no edge over capacity, at 22% of the tracks.
 
+The retry lane and the skid buffers' fourth write port of release 1.4.1 add
+logic to the central channel, which then placed at 66.7% and routed at
+70.3% (run r26). Its placement density is capped at 85 in the same way as
+the east channel's, and the overflow moves into the pair channels. The
+routed densities are then 64.0% in the central channel and 63.4% to 65.2%
+in the pair channels (run r27).
+
 Clock tree
 ~~~~~~~~~~
 

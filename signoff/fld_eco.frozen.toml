@@ -1,640 +1,639 @@
 # Written by eco/patch.py (make signoff/fld_eco.frozen.toml): the cells that the
-# logic difference removes (633) and the flops that it adds (50).
+# logic difference removes (632) and the flops that it adds (50).
 [frozen]
 except = [
-  "_40334_",
-  "_44745_",
-  "_44747_",
-  "_44758_",
-  "_44759_",
-  "_45582_",
-  "_46889_",
-  "_46890_",
-  "_47077_",
-  "_47078_",
-  "_47086_",
-  "_47087_",
-  "_47088_",
-  "_47090_",
-  "_47107_",
-  "_47109_",
-  "_47111_",
-  "_47113_",
-  "_47114_",
-  "_47118_",
-  "_47119_",
-  "_47120_",
-  "_47123_",
-  "_47124_",
-  "_47131_",
-  "_47132_",
-  "_47139_",
-  "_47140_",
-  "_47145_",
-  "_47149_",
-  "_47150_",
-  "_47152_",
-  "_47153_",
-  "_47154_",
-  "_47156_",
-  "_47157_",
-  "_47158_",
-  "_47162_",
-  "_47163_",
-  "_47165_",
-  "_47167_",
-  "_47168_",
-  "_47200_",
-  "_47201_",
-  "_47203_",
-  "_47204_",
-  "_47206_",
-  "_47208_",
-  "_47211_",
-  "_47215_",
-  "_47303_",
-  "_47318_",
-  "_47319_",
-  "_47320_",
-  "_47322_",
-  "_47326_",
-  "_47330_",
-  "_47335_",
-  "_47336_",
-  "_47338_",
-  "_47347_",
-  "_47348_",
-  "_47353_",
-  "_47354_",
-  "_47355_",
-  "_47358_",
-  "_47366_",
-  "_47367_",
-  "_47372_",
-  "_47373_",
-  "_47374_",
-  "_47375_",
-  "_47378_",
-  "_47379_",
-  "_47380_",
-  "_47381_",
-  "_47382_",
-  "_47383_",
-  "_47386_",
-  "_47389_",
-  "_47391_",
-  "_47396_",
-  "_47397_",
-  "_47398_",
-  "_47400_",
-  "_47403_",
-  "_47404_",
-  "_47405_",
-  "_47406_",
-  "_47409_",
-  "_47410_",
-  "_47411_",
-  "_47412_",
-  "_47413_",
-  "_47414_",
-  "_47417_",
-  "_47418_",
-  "_47419_",
-  "_47420_",
-  "_47423_",
-  "_47424_",
-  "_47425_",
-  "_47427_",
-  "_47430_",
-  "_47437_",
-  "_47438_",
-  "_47439_",
-  "_47440_",
-  "_47441_",
-  "_47444_",
-  "_47445_",
-  "_47448_",
-  "_47451_",
-  "_47452_",
-  "_47453_",
-  "_47456_",
-  "_47457_",
-  "_47458_",
-  "_47459_",
-  "_47460_",
-  "_47461_",
-  "_47462_",
-  "_47463_",
-  "_47464_",
-  "_47465_",
-  "_47469_",
-  "_47470_",
-  "_47471_",
-  "_47472_",
-  "_47473_",
-  "_47474_",
-  "_47475_",
-  "_47476_",
-  "_47477_",
-  "_47478_",
-  "_47479_",
-  "_47480_",
-  "_47481_",
-  "_47482_",
-  "_47483_",
-  "_47484_",
-  "_47485_",
-  "_47486_",
-  "_47487_",
-  "_47488_",
-  "_47489_",
-  "_47490_",
-  "_47492_",
-  "_47493_",
-  "_47562_",
-  "_47563_",
-  "_47564_",
-  "_47565_",
-  "_47566_",
-  "_47567_",
-  "_47568_",
-  "_47569_",
-  "_47570_",
-  "_47571_",
-  "_47581_",
-  "_47582_",
-  "_47583_",
-  "_47584_",
-  "_47585_",
-  "_47586_",
-  "_47587_",
-  "_47588_",
-  "_47589_",
-  "_47590_",
-  "_47591_",
-  "_47592_",
-  "_47594_",
-  "_47595_",
-  "_47596_",
-  "_47598_",
-  "_47600_",
-  "_47601_",
-  "_47603_",
-  "_47604_",
-  "_47605_",
-  "_47606_",
-  "_47607_",
-  "_47608_",
-  "_47609_",
-  "_47610_",
-  "_47612_",
-  "_47613_",
-  "_47614_",
-  "_47615_",
-  "_47616_",
-  "_47617_",
-  "_47618_",
-  "_47619_",
-  "_47620_",
-  "_47621_",
-  "_47622_",
-  "_47623_",
-  "_47624_",
-  "_47625_",
-  "_47626_",
-  "_47627_",
-  "_47629_",
-  "_47630_",
-  "_47631_",
-  "_47632_",
-  "_47633_",
-  "_47634_",
-  "_47635_",
-  "_47636_",
-  "_47639_",
-  "_47642_",
-  "_47643_",
-  "_47644_",
-  "_47645_",
+  "_45843_",
+  "_45852_",
+  "_45853_",
+  "_45854_",
+  "_46381_",
+  "_46413_",
+  "_46481_",
+  "_46530_",
+  "_46531_",
+  "_46534_",
+  "_46535_",
+  "_46536_",
+  "_46539_",
+  "_46544_",
+  "_46549_",
+  "_46555_",
+  "_46559_",
+  "_46560_",
+  "_46561_",
+  "_46563_",
+  "_46564_",
+  "_46570_",
+  "_46571_",
+  "_46572_",
+  "_46573_",
+  "_48189_",
+  "_48190_",
+  "_48376_",
+  "_48377_",
+  "_48378_",
+  "_48381_",
+  "_48382_",
+  "_48384_",
+  "_48385_",
+  "_48387_",
+  "_48388_",
+  "_48390_",
+  "_48391_",
+  "_48395_",
+  "_48396_",
+  "_48398_",
+  "_48399_",
+  "_48401_",
+  "_48402_",
+  "_48404_",
+  "_48405_",
+  "_48407_",
+  "_48408_",
+  "_48409_",
+  "_48410_",
+  "_48411_",
+  "_48413_",
+  "_48414_",
+  "_48416_",
+  "_48417_",
+  "_48418_",
+  "_48419_",
+  "_48420_",
+  "_48421_",
+  "_48422_",
+  "_48423_",
+  "_48424_",
+  "_48425_",
+  "_48426_",
+  "_48427_",
+  "_48428_",
+  "_48429_",
+  "_48430_",
+  "_48433_",
+  "_48434_",
+  "_48435_",
+  "_48436_",
+  "_48437_",
+  "_48438_",
+  "_48440_",
   "_48441_",
+  "_48443_",
+  "_48444_",
+  "_48446_",
+  "_48447_",
+  "_48448_",
+  "_48450_",
   "_48451_",
-  "_48457_",
-  "_48459_",
-  "_48460_",
-  "_48467_",
-  "_48474_",
-  "_48475_",
-  "_48476_",
-  "_48477_",
+  "_48453_",
+  "_48454_",
   "_48478_",
-  "_48479_",
-  "_48480_",
-  "_48481_",
-  "_48482_",
-  "_48483_",
   "_48484_",
-  "_48485_",
-  "_48486_",
-  "_48487_",
   "_48488_",
-  "_48489_",
   "_48490_",
   "_48491_",
   "_48492_",
-  "_48493_",
-  "_48494_",
-  "_48495_",
-  "_48496_",
-  "_48497_",
-  "_48498_",
   "_48499_",
   "_48500_",
-  "_48501_",
-  "_48502_",
-  "_48503_",
   "_48504_",
   "_48505_",
-  "_48506_",
   "_48507_",
   "_48508_",
-  "_48509_",
-  "_48510_",
-  "_48511_",
-  "_48512_",
-  "_48513_",
-  "_48514_",
   "_48515_",
-  "_48516_",
-  "_48517_",
   "_48518_",
   "_48519_",
-  "_48520_",
-  "_48521_",
-  "_48522_",
-  "_48523_",
-  "_48524_",
-  "_48525_",
-  "_48526_",
-  "_48527_",
-  "_48528_",
-  "_48529_",
-  "_48530_",
-  "_48531_",
-  "_48532_",
-  "_48533_",
   "_48534_",
   "_48535_",
-  "_48536_",
   "_48537_",
   "_48538_",
   "_48539_",
   "_48540_",
   "_48541_",
   "_48542_",
-  "_48543_",
+  "_48544_",
+  "_48545_",
+  "_48550_",
+  "_48551_",
+  "_48552_",
+  "_48553_",
+  "_48558_",
+  "_48560_",
+  "_48561_",
   "_48562_",
   "_48563_",
-  "_48564_",
   "_48565_",
   "_48566_",
-  "_48567_",
   "_48568_",
-  "_48569_",
-  "_48571_",
-  "_48572_",
-  "_48573_",
-  "_48574_",
   "_48575_",
-  "_48576_",
   "_48577_",
   "_48578_",
   "_48579_",
   "_48580_",
   "_48581_",
   "_48582_",
-  "_48583_",
-  "_57186_",
-  "_57187_",
-  "_57188_",
-  "_57189_",
-  "_57190_",
-  "_57191_",
-  "_57192_",
-  "_57193_",
-  "_57194_",
-  "_57195_",
-  "_57196_",
-  "_57197_",
-  "_57198_",
-  "_57199_",
-  "_57200_",
-  "_57201_",
-  "_57202_",
-  "_57203_",
-  "_57204_",
-  "_57205_",
-  "_57206_",
-  "_57207_",
-  "_57208_",
-  "_57209_",
-  "_57210_",
-  "_57211_",
-  "_57212_",
-  "_57213_",
-  "_57214_",
-  "_57215_",
-  "_57216_",
-  "_57217_",
-  "_57218_",
-  "_57219_",
-  "_57220_",
-  "_57221_",
-  "_57222_",
-  "_57223_",
-  "_57224_",
-  "_57225_",
-  "_57226_",
-  "_57227_",
-  "_57228_",
-  "_57229_",
-  "_57230_",
-  "_57231_",
-  "_57232_",
-  "_57233_",
-  "_57234_",
-  "_57235_",
-  "_57236_",
-  "_57237_",
-  "_57238_",
-  "_57239_",
-  "_57240_",
-  "_57241_",
-  "_57242_",
-  "_57243_",
-  "_57244_",
-  "_57245_",
-  "_57246_",
-  "_57247_",
-  "_57248_",
-  "_57249_",
-  "_57250_",
-  "_57251_",
-  "_57252_",
-  "_57253_",
-  "_57254_",
-  "_57255_",
-  "_57256_",
-  "_57257_",
-  "_57258_",
-  "_57259_",
-  "_57260_",
-  "_57261_",
-  "_57262_",
-  "_57263_",
-  "_57264_",
-  "_57265_",
-  "_57266_",
-  "_57267_",
-  "_57268_",
-  "_57269_",
-  "_57270_",
-  "_57271_",
-  "_57272_",
-  "_57273_",
-  "_57274_",
-  "_57275_",
-  "_57276_",
-  "_57277_",
-  "_57278_",
-  "_57279_",
-  "_57280_",
-  "_57281_",
-  "_57282_",
-  "_57283_",
-  "_57284_",
-  "_57285_",
-  "_57286_",
-  "_57287_",
-  "_57288_",
-  "_57289_",
-  "_57290_",
-  "_57291_",
-  "_57292_",
-  "_57293_",
-  "_57294_",
-  "_57295_",
-  "_57296_",
-  "_57297_",
-  "_57298_",
-  "_57299_",
-  "_57300_",
-  "_57301_",
-  "_57302_",
-  "_57303_",
-  "_57304_",
-  "_57305_",
-  "_57306_",
-  "_57307_",
-  "_57308_",
-  "_57309_",
-  "_57310_",
-  "_57311_",
-  "_57312_",
-  "_57313_",
-  "_57314_",
-  "_57315_",
-  "_57316_",
-  "_57317_",
-  "_57318_",
-  "_57319_",
-  "_57320_",
-  "_57321_",
-  "_57322_",
-  "_57323_",
-  "_57324_",
-  "_57325_",
-  "_57326_",
-  "_57327_",
-  "_57328_",
-  "_57329_",
-  "_57330_",
-  "_57331_",
-  "_57332_",
-  "_57333_",
-  "_57334_",
-  "_57335_",
-  "_57336_",
-  "_57337_",
-  "_57338_",
-  "_57339_",
-  "_57340_",
-  "_57341_",
-  "_57342_",
-  "_57343_",
-  "_57344_",
-  "_57345_",
-  "_57346_",
-  "_57347_",
-  "_57348_",
-  "_57349_",
-  "_57350_",
-  "_57351_",
-  "_57352_",
-  "_57353_",
-  "_57354_",
-  "_57355_",
-  "_57356_",
-  "_57357_",
-  "_57358_",
-  "_57359_",
-  "_57360_",
-  "_57361_",
-  "_57362_",
-  "_57363_",
-  "_57364_",
-  "_57365_",
-  "_57366_",
-  "_57367_",
-  "_57368_",
-  "_57369_",
-  "_57370_",
-  "_57371_",
-  "_57372_",
-  "_57373_",
-  "_57374_",
-  "_57375_",
-  "_57376_",
-  "_57377_",
-  "_57378_",
-  "_57379_",
-  "_57380_",
-  "_57381_",
-  "_57382_",
-  "_57383_",
-  "_57384_",
-  "_60626_",
-  "_60634_",
-  "_60635_",
-  "_60636_",
-  "_60637_",
-  "_60638_",
-  "_60646_",
-  "_60794_",
-  "_60796_",
-  "_60797_",
-  "_60798_",
-  "_60800_",
-  "_60801_",
-  "_60802_",
-  "_60803_",
-  "_60804_",
-  "_60805_",
-  "_60807_",
-  "_60808_",
-  "_60809_",
-  "_60810_",
-  "_60811_",
-  "_60812_",
-  "_60815_",
-  "_60816_",
-  "_60817_",
-  "_60818_",
-  "_60819_",
-  "_60820_",
-  "_60821_",
-  "_60822_",
-  "_60823_",
-  "_60824_",
-  "_60825_",
-  "_60826_",
-  "_60827_",
-  "_60828_",
-  "_60829_",
-  "_60830_",
-  "_60831_",
-  "_60832_",
-  "_60833_",
-  "_60834_",
-  "_60835_",
-  "_60836_",
-  "_60837_",
-  "_60838_",
-  "_60839_",
-  "_60840_",
-  "_60841_",
-  "_60842_",
-  "_60843_",
-  "_60844_",
-  "_60857_",
-  "_60858_",
-  "_60859_",
-  "_60860_",
-  "_60861_",
-  "_60862_",
-  "_60863_",
-  "_60864_",
-  "_60865_",
-  "_60866_",
-  "_60867_",
-  "_60868_",
-  "_60869_",
-  "_60871_",
-  "_60872_",
-  "_60874_",
-  "_60875_",
-  "_60877_",
-  "_60878_",
-  "_60880_",
-  "_60881_",
-  "_60883_",
-  "_60884_",
-  "_60886_",
-  "_60887_",
-  "_60889_",
-  "_60890_",
-  "_60892_",
-  "_60893_",
-  "_60895_",
-  "hold12719",
-  "hold12776",
-  "hold12793",
-  "hold12801",
-  "hold12808",
-  "hold12817",
-  "hold12829",
-  "hold12847",
-  "hold13090",
-  "hold13110",
-  "hold13118",
-  "hold13372",
-  "hold13373",
-  "hold13380",
-  "hold13390",
-  "hold13391",
-  "hold13434",
-  "hold13439",
-  "hold13441",
-  "hold13443",
-  "hold13445",
-  "hold13446",
-  "hold13447",
-  "hold13452",
-  "hold13473",
-  "hold13478",
-  "hold13497",
-  "rebuffer648",
-  "rebuffer650",
-  "rebuffer1592",
-  "rebuffer2986",
-  "rebuffer7438",
-  "rebuffer7441",
-  "rebuffer7540",
-  "rebuffer7541",
-  "rebuffer7542",
-  "rebuffer7543",
-  "rebuffer7566",
-  "rebuffer7567",
-  "rebuffer7642",
+  "_48584_",
+  "_48586_",
+  "_48588_",
+  "_48589_",
+  "_48591_",
+  "_48593_",
+  "_48594_",
+  "_48595_",
+  "_48596_",
+  "_48598_",
+  "_48599_",
+  "_48601_",
+  "_48604_",
+  "_48605_",
+  "_48606_",
+  "_48607_",
+  "_48608_",
+  "_48609_",
+  "_48611_",
+  "_48617_",
+  "_48618_",
+  "_48619_",
+  "_48620_",
+  "_48621_",
+  "_48622_",
+  "_48623_",
+  "_48624_",
+  "_48632_",
+  "_48633_",
+  "_48634_",
+  "_48635_",
+  "_48636_",
+  "_48637_",
+  "_48638_",
+  "_48639_",
+  "_48641_",
+  "_48642_",
+  "_48643_",
+  "_48644_",
+  "_48645_",
+  "_48646_",
+  "_48647_",
+  "_48648_",
+  "_48649_",
+  "_48650_",
+  "_48651_",
+  "_48652_",
+  "_48653_",
+  "_48654_",
+  "_48655_",
+  "_48657_",
+  "_48658_",
+  "_48659_",
+  "_48660_",
+  "_48661_",
+  "_48662_",
+  "_48663_",
+  "_48664_",
+  "_48665_",
+  "_48666_",
+  "_48667_",
+  "_48668_",
+  "_48669_",
+  "_48670_",
+  "_48672_",
+  "_48673_",
+  "_48675_",
+  "_48676_",
+  "_48677_",
+  "_48678_",
+  "_48679_",
+  "_48680_",
+  "_48681_",
+  "_48682_",
+  "_48683_",
+  "_48684_",
+  "_48685_",
+  "_48686_",
+  "_48690_",
+  "_48692_",
+  "_48693_",
+  "_48694_",
+  "_48695_",
+  "_48696_",
+  "_48697_",
+  "_48698_",
+  "_48699_",
+  "_48700_",
+  "_48701_",
+  "_48702_",
+  "_48704_",
+  "_48705_",
+  "_48706_",
+  "_48707_",
+  "_48708_",
+  "_48709_",
+  "_48710_",
+  "_48711_",
+  "_48712_",
+  "_48714_",
+  "_48715_",
+  "_48716_",
+  "_48717_",
+  "_48718_",
+  "_48719_",
+  "_49389_",
+  "_49391_",
+  "_49392_",
+  "_49393_",
+  "_49394_",
+  "_49401_",
+  "_49408_",
+  "_49409_",
+  "_49410_",
+  "_49411_",
+  "_49412_",
+  "_49413_",
+  "_49414_",
+  "_49415_",
+  "_49416_",
+  "_49417_",
+  "_49418_",
+  "_49419_",
+  "_49420_",
+  "_49421_",
+  "_49422_",
+  "_49423_",
+  "_49424_",
+  "_49425_",
+  "_49426_",
+  "_49427_",
+  "_49428_",
+  "_49429_",
+  "_49430_",
+  "_49431_",
+  "_49432_",
+  "_49433_",
+  "_49434_",
+  "_49435_",
+  "_49436_",
+  "_49437_",
+  "_49438_",
+  "_49439_",
+  "_49440_",
+  "_49441_",
+  "_49442_",
+  "_49443_",
+  "_49444_",
+  "_49445_",
+  "_49446_",
+  "_49447_",
+  "_49449_",
+  "_49450_",
+  "_49451_",
+  "_49452_",
+  "_49453_",
+  "_49454_",
+  "_49456_",
+  "_49457_",
+  "_49458_",
+  "_49459_",
+  "_49460_",
+  "_49461_",
+  "_49462_",
+  "_49463_",
+  "_49464_",
+  "_49465_",
+  "_49466_",
+  "_49467_",
+  "_49468_",
+  "_49469_",
+  "_49470_",
+  "_49471_",
+  "_49472_",
+  "_49473_",
+  "_49474_",
+  "_49475_",
+  "_49476_",
+  "_49477_",
+  "_49478_",
+  "_49479_",
+  "_49480_",
+  "_49498_",
+  "_49500_",
+  "_49501_",
+  "_49502_",
+  "_49503_",
+  "_49505_",
+  "_49506_",
+  "_49507_",
+  "_49508_",
+  "_49509_",
+  "_49510_",
+  "_49511_",
+  "_49512_",
+  "_49544_",
+  "_49545_",
+  "_49546_",
+  "_60295_",
+  "_60296_",
+  "_60297_",
+  "_60298_",
+  "_60299_",
+  "_60300_",
+  "_60301_",
+  "_60302_",
+  "_60303_",
+  "_60304_",
+  "_60305_",
+  "_60306_",
+  "_60307_",
+  "_60308_",
+  "_60309_",
+  "_60310_",
+  "_60311_",
+  "_60312_",
+  "_60313_",
+  "_60314_",
+  "_60315_",
+  "_60316_",
+  "_60318_",
+  "_60319_",
+  "_60320_",
+  "_60321_",
+  "_60322_",
+  "_60323_",
+  "_60324_",
+  "_60325_",
+  "_60326_",
+  "_60327_",
+  "_60328_",
+  "_60329_",
+  "_60330_",
+  "_60331_",
+  "_60332_",
+  "_60333_",
+  "_60334_",
+  "_60335_",
+  "_60336_",
+  "_60337_",
+  "_60338_",
+  "_60339_",
+  "_60340_",
+  "_60342_",
+  "_60343_",
+  "_60344_",
+  "_60345_",
+  "_60346_",
+  "_60347_",
+  "_60348_",
+  "_60349_",
+  "_60350_",
+  "_60351_",
+  "_60352_",
+  "_60353_",
+  "_60354_",
+  "_60355_",
+  "_60356_",
+  "_60357_",
+  "_60358_",
+  "_60359_",
+  "_60360_",
+  "_60361_",
+  "_60362_",
+  "_60363_",
+  "_60364_",
+  "_60365_",
+  "_60366_",
+  "_60367_",
+  "_60368_",
+  "_60369_",
+  "_60370_",
+  "_60371_",
+  "_60372_",
+  "_60373_",
+  "_60374_",
+  "_60375_",
+  "_60376_",
+  "_60377_",
+  "_60378_",
+  "_60379_",
+  "_60381_",
+  "_60382_",
+  "_60383_",
+  "_60384_",
+  "_60385_",
+  "_60386_",
+  "_60387_",
+  "_60388_",
+  "_60389_",
+  "_60390_",
+  "_60391_",
+  "_60392_",
+  "_60393_",
+  "_60394_",
+  "_60395_",
+  "_60396_",
+  "_60397_",
+  "_60398_",
+  "_60399_",
+  "_60400_",
+  "_60401_",
+  "_60402_",
+  "_60403_",
+  "_60404_",
+  "_60405_",
+  "_60406_",
+  "_60407_",
+  "_60408_",
+  "_60409_",
+  "_60410_",
+  "_60411_",
+  "_60412_",
+  "_60413_",
+  "_60414_",
+  "_60415_",
+  "_60416_",
+  "_60417_",
+  "_60418_",
+  "_60419_",
+  "_60420_",
+  "_60421_",
+  "_60422_",
+  "_60423_",
+  "_60424_",
+  "_60425_",
+  "_60426_",
+  "_60427_",
+  "_60428_",
+  "_60429_",
+  "_60430_",
+  "_60431_",
+  "_60432_",
+  "_60433_",
+  "_60434_",
+  "_60435_",
+  "_60436_",
+  "_60437_",
+  "_60438_",
+  "_60439_",
+  "_60440_",
+  "_60441_",
+  "_60442_",
+  "_60443_",
+  "_60444_",
+  "_60445_",
+  "_60446_",
+  "_60447_",
+  "_60448_",
+  "_60449_",
+  "_60450_",
+  "_60451_",
+  "_60452_",
+  "_60453_",
+  "_60454_",
+  "_60455_",
+  "_60456_",
+  "_60457_",
+  "_60458_",
+  "_60459_",
+  "_60460_",
+  "_60461_",
+  "_60462_",
+  "_60463_",
+  "_60464_",
+  "_60465_",
+  "_60466_",
+  "_60467_",
+  "_60468_",
+  "_60469_",
+  "_60470_",
+  "_60471_",
+  "_60472_",
+  "_60473_",
+  "_60474_",
+  "_60475_",
+  "_60476_",
+  "_60477_",
+  "_60478_",
+  "_60479_",
+  "_60480_",
+  "_60481_",
+  "_60482_",
+  "_60483_",
+  "_60484_",
+  "_60485_",
+  "_60486_",
+  "_60487_",
+  "_60488_",
+  "_60489_",
+  "_60490_",
+  "_60491_",
+  "_60492_",
+  "_60493_",
+  "_60494_",
+  "_60495_",
+  "_60496_",
+  "_60497_",
+  "_60498_",
+  "_60499_",
+  "_60744_",
+  "_63976_",
+  "_63984_",
+  "_63985_",
+  "_63988_",
+  "_63989_",
+  "_63990_",
+  "_63997_",
+  "_64155_",
+  "_64156_",
+  "_64157_",
+  "_64159_",
+  "_64160_",
+  "_64162_",
+  "_64163_",
+  "_64164_",
+  "_64165_",
+  "_64166_",
+  "_64167_",
+  "_64169_",
+  "_64170_",
+  "_64171_",
+  "_64172_",
+  "_64173_",
+  "_64174_",
+  "_64175_",
+  "_64177_",
+  "_64178_",
+  "_64179_",
+  "_64180_",
+  "_64181_",
+  "_64182_",
+  "_64183_",
+  "_64184_",
+  "_64185_",
+  "_64186_",
+  "_64187_",
+  "_64189_",
+  "_64190_",
+  "_64191_",
+  "_64192_",
+  "_64193_",
+  "_64194_",
+  "_64195_",
+  "_64196_",
+  "_64197_",
+  "_64198_",
+  "_64199_",
+  "_64200_",
+  "_64201_",
+  "_64202_",
+  "_64203_",
+  "_64204_",
+  "_64205_",
+  "_64217_",
+  "_64218_",
+  "_64219_",
+  "_64220_",
+  "_64221_",
+  "_64222_",
+  "_64223_",
+  "_64224_",
+  "_64225_",
+  "_64226_",
+  "_64227_",
+  "_64228_",
+  "_64229_",
+  "_64231_",
+  "_64232_",
+  "_64234_",
+  "_64235_",
+  "_64237_",
+  "_64238_",
+  "_64240_",
+  "_64241_",
+  "_64243_",
+  "_64244_",
+  "_64246_",
+  "_64247_",
+  "_64249_",
+  "_64250_",
+  "_64252_",
+  "_64253_",
+  "_64255_",
+  "hold14182",
+  "hold14216",
+  "hold14238",
+  "rebuffer289",
+  "rebuffer291",
+  "rebuffer292",
+  "rebuffer293",
+  "rebuffer294",
+  "rebuffer295",
+  "rebuffer297",
+  "rebuffer298",
+  "rebuffer301",
+  "rebuffer609",
+  "rebuffer1011",
+  "rebuffer1012",
+  "rebuffer1451",
+  "rebuffer1775",
+  "rebuffer2902",
+  "rebuffer2914",
   "u_core_regs.err_mask[1]$_DFFE_PP_",
   "u_core_regs.err_mask[2]$_DFFE_PP_",
   "u_core_regs.err_mask[3]$_DFFE_PP_",
