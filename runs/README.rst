@@ -272,6 +272,62 @@ um2).
      - 0
      - see record
      - ``r23_release_1_4.rst``
+   * - r24
+     - 9843fde
+     - release 1.4.1 RTL from a clean checkout, sign-off of ``fld``: failed
+       slew on the scan_en tree (22 enable pins, 331.5 ps at SS)
+     - +38.0 (1.0)
+     - 0
+     - +8.3 (1.0)
+     - 0
+     - 0
+     - see record
+     - ``r24_release_1_4_1.rst``
+   * - r25
+     - cc6ab07
+     - working tree, ``fld`` and ``fld_fast`` routed with the scan_en tree
+       kept, ``make scan-enable-report``
+     - +64.1 (1.0), +22.3 (grade), flow's parasitics
+     - 0
+     - +23.7 (1.0), +23.5 (grade)
+     - 0
+     - 0
+     - see record
+     - ``r24_release_1_4_1.rst``
+   * - r26
+     - e614f28
+     - clean checkout, sign-off of ``fld``, ``fld_eco`` and ``fld_fast``
+       passed; the derivative's routed floorplan check failed (central
+       channel 70.3%)
+     - +30.8 (grade), +37.0 (1.1), +69.7 (1.0)
+     - 0
+     - +7.2 (grade), +4.3 (1.1), +7.4 (1.0)
+     - 0
+     - 0
+     - see record
+     - ``r24_release_1_4_1.rst``
+   * - r27
+     - e614f28
+     - working tree, the derivative's central channel capped at 62 to 90 in
+       placement, routed at 85
+     - +30.7 (compact), flow's parasitics
+     - 0
+     - +24.2 (compact)
+     - 0
+     - 0
+     - see record
+     - ``r24_release_1_4_1.rst``
+   * - r28
+     - bea6379
+     - release 1.4.1: all four levels from a clean checkout, whole sign-off
+       of all four (recorded), the three hand-offs
+     - +34.9 (compact), +30.8 (grade), +37.0 (1.1), +69.7 (1.0)
+     - 0
+     - +11.9 (compact), +7.2 (grade), +4.3 (1.1), +7.4 (1.0)
+     - 0
+     - 0
+     - see record
+     - ``r24_release_1_4_1.rst``
 
 RTL freeze
 ----------
