@@ -465,7 +465,7 @@ the plan and the interface on when a slot moves were made exact.
      - At depth 2, three responses to one bank in one flit (1 in 64 with
        random nodes), or two right behind two, held the head flit for a
        cycle. The lanes, the pops and the merge each move one flit a cycle,
-       so the cycle was lost: ``spread_keep`` ran at 97.48% at depth 2.
+       so the cycle was lost: ``spread_keep`` ran at 97.48% at depth 2 (run r23).
      - serious
      - A head with one slot left whose bank is full leaves it in a retry
        register, which sends on a fourth lane while no other slot goes to
@@ -473,7 +473,7 @@ the plan and the interface on when a slot moves were made exact.
      - ``spread_keep`` and ``spread_long`` at depth 2
    * - F10
      - Over 40,000 flits of three responses to random nodes the rate fell
-       to 98.27% at depth 6 and 96.70% at depth 2. Behind a bank that fell
+       to 98.27% at depth 6 and 96.70% at depth 2 (record r24). Behind a bank that fell
        behind, the other banks' four result entries and then their skid
        buffers filled, dispatch stopped, and the merge lost the cycle. The
        128 response credits hid this over 8,000 flits.
