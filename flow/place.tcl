@@ -61,55 +61,48 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $place_dont_use
 
-# EAST CHANNEL DENSITY
-# A level may cap the density of global placement between the two east
-# columns, to leave room for the hold cells that repair puts at the queue
-# macros' pins. The cap is lifted before legalization.
-set east_channel_cap {}
-if {$east_channel_density > 0} {
-  set dbu [$block getDbUnitsPerMicron]
-  set column_east {}
-  set data_west {}
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[regexp {^u_(home|snp)_queue\.} [$inst getName]] && [[$inst getMaster] isBlock]} {
-      lappend column_east [$box xMax]
-    } elseif {[regexp {^u_dat_queue\.} [$inst getName]] && [[$inst getMaster] isBlock]} {
-      lappend data_west [$box xMin]
+# CHANNEL DENSITY CAPS
+# A level may cap the density of global placement in the east channel,
+# between the two east columns, to leave room for the hold cells that repair
+# puts at the queue macros' pins, and in the central channel, between the
+# north and south bank rows, where the skid buffers, the crossbar and the
+# merge sit. The caps are lifted before legalization.
+set dbu [$block getDbUnitsPerMicron]
+set column_east {}
+set data_west {}
+set north {}
+set south {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set name [string map {\\ "" / .} [$inst getName]]
+  if {[regexp {^u_(home|snp)_queue\.} $name]} {
+    lappend column_east [$box xMax]
+  } elseif {[regexp {^u_dat_queue\.} $name]} {
+    lappend data_west [$box xMin]
+  } elseif {[regexp {^gen_bank\[(\d+)\]\.} $name -> bank]} {
+    if {$bank < 4} {
+      lappend north $box
+    } else {
+      lappend south $box
     }
   }
+}
+
+set caps {}
+if {$east_channel_density > 0} {
   set core [$block getCoreArea]
-  set east_channel_cap [create_blockage -max_density $east_channel_density -region [list \
+  lappend caps [create_blockage -max_density $east_channel_density -region [list \
     [expr {double([tcl::mathfunc::max {*}$column_east]) / $dbu + $halo}] [expr {double([$core yMin]) / $dbu}] \
     [expr {double([tcl::mathfunc::min {*}$data_west]) / $dbu - $halo}] [expr {double([$core yMax]) / $dbu}]]]
 }
-
-# CENTRAL CHANNEL DENSITY
-# A level may cap the density of global placement between the north and
-# south bank rows, where the skid buffers, the crossbar and the merge sit, so
-# that repair still finds room there. The cap is lifted with the other.
-set central_channel_cap {}
 if {$central_channel_density > 0} {
-  set dbu [$block getDbUnitsPerMicron]
-  set north {}
-  set south {}
-  foreach inst [$block getInsts] {
-    set name [string map {\\ "" / .} [$inst getName]]
-    if {[regexp {^gen_bank\[(\d+)\]\.u_bank\.u_sram\.u_macro$} $name -> bank]} {
-      if {$bank < 4} {
-        lappend north [$inst getBBox]
-      } else {
-        lappend south [$inst getBBox]
-      }
-    }
-  }
-  set x_min [tcl::mathfunc::min {*}[lmap box [concat $north $south] { $box xMin }]]
-  set x_max [tcl::mathfunc::max {*}[lmap box [concat $north $south] { $box xMax }]]
-  set y_min [tcl::mathfunc::max {*}[lmap box $south { $box yMax }]]
-  set y_max [tcl::mathfunc::min {*}[lmap box $north { $box yMin }]]
-  set central_channel_cap [create_blockage -max_density $central_channel_density -region [list \
-    [expr {double($x_min) / $dbu}] [expr {double($y_min) / $dbu + $halo}] \
-    [expr {double($x_max) / $dbu}] [expr {double($y_max) / $dbu - $halo}]]]
+  set banks [concat $north $south]
+  lappend caps [create_blockage -max_density $central_channel_density -region [list \
+    [expr {double([tcl::mathfunc::min {*}[lmap box $banks { $box xMin }]]) / $dbu}] \
+    [expr {double([tcl::mathfunc::max {*}[lmap box $south { $box yMax }]]) / $dbu + $halo}] \
+    [expr {double([tcl::mathfunc::max {*}[lmap box $banks { $box xMax }]]) / $dbu}] \
+    [expr {double([tcl::mathfunc::min {*}[lmap box $north { $box yMin }]]) / $dbu - $halo}]]]
 }
 
 # FIRST GLOBAL PLACEMENT
@@ -120,10 +113,8 @@ source $flow_dir/scan_stitch.tcl
 
 # FINAL GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $density
-foreach cap [list $east_channel_cap $central_channel_cap] {
-  if {$cap ne ""} {
-    odb::dbBlockage_destroy $cap
-  }
+foreach cap $caps {
+  odb::dbBlockage_destroy $cap
 }
 
 # REPAIR AND LEGALIZATION
