@@ -3,11 +3,102 @@ Release notes
 
 Maceio-FLD is released at four levels: ``fld`` (1.0), ``fld_eco`` (1.1),
 ``fld_fast`` (1.2) and ``fld_compact`` (1.3, rebuilt in 1.3.1); release
-1.3.2 changed the bench of all four, and release 1.4 mended the function of
-all four and rebuilt every layout. Every release is signed off from a clean
-checkout by ``make signoff``, which builds all four levels. The layouts of
-1.0 to 1.3.2 build from commit 67e990a. The figures of each level are in the README
-(Targets and results) and in ``runs/signoff.csv``.
+1.3.2 changed the bench of all four, and releases 1.4 and 1.4.1 mended the
+function of all four and rebuilt every layout. Every release is signed off
+from a clean checkout by ``make signoff``, which builds all four levels. The
+layouts of 1.0 to 1.3.2 build from commit 67e990a, and those of 1.4 from
+commit 706125f. The figures of each level are in the README (Targets and
+results) and in ``runs/signoff.csv``.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 completes the flit rate fix of 1.4: with three responses a
+flit to random nodes the response path now holds one flit a cycle over
+8,000 flits and over 40,000, in the depth bench at skid depths 2 and 6 and
+in scratch simulations at depths 3 to 5. The RTL that every
+level carries changes, so all four layouts are built anew and signed off
+again. The locked limits, the constraints and the floorplans are those of
+1.4. Every level now keeps the scan_en tree as placement sized it, and the
+derivative caps the placement density of its central channel. A clean
+checkout ran the sign-off of all four levels (record r28), after two clean
+runs that stopped on the scan_en tree (r24) and on the derivative's central
+channel (r26). Continuous integration (``.ci/run`` on a clean clone with
+an empty home folder) passed in 16 minutes at commit 880b399.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r24
+     - 9843fde
+     - clean checkout, ``make signoff``: ``fld`` failed slew on the scan_en tree
+   * - r25
+     - cc6ab07
+     - working tree, the scan_en trees of ``fld`` and ``fld_fast`` kept and not kept
+   * - r26
+     - e614f28
+     - clean checkout, ``make signoff``: three levels passed, the derivative's routed floorplan check failed (central channel 70.3%)
+   * - r27
+     - e614f28
+     - working tree, placement density caps of the derivative's central channel
+   * - r28
+     - bea6379
+     - clean checkout, ``make signoff`` of all four levels (recorded), and the three hand-offs
+
+What changed:
+
+- Dispatch. A head with exactly one remaining slot that cannot go in the
+  cycle leaves it in a one-entry retry register and is popped. The register
+  sends on a fourth lane as soon as its bank has room, and no other slot
+  goes to that bank while it waits.
+- Five result entries per bank, so that one bank behind does not stop the
+  others and the merge finds each flit's results ready.
+- Bench: ``spread_long`` sends ``spread_keep``'s traffic over 40,000 flits,
+  which the response credits cannot hide. ``spread_keep`` leaves
+  ``tb/pending``, which is empty, and ``make rate-bench-listed-bad`` shows
+  the rule failing on a stale list and on RTL with four result entries.
+- Layout. Both modes hold scan_en constant, so repair saw no slew on its
+  tree and rebuilt parts of it from x1 inverters. In r24 ``fld`` failed
+  sign-off's slew check on 22 enable pins (331.5 ps at SS against 320 ps).
+  Every level now keeps the tree from the clock tree stage on, as the
+  derivative did since 1.3.
+- The derivative's central channel, where the retry lane and the skid
+  buffers' fourth write port sit, placed at 66.7% and routed at 70.3%
+  against its 66% rule (r26). Its placement density is capped at 85, which
+  gives 60.2% placed and 64.0% routed (r27). The 1.4 layout of r23 already
+  routed that channel at 68.5%, a failure of the same check that release
+  1.4 did not report.
+- Hand-off: the timing sessions disable the arcs from the inputs that the
+  held port gates reach. The timer had given those gates the slew of their
+  held input, which put ``n_ring_out[0]`` 7.1 ps behind its view.
+- Interface: a response credit returns when the flit's last response has
+  left the response queue, which may be for the retry register.
+- Design review: F9 and F10, and the reading of the change.
+
+Figures (r28), for ``fld``, ``fld_eco``, ``fld_fast`` and ``fld_compact``:
+
+- setup slack +69.7, +37.0, +30.8, +34.9 ps, hold slack +7.4, +4.3, +7.2,
+  +11.9 ps;
+- workload power 136.2, 136.4, 148.9, 136.4 mW, 0.4 to 0.6 mW above 1.4;
+- logic cells 40,797, 41,227, 40,555, 41,116, 1,543 to 2,111 above
+  1.4;
+- bench 12 of 12, gate-level simulation 24 of 24, mutants 29 of 30 and 17
+  of 20 at every level;
+- the three hand-offs wrote and read back every view, each within 0.4 to
+  3.0 ps of its timing session.
+
+What stays open:
+
+- The fall of a reset reaches the gated outputs through the synchronizer's
+  asynchronous clear, which timing does not carry.
+- Four mutants survive at every level (Testbench, Surviving mutants).
+- The retry register is not in the protocol models.
+- Every item of 1.4 below stays open, except the listed rate miss, the
+  hand-off of ``fld_eco`` and the ``alloc`` step outside sign-off, which are
+  closed.
 
 Release 1.4
 -----------
