@@ -167,7 +167,9 @@ The project checks passed on all four routed netlists, the floorplan check
 passed on every routed layout, and the routed netlists of the grade and the
 derivative are equivalent to the 1.1 RTL. The routed DEFs of ``fld``,
 ``fld_eco`` and ``fld_fast`` are byte-equal to r26's. The run took 81
-minutes.
+minutes. Commit a329da5 later gave both channel caps one macro query, and
+with it the derivative's placed and routed DEFs and the placed DEF of
+``fld`` are byte-equal to r28's.
 
 .. list-table:: r23 (release 1.4) against r28 (sign-off, and the project checks for power share)
    :header-rows: 1
