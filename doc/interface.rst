@@ -444,10 +444,12 @@ South port (allocation)
        the bank clear and while two or fewer entries of the four-entry
        allocation FIFO are free.
 
-An allocation is written within 17 cycles of its transfer. A response to its
-own entry, between read and write-back, holds it and every later allocation
-until that write-back, which reads of other entries delay by at most three
-cycles once an allocation waits.
+An allocation is written within 17 cycles of its transfer, plus the time for
+which responses to its own entry hold it. A response to its own entry holds
+it, and every later allocation, from its read until its write-back, or until
+its check ends when it leaves the entry unchanged. A stream of such
+responses therefore holds it while the stream lasts. Reads of other entries
+delay a write-back by at most three cycles once an allocation waits.
 
 Tracking entry
 ~~~~~~~~~~~~~~

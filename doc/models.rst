@@ -283,7 +283,8 @@ seeded faults below show what goes wrong without most of them.
 #. The outcome for a response and an allocation on one entry is set by their
    order at the bank's port. A response read while an allocation waits for that
    entry is checked against the old entry, and the allocation is written after
-   the response's write-back.
+   the response's write-back, or after its check when it leaves the entry
+   unchanged.
 #. ``s_alloc_ready`` falling at two or fewer free entries leaves one entry of
    margin. The FIFO never holds more than three allocations in the model.
    Falling at one or fewer still loses nothing, and falling only when the FIFO is

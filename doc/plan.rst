@@ -192,7 +192,8 @@ the entry or takes data flits from it), so a response that fails or leaves
 the entry as it was takes one cycle of the port. The port goes, in priority
 order, to a full write-back buffer, the clear, a promised read, an
 allocation, a read, then any other write-back. An allocation waits while a
-response to the same entry is between its read and its write-back.
+response to the same entry is in R, in C or in the write-back buffer, which
+is the hold that the interface states (Interface, South port).
 
 .. list-table::
    :header-rows: 1
@@ -248,9 +249,8 @@ FIFO, drives the registered ``s_alloc_ready`` and runs the clear sequencer
 
 The transmit side may send a response to an entry right behind its
 allocation, so the interface bounds the time from an allocation's transfer
-to its write at the bank. We derive it from the FIFO and the port priority,
-leaving out the wait behind a response to the same entry, which the
-interface states apart:
+to its write at the bank. We derive the 17 cycles from the FIFO and the
+port priority. The hold by responses to the same entry comes on top:
 
 - The pin register takes the allocation at its transfer edge and the FIFO at
   the next one. An allocation at the FIFO head is written at the edge after
