@@ -3,12 +3,53 @@ Release notes
 
 Maceio-FLD is released at four levels: ``fld`` (1.0), ``fld_eco`` (1.1),
 ``fld_fast`` (1.2) and ``fld_compact`` (1.3, rebuilt in 1.3.1); release
-1.3.2 changed the bench of all four, and releases 1.4 and 1.4.1 mended the
-function of all four and rebuilt every layout. Every release is signed off
+1.3.2 changed the bench of all four, releases 1.4 and 1.4.1 mended the
+function of all four and rebuilt every layout, and release 1.4.2 corrected
+the interface note. Every release is signed off
 from a clean checkout by ``make signoff``, which builds all four levels. The
 layouts of 1.0 to 1.3.2 build from commit 67e990a, and those of 1.4 from
 commit 706125f. The figures of each level are in the README (Targets and
 results) and in ``runs/signoff.csv``.
+
+Release 1.4.2
+-------------
+
+Release 1.4.2 corrects the interface note alone. The RTL, the bench, the
+constraints, the flow, the locked limits and all four layouts are those of
+1.4.1. A clean checkout of commit 7a8294c ran ``make signoff`` (record r29),
+rebuilt the routed DEFs of all four levels byte for byte to r28 and gave
+SIGNOFF PASS on all four, and the release run of each level passed on the
+same build. Continuous integration (``.ci/run`` on a clean clone with an
+empty home folder) passed in 13 minutes at commit 7a8294c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Run
+   * - r29
+     - 7a8294c
+     - clean checkout, ``make signoff`` of all four levels (recorded), and the
+       release run of each level
+
+What changed:
+
+- Interface, South port. Since 1.4 a response that fails or leaves its
+  entry as it was is not written back, yet it holds an allocation of its
+  entry while it is in R and C. The bound now reads 17 cycles plus the
+  time for which responses to the entry hold the allocation, from each
+  one's read to its write-back, or to the end of its check when it leaves
+  the entry unchanged, so that a stream of them holds it while it lasts.
+- The plan (Tracking banks) and the protocol models' decisions say the
+  same. The testbench notes dropped a reading that put this hold inside
+  the 17 cycles, against the plan, and say which run holds an allocation to
+  17 cycles and why the hold fits there.
+
+What stays open:
+
+- Every item of 1.4.1 below stays open.
+- The hand-off views were not rebuilt, since no layout changed.
 
 Release 1.4.1
 -------------

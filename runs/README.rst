@@ -328,6 +328,17 @@ um2).
      - 0
      - see record
      - ``r24_release_1_4_1.rst``
+   * - r29
+     - 7a8294c
+     - release 1.4.2: all four levels from a clean checkout, whole sign-off
+       of all four (recorded), the release run of each level
+     - +34.9 (compact), +30.8 (grade), +37.0 (1.1), +69.7 (1.0)
+     - 0
+     - +11.9 (compact), +7.2 (grade), +4.3 (1.1), +7.4 (1.0)
+     - 0
+     - 0
+     - see record
+     - ``r29_release_1_4_2.rst``
 
 RTL freeze
 ----------
